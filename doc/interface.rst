@@ -1,0 +1,535 @@
+TQR slice interface
+===================
+
+The slice has two clock domains. Every port except the register port and
+``cfg_clk`` itself is sampled or launched on the rising edge of
+``core_clk``. The register port runs on ``cfg_clk``. The arithmetic that
+turns samples into coefficients and reconstructed samples is given in the
+arithmetic description (``arithmetic.rst``), and the internal schedule in
+the specification (``specification.rst``).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 8 8 60
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 943 ps
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - register clock, 4 ns, asynchronous to ``core_clk``
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - async
+     - register reset, active low
+   * - ``desc_valid``
+     - in
+     - 1
+     - core
+     - descriptor offered
+   * - ``desc_ready``
+     - out
+     - 1
+     - core
+     - descriptor taken when both are high; driven by a flop
+   * - ``desc_width``
+     - in
+     - 2
+     - core
+     - unit width code: 0 = 4, 1 = 8, 2 = 16, 3 = 32
+   * - ``desc_height``
+     - in
+     - 2
+     - core
+     - unit height code, same coding
+   * - ``desc_split_kind``
+     - in
+     - 2
+     - core
+     - 0 = no split, 1 = half, 2 = quarter, 3 = reserved (illegal)
+   * - ``desc_split_dir``
+     - in
+     - 1
+     - core
+     - 0 = vertical split (the region is a column band), 1 = horizontal
+       split (a row band)
+   * - ``desc_split_pos``
+     - in
+     - 1
+     - core
+     - 0 = first band (left or top), 1 = last band (right or bottom)
+   * - ``desc_intra``
+     - in
+     - 1
+     - core
+     - the unit is intra predicted
+   * - ``desc_implicit``
+     - in
+     - 1
+     - core
+     - implicit-selection flag: DST-VII in both directions
+   * - ``desc_qp``
+     - in
+     - 7
+     - core
+     - quantization parameter, 0 to 79
+   * - ``desc_reuse``
+     - in
+     - 1
+     - core
+     - use the held residuals and prediction; no sample beats follow
+   * - ``desc_tag``
+     - in
+     - 8
+     - core
+     - returned with every output beat of the unit
+   * - ``smp_valid``
+     - in
+     - 1
+     - core
+     - sample beat offered
+   * - ``smp_ready``
+     - out
+     - 1
+     - core
+     - sample beat taken when both are high; driven by a flop
+   * - ``smp_orig``
+     - in
+     - 80
+     - core
+     - 8 original samples, 10 bits each, sample ``i`` in bits
+       ``10*i+9:10*i``
+   * - ``smp_pred``
+     - in
+     - 80
+     - core
+     - 8 prediction samples, same packing
+   * - ``coef_valid``
+     - out
+     - 1
+     - core
+     - coefficient beat; the sink takes it in the same cycle
+   * - ``coef_data``
+     - out
+     - 64
+     - core
+     - 4 levels, 16-bit two's complement, level ``i`` in bits
+       ``16*i+15:16*i``
+   * - ``coef_last``
+     - out
+     - 1
+     - core
+     - last coefficient beat of the unit
+   * - ``coef_error``
+     - out
+     - 1
+     - core
+     - the unit's descriptor was rejected; ``coef_data`` is zero
+   * - ``coef_tag``
+     - out
+     - 8
+     - core
+     - the unit's tag
+   * - ``rec_valid``
+     - out
+     - 1
+     - core
+     - reconstruction beat; the sink takes it in the same cycle
+   * - ``rec_data``
+     - out
+     - 80
+     - core
+     - 8 reconstructed samples, 10 bits each, packed as ``smp_orig``
+   * - ``rec_last``
+     - out
+     - 1
+     - core
+     - last reconstruction beat of the unit
+   * - ``rec_error``
+     - out
+     - 1
+     - core
+     - the unit's descriptor was rejected; ``rec_data`` is zero
+   * - ``rec_tag``
+     - out
+     - 8
+     - core
+     - the unit's tag
+   * - ``cfg_req``
+     - in
+     - 1
+     - cfg
+     - register request
+   * - ``cfg_write``
+     - in
+     - 1
+     - cfg
+     - 1 = write, 0 = read
+   * - ``cfg_addr``
+     - in
+     - 8
+     - cfg
+     - byte address of a 32-bit register
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - cfg
+     - write data
+   * - ``cfg_ack``
+     - out
+     - 1
+     - cfg
+     - one-cycle acknowledge of a request
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - cfg
+     - read data, valid while ``cfg_ack`` is high, zero otherwise
+   * - ``pt_in_valid``
+     - in
+     - 1
+     - core
+     - pass-through beat valid
+   * - ``pt_in_data``
+     - in
+     - 256
+     - core
+     - pass-through beat
+   * - ``pt_out_valid``
+     - out
+     - 1
+     - core
+     - ``pt_in_valid`` two cycles later
+   * - ``pt_out_data``
+     - out
+     - 256
+     - core
+     - the last beat that entered with ``pt_in_valid`` high, two cycles
+       later
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - scan shift enable, 0 in functional operation
+   * - ``scan_in``
+     - in
+     - 24
+     - both
+     - scan chain inputs; chain 0 is clocked by ``cfg_clk``, chains 1 to
+       23 by ``core_clk``
+   * - ``scan_out``
+     - out
+     - 24
+     - both
+     - scan chain outputs
+
+Every output is driven by a flop, and every input goes to a flop before
+it meets logic, except ``pt_in_*``, which goes straight to the first
+pass-through stage. The sink of ``coef_*`` and the sink of ``rec_*`` have no
+ready: each must take one beat in every cycle in which its valid is high.
+This is an integration rule of the slice. While ``coef_valid`` is low,
+``coef_data``, ``coef_last``, ``coef_error`` and ``coef_tag`` are zero, and
+the same holds for the ``rec_*`` outputs while ``rec_valid`` is low.
+
+Descriptors
+-----------
+
+A descriptor is taken in a cycle in which ``desc_valid`` and
+``desc_ready`` are both high. The slice holds up to eight descriptors
+between acceptance and the last output beat of their units, and
+``desc_ready`` is low while all eight are in use, during a core reset, and
+after a core reset until the core holds the register settings (see
+*Resets*). Units are processed and leave strictly in the order of their
+descriptors.
+
+The unit is ``W`` x ``H`` samples, with ``W`` and ``H`` from the width and
+height codes. A split selects a region of the unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - dir
+     - region size (w x h)
+     - region origin (x0, y0), pos 0
+     - pos 1
+   * - none
+     - any
+     - W x H
+     - (0, 0)
+     - (0, 0)
+   * - half
+     - vertical
+     - W/2 x H
+     - (0, 0)
+     - (W/2, 0)
+   * - half
+     - horizontal
+     - W x H/2
+     - (0, 0)
+     - (0, H/2)
+   * - quarter
+     - vertical
+     - W/4 x H
+     - (0, 0)
+     - (3W/4, 0)
+   * - quarter
+     - horizontal
+     - W x H/4
+     - (0, 0)
+     - (0, 3H/4)
+
+With no split, ``desc_split_dir`` and ``desc_split_pos`` are ignored. Only
+the region is transformed and quantized. Outside the region the residual is
+taken as zero, so the reconstruction there equals the prediction.
+
+A descriptor with ``desc_reuse`` low is a new unit. Its ``W*H/8`` sample
+beats follow on ``smp_*``. A new unit that is accepted as legal becomes the
+held unit, and stays held until the next legal new unit is accepted. A
+descriptor with ``desc_reuse`` high runs again on the held unit's
+residuals and prediction, with its own split, selection flags, QP and tag.
+No sample beats belong to it.
+
+A descriptor is illegal, and is rejected, if any of these holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - condition
+   * - 1
+     - ``desc_split_kind`` is 3
+   * - 2
+     - the split region is narrower or lower than 4 samples (a half split of
+       4, a quarter split of 4 or 8)
+   * - 3
+     - ``desc_qp`` is greater than 79
+   * - 4
+     - ``desc_implicit`` is set together with a split
+   * - 5
+     - ``desc_implicit`` is set on a unit that is not eligible for implicit
+       selection (see the arithmetic description), or ``desc_intra`` is
+       clear, or ``CONTROL.IMPLICIT_EN`` is clear
+   * - 6
+     - ``desc_reuse`` is set and no unit is held
+   * - 7
+     - ``desc_reuse`` is set and the width or height code differs from the
+       held unit's
+
+The checks are made when the descriptor is accepted, in code order; the
+lowest failing code is counted. A rejected new unit still has its
+``W*H/8`` sample beats taken and discarded; a rejected reuse has none.
+Each rejected descriptor gives exactly one beat on ``coef_*`` and one on
+``rec_*``, in its place in the unit order, with ``_last`` and ``_error``
+set, its tag, and zero data. It increments ``ERR_COUNT`` and sets
+``ERR_FLAG``. A rejected descriptor never changes the held unit.
+
+The settings that a unit uses (``CONTROL``, ``DEADZONE``) are the core's
+copy at the cycle in which its descriptor is accepted. A register write
+made while units are queued or in flight does not affect them.
+
+Sample beats
+------------
+
+A sample beat is taken in a cycle in which ``smp_valid`` and ``smp_ready``
+are both high. Beats belong to the new units in descriptor order. A unit's
+beats cover the unit in raster order, 8 samples a beat. For ``W`` of 8 or
+more, a beat is 8 consecutive samples of one row, ``x`` = ``8j`` to
+``8j+7``. For ``W`` = 4, a beat is two rows: samples 0 to 3 are row ``2j``
+and samples 4 to 7 row ``2j+1``.
+
+``smp_ready`` is high only when the first new unit that still lacks beats
+has been accepted and has room in both sample memories. The slice takes at
+most one beat in two cycles. A beat offered before its descriptor is
+accepted waits.
+
+The residual memory and the prediction memory each hold 256 words of four
+16-bit samples, in four slots of 64 words. A unit of up to 64 words (up to
+16 x 16, 32 x 8 or 8 x 32) takes one slot; 32 x 16 and 16 x 32 take two
+aligned slots; 32 x 32 takes all four. A unit's slots are released when its
+reconstruction has read its prediction, no queued or running reuse refers
+to it, and it is no longer the held unit. So a 32 x 32 new unit is taken
+only after the previous unit and every reuse of it have finished, and the
+encoder can overlap the samples of at most one 32 x 32 unit with the
+processing of the one before. Units of up to 16 x 16 are taken while up to
+three earlier units are still being processed.
+
+Output beats
+------------
+
+For a legal unit, ``coef_*`` carries the region's ``w*h`` levels in
+``w*h/4`` beats, in column order: for each region column ``k`` from 0 to
+``w-1``, the beats for rows ``m`` = ``4j`` to ``4j+3``, ``j`` from 0 to
+``h/4-1``, level ``m`` of the beat in lane ``m-4j``. Here ``k`` is the
+horizontal and ``m`` the vertical frequency. ``coef_last`` marks the last
+beat.
+
+``rec_*`` carries the whole unit, ``W*H/8`` beats, in the same raster order
+and packing as the sample beats, and ``rec_last`` marks the last beat. The
+coefficient stream of a unit ends before its reconstruction stream ends.
+Beats of one stream need not be consecutive: gaps of any length can occur
+between them.
+
+Pass-through
+------------
+
+``pt_out_valid`` equals ``pt_in_valid`` delayed by exactly two ``core_clk``
+cycles. ``pt_out_data`` equals the ``pt_in_data`` of the latest beat that
+entered with ``pt_in_valid`` high, delayed by two cycles, and holds while
+no new beat arrives. The path has no reset. A core reset does not disturb
+it while ``core_clk`` runs. Its value after power-up, before the first beat
+has passed, is undefined.
+
+Register port
+-------------
+
+A request starts when ``cfg_req`` rises and holds ``cfg_write``,
+``cfg_addr`` and ``cfg_wdata`` stable until ``cfg_ack``. The slice raises
+``cfg_ack`` for one cycle, two ``cfg_clk`` cycles after it first samples
+``cfg_req`` high. The requester must drop ``cfg_req`` in the cycle after
+``cfg_ack``, and may raise it again one cycle later. A read returns the
+register in ``cfg_rdata`` during the ``cfg_ack`` cycle; the write takes
+effect at the same edge. While ``cfg_rst_n`` is asserted, and for three
+``cfg_clk`` cycles after it is released, ``cfg_ack`` stays low and a
+request waits. Addresses that no register uses read as zero and ignore
+writes, and are acknowledged as usual. ``cfg_addr[1:0]`` is ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 8 14 56
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x54515201
+     - slice identification and revision
+   * - 0x04
+     - ``CONTROL``
+     - RW
+     - 0x00000001
+     - bit 0 ``IMPLICIT_EN``: the stream uses implicit selection, so parity
+       adjustment is made (see the arithmetic description) and
+       ``desc_implicit`` is allowed. Other bits read 0
+   * - 0x08
+     - ``DEADZONE``
+     - RW
+     - 0x005500AB
+     - bits 8:0 intra dead-zone offset, bits 24:16 inter dead-zone offset,
+       in units of 1/512. Other bits read 0
+   * - 0x0C
+     - ``STATUS``
+     - RO
+     - 0x00000000
+     - bit 0 ``SETTINGS_BUSY``: a settings transfer to the core is under
+       way. Bit 1 ``CORE_READY``: the core holds the current settings.
+       Bit 2 ``ERR_FLAG``, as below
+   * - 0x10
+     - ``ERR_FLAG``
+     - RW1C
+     - 0
+     - bit 0 is set while ``ERR_COUNT`` differs from its value at the last
+       clear; writing 1 to bit 0 clears it. A register reset takes the
+       clear point to 0
+   * - 0x14
+     - ``ERR_COUNT``
+     - RO
+     - 0
+     - bits 15:0 rejected descriptors since the last core reset, wrapping
+   * - 0x18
+     - ``UNIT_COUNT``
+     - RO
+     - 0
+     - bits 15:0 units whose last ``rec_`` beat has left since the last
+       core reset, rejected units included, wrapping
+
+``ERR_COUNT`` and ``UNIT_COUNT`` are counted in the core domain and reach
+the register file through Gray-coded synchronizers, so a read reflects the
+core count of about three ``cfg_clk`` cycles earlier. ``ERR_FLAG`` follows
+the synchronized count.
+
+Settings transfer
+~~~~~~~~~~~~~~~~~
+
+``CONTROL`` and ``DEADZONE`` live in the register file. The core keeps its
+own copy, which the register file sends over a request-acknowledge
+handshake with two-stage synchronizers in both directions. A transfer is
+started when either register is written, after a register reset, and when
+the core reports that its copy is invalid, which it does from a core reset
+until a transfer completes. A write during a transfer starts another one
+when the first completes. ``STATUS.SETTINGS_BUSY`` is high from the write
+until the core holds the value; a unit accepted after that point uses the
+new value. A transfer takes at most 6 ``cfg_clk`` cycles plus 4
+``core_clk`` cycles.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum assertion
+     - clears
+     - keeps
+   * - ``core_rst_n``
+     - 8 ``core_clk`` cycles
+     - descriptor queue, held unit, sample memory ownership, both engines,
+       all buffers' state, output valids, the core's settings copy,
+       ``ERR_COUNT``, ``UNIT_COUNT``
+     - register file contents, pass-through path, memory contents (which are
+       not read again before being written)
+   * - ``cfg_rst_n``
+     - 8 ``cfg_clk`` cycles
+     - every register to its reset value, the register port
+     - everything in the core domain; the core then receives the reset
+       values of ``CONTROL`` and ``DEADZONE`` by a settings transfer
+       between units
+
+Each reset is asserted asynchronously at its port and reaches its flops
+through a two-stage synchronizer of its own clock, so it takes effect
+within three cycles of its clock and ends within three cycles of release.
+Both resets may be asserted in any order and may overlap. While
+``core_rst_n`` is asserted, ``desc_ready``, ``smp_ready``, ``coef_valid``
+and ``rec_valid`` are low and beats offered on ``desc_*`` and ``smp_*``
+are not taken. After the core reset ends, ``smp_ready`` can rise once a
+descriptor has been accepted, and ``desc_ready`` rises once the core holds
+the settings. A unit in flight at a core reset is lost, with no output;
+the encoder sends it again. A register request that is waiting at a
+register reset is not acknowledged and must be issued again after the
+reset ends. A core reset alone does not change register contents; a
+register reset alone leaves units in flight untouched, and they finish
+with the settings that they were accepted with.
+
+Scan
+----
+
+In scan shift mode (``scan_en`` = 1, both clocks at 10 ns) each chain
+shifts one bit per rising edge of its clock, from ``scan_in[i]`` to
+``scan_out[i]``. Chain 0 holds every flop of the ``cfg_clk`` domain and
+chains 1 to 23 those of the ``core_clk`` domain, at most 500 flops a chain.
+Chain lengths and the inversion at each chain output are given in the
+hand-off notes. ``scan_en`` must be 0 in functional operation. Until the
+chains are stitched, ``scan_out`` is tied low.
