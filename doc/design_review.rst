@@ -1,0 +1,131 @@
+Design review
+=============
+
+The plan of the slice was reviewed before design work by working concrete
+cases through it: area and pin counts against the floorplan, timing budgets
+across boundaries and corners, clock and power plans, and the design's own
+hazards. A second round of cases was worked through the plan and the
+requirements later. Each finding below was fixed in the plan, and each
+serious one has a test or run that covers it. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 27 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A 16 x 16 stream left no cycle for the turn from the row pass to the
+       column pass. The last row lands about 6 cycles after the last MAC,
+       and a whole buffer could not be read while written, so each side took
+       about 1,030 cycles against the limit of 1,024.
+     - serious
+     - Ownership is per bank, and each buffer splits its lines between its
+       two banks, so the next pass reads the first bank while the last
+       results drain into the second. The same holds for Y.
+     - bench run ``test=workload``, ``FIGURE fwd_cycles_16x16``, held to
+       1,024 by the limits
+   * - 2
+     - The latency bound was applied to queued 4 x 4 units. Back-to-back
+       4 x 4 units, or one behind a 16 x 16 unit, exceed 120 cycles.
+     - serious
+     - The bound is the closed loop: a 4 x 4 unit that enters an idle slice.
+       The specification gives the queued worst case separately.
+     - bench run ``test=latency`` (closed loop), ``FIGURE latency_4x4``, held
+       to 120 by the limits
+   * - 3
+     - DCT-VIII derived the wrong way in the inverse engine. A DC-only
+       4-point input gave 55, 84, 74, 29 instead of 84, 74, 55, 29, because
+       reversing inputs and negating odd outputs is right only forward.
+     - serious
+     - Forward lanes read reversed columns and negate odd outputs' products;
+       inverse lanes read column ``N-1-n`` and negate odd inputs' products.
+     - model test of both directions against the standard's DCT-VIII tables
+       at 4 to 32 points; bench run ``test=splits``
+   * - 4
+     - Pass-through gated by its own valid. A lone beat either repeated on
+       ``pt_out_`` or never left.
+     - serious
+     - Valid flops clocked every cycle. Only each stage's data flops are
+       gated, by the valid entering that stage. No reset.
+     - bench run ``test=passthru``, with lone beats, gaps, back-to-back beats
+       and a core reset
+   * - 5
+     - A synchronous reset cannot reach flops behind a closed clock gate, so
+       register groups kept their power-up value and a gated valid could
+       stay high after reset.
+     - serious
+     - Every clock gate is enabled while its domain's synchronized reset is
+       asserted. The minimum reset length covers the synchronizer, the gate
+       latch and one edge.
+     - four-state simulation of every reset; gate-level bench from an
+       all-ones start; ``test=regs`` after a register reset alone
+   * - 6
+     - ``desc_ready`` and ``smp_ready`` had no output budget, and a
+       combinational ready would have had no bound.
+     - serious
+     - Both readies come from flops and carry a 380 ps output budget in
+       ``func``.
+     - sign-off checks sdc and constrained, and the early run in CI
+   * - 7
+     - A rejected descriptor gave no output and left its sample beats
+       undefined, so the encoder could stall, or every later unit could
+       shift.
+     - moderate
+     - Sample beats are drained by the size code, none for a reuse. One beat
+       with tag, ``_last`` and ``_error`` leaves on each output. A sticky
+       flag and a counter record it.
+     - bench run ``test=illegal``, every legality code followed by legal
+       units checked bit-exact
+   * - 8
+     - Back-to-back 32 x 32 units overwrote the prediction before
+       reconstruction read it.
+     - moderate
+     - ``u_seq`` takes sample beats only into free slots of both sample
+       memories, and the interface states the 32 x 32 rate.
+     - bench run ``test=big``
+   * - 9
+     - ``core_clk`` was placed twice on the south edge.
+     - minor
+     - ``core_clk`` is at the middle of the south edge.
+     - floorplan check in CI
+   * - 10
+     - The DCT-VIII sign was applied after rounding. An odd forward output
+       whose sum is exactly ``+2^(s-1)`` rounded to 1 and was then negated
+       to -1, where the true DCT-VIII output is 0. Negated levels on the way
+       out of X would also reach ``coef_`` and the dequantizer with the wrong
+       sign, and ``-32768`` read from Y has no 16-bit negative.
+     - serious
+     - The sign is applied to each product in the lane, before accumulation
+       and rounding. No stored value is ever negated.
+     - model tests of rounding ties against direct products with the
+       standard's DCT-VIII tables; bench run ``test=splits``
+   * - 11
+     - A queued reuse could read prediction that a later new unit had
+       already overwritten: new 32 x 32 unit, a reuse of it, and another new
+       32 x 32 unit, queued together.
+     - serious
+     - A unit's slots are released only after a later legal new unit has
+       been accepted and every queued or running reuse of it has finished.
+     - bench runs ``test=big`` and ``test=mix`` (descriptors queued ahead)
+   * - 12
+     - The plan did not say which blocks get the parity adjustment. Adjusting
+       only flagged units misleads the decoder on intra units with the flag
+       clear; adjusting every block alters inter and split blocks.
+     - serious
+     - Every unsplit intra unit of eligible size is adjusted, flag set or
+       clear, when ``CONTROL.IMPLICIT_EN`` says the stream uses implicit
+       selection. No other block is.
+     - bench run ``test=implicit``; model parity tests
+   * - 13
+     - A core reset alone returned the core's settings to defaults while
+       the registers kept programmed values, and nothing sent them again.
+     - serious
+     - The core reports an invalid copy from its reset until a transfer
+       completes. The register file then sends every setting again, and
+       ``desc_ready`` stays low until the core holds them. A register reset
+       alone also sends the reset values.
+     - bench runs ``test=resets`` and ``test=reset_sweep``
