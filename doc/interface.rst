@@ -325,9 +325,8 @@ A descriptor is illegal, and is rejected, if any of these holds:
    * - 4
      - ``desc_implicit`` is set together with a split
    * - 5
-     - ``desc_implicit`` is set on a unit that is not eligible for implicit
-       selection (see the arithmetic description), or ``desc_intra`` is
-       clear, or ``CONTROL.IMPLICIT_EN`` is clear
+     - ``desc_implicit`` is set and the unit has a side of 32, or
+       ``desc_intra`` is clear, or ``CONTROL.IMPLICIT_EN`` is clear
    * - 6
      - ``desc_reuse`` is set and no unit is held
    * - 7

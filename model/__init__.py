@@ -1,0 +1,1 @@
+# TQR slice reference model package

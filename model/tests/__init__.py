@@ -1,0 +1,1 @@
+# TQR reference model tests
