@@ -406,9 +406,10 @@ A request starts when ``cfg_req`` rises and holds ``cfg_write``,
 ``cfg_req`` high. The requester must drop ``cfg_req`` in the cycle after
 ``cfg_ack``, and may raise it again one cycle later. A read returns the
 register in ``cfg_rdata`` during the ``cfg_ack`` cycle; the write takes
-effect at the same edge. While ``cfg_rst_n`` is asserted, and for three
-``cfg_clk`` cycles after it is released, ``cfg_ack`` stays low and a
-request waits. Addresses that no register uses read as zero and ignore
+effect at the same edge, and ``cfg_rdata`` stays zero in a write's
+``cfg_ack`` cycle. From the third ``cfg_clk`` edge after ``cfg_rst_n`` is
+asserted until three cycles after it is released, ``cfg_ack`` stays low and
+a request waits. Addresses that no register uses read as zero and ignore
 writes, and are acknowledged as usual. ``cfg_addr[1:0]`` is ignored.
 
 .. list-table::
@@ -441,7 +442,7 @@ writes, and are acknowledged as usual. ``cfg_addr[1:0]`` is ignored.
    * - 0x0C
      - ``STATUS``
      - RO
-     - 0x00000000
+     - see below
      - bit 0 ``SETTINGS_BUSY``: a settings transfer to the core is under
        way. Bit 1 ``CORE_READY``: the core holds the current settings.
        Bit 2 ``ERR_FLAG``, as below
@@ -463,6 +464,15 @@ writes, and are acknowledged as usual. ``cfg_addr[1:0]`` is ignored.
      - 0
      - bits 15:0 units whose last ``rec_`` beat has left since the last
        core reset, rejected units included, wrapping
+
+``STATUS`` reads 0x00000001 right after a register reset, because the
+reset values are then being sent to the core, and 0x00000002 once the core
+holds them. ``ERR_FLAG`` compares two values that live in different
+domains, so a reset of either domain alone can leave it set: after a core
+reset the count returns to 0 while the clear point keeps its value, and
+after a register reset the clear point returns to 0 while the count keeps
+its value. Write 1 to ``ERR_FLAG`` after a reset to start from a clear
+flag.
 
 ``ERR_COUNT`` and ``UNIT_COUNT`` are counted in the core domain and reach
 the register file through Gray-coded synchronizers, so a read reflects the

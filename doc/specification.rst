@@ -349,6 +349,16 @@ interface description. Its request and data go from ``cfg_clk`` to
 through a two-stage synchronizer, and the data is held stable while the
 request is high. The two status counters cross as Gray codes.
 
+The transfer is a four-phase handshake, and either reset can fall in any of
+its phases. A core reset before the core has seen the request only delays
+the capture until the reset ends. A core reset after the capture leaves the
+core's copy invalid, and the register file, which reads the invalid flag,
+sends the settings again. A register reset drops the request but leaves the
+transfer copy unchanged, so the core captures the old copy or nothing, and
+the register file sends the reset values once the acknowledge is low. This
+holds because a register reset lasts longer than the three core cycles in
+which an aborted request can still be captured.
+
 Clock gates stand in front of each engine, the quantizer, the dequantizer,
 the reconstruction stage, each pass-through data stage, and the register
 groups. Their enables are the units' busy states, computed one cycle ahead
