@@ -520,7 +520,11 @@ Resets
 Each reset is asserted asynchronously at its port and reaches its flops
 through a two-stage synchronizer of its own clock, so it takes effect
 within three cycles of its clock and ends within three cycles of release.
-Both resets may be asserted in any order and may overlap. While
+Both resets may be asserted in any order and may overlap. At power-up
+both must be asserted, and ``core_rst_n`` must stay asserted until at least
+four ``cfg_clk`` cycles after ``cfg_rst_n`` was asserted, so that the
+register file is in reset before the core first looks at the settings
+transfer; otherwise the core can take an unreset settings copy. While
 ``core_rst_n`` is asserted, ``desc_ready``, ``smp_ready``, ``coef_valid``
 and ``rec_valid`` are low and beats offered on ``desc_*`` and ``smp_*``
 are not taken. After the core reset ends, ``smp_ready`` can rise once a

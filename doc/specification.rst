@@ -113,11 +113,15 @@ the first bank while the producer still fills the second.
    * - Y
      - first-pass output ``u[r][k]``
      - ``u[4j..4j+3][k]``
-     - ``k >= w/2``
-     - ``(k mod w/2) * h/4 + j``
+     - ``k >= s``
+     - ``(k mod s) * h/4 + j`` in the first bank, ``(k - s) * h/4 + j``
+       in the second
 
 Here ``r`` is a region row, ``k`` a horizontal frequency, and ``m`` a
-vertical frequency. In the two sample memories a unit occupies ``W*H/4``
+vertical frequency. Y splits at ``s = 12`` for a region 16 wide and at
+``s = w/2`` otherwise, because the first pass's results reach Y two cycles
+later than the row pass's reach A or B (they come through ``u_dequant``),
+and a split at 8 would make the second pass wait two cycles at every turn. In the two sample memories a unit occupies ``W*H/4``
 words from its slot base, word ``y*W/4 + x/4`` holding samples ``x`` to
 ``x+3`` of row ``y``. Residuals are 11-bit signed values and predictions
 10-bit unsigned values, each in a 16-bit field.
@@ -197,8 +201,12 @@ the group's last operand, together with the destination fields that the
 operand carried. The write-back register adds one more cycle before the
 bank write, so the last write of a pass lands 6 cycles after its last
 operand. ``u_dequant`` adds two stages in front of the inverse engine in
-the first pass, and ``u_quant`` three stages behind the forward engine in
-the column pass.
+both inverse passes (the second pass goes through it with scale 1), and
+``u_quant`` four stages behind the forward engine in the column pass. The
+quantizer's scale for a block whose area is an odd power of two is the
+product of the quantization scale and 181, a 22-bit value, so each of its
+two multipliers is 15 x 22 bits, split into two 15 x 11 halves over two
+stages.
 
 Bank ownership and the schedule
 -------------------------------
@@ -226,8 +234,10 @@ the operand stream.
    * - column
      - the row pass has issued its last operand and X is free
    * - first
-     - the inverse engine has issued the last operand of its previous pass
-       and Y is free; its reads then wait for each bank of X to be full
+     - the inverse engine has issued the last operand of its previous pass,
+       the unit's row pass has started (so that its prediction is written
+       before ``u_recon`` reads it), and Y is free; its reads then wait for
+       each bank of X to be full
    * - second
      - the first pass has issued its last operand, and ``u_recon`` has room
        for the group's results
@@ -237,7 +247,10 @@ and rows ``h/2..h-1`` from the second. For ``h`` of 16 or 32 the row pass's
 last write to the second bank lands 6 cycles after its last operand, before
 the column pass first reads that bank ``h/2`` = 8 or 16 cycles after its
 start, so the turn costs no cycle. The same holds for the turn from the
-first to the second pass in Y. For ``h`` of 4 and 8 the issue stage waits a
+first to the second pass in Y with its split at column 12. Only the first
+pass may claim Y in the same cycle as the second pass's last read of it;
+every other claim waits one cycle for the registered bank state, which
+costs no cycle in a stream. For ``h`` of 4 and 8 the issue stage waits a
 few cycles at the turn.
 
 The nonzero count of a block is final one cycle after its last level is
@@ -319,9 +332,11 @@ takes 0, 4 or 8 inverse residuals from its residual queue, and emits the
 clipped sum, or the prediction alone outside the region. The second pass
 delivers residuals in the region's raster order, four at a time, so the
 queue holds 16 groups of four and its free space gates the second pass's
-issue stage. A unit whose region is the whole unit never waits on the
-prediction port, because it needs at most two prediction words in every
-four cycles.
+issue stage. ``u_recon`` reads one prediction word a cycle, so ``rec_``
+beats leave at most one in two cycles. A unit whose region is the whole
+unit never waits on the prediction port, because it needs at most two
+prediction words in every four cycles. The last ``rec_`` beat leaves 4
+cycles after the last residual group arrives.
 
 Rejected descriptors
 --------------------
@@ -361,8 +376,9 @@ which an aborted request can still be captured.
 
 Clock gates stand in front of each engine, the quantizer, the dequantizer,
 the reconstruction stage, each pass-through data stage, and the register
-groups. Their enables are the units' busy states, computed one cycle ahead
-by ``u_seq``.
+groups. Each unit computes its own enables from its local valid and state
+flops, one cycle ahead of the registers that they load, and holds them high
+during reset.
 
 Full scan uses the kit's SDFH flops, swapped in after the floorplan and
 stitched by location after the first global placement. Chain 0 holds the
