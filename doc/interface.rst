@@ -241,9 +241,9 @@ Ports
      - both
      - scan chain outputs
 
-Every output is driven by a flop, and every input goes to a flop before
-it meets logic, except ``pt_in_*``, which goes straight to the first
-pass-through stage. The sink of ``coef_*`` and the sink of ``rec_*`` have no
+Every output is driven by a flop. Every input reaches its first flop
+through at most a handshake qualifier, an enable or the register address
+decode, and ``pt_in_*`` goes straight to the first pass-through stage. The sink of ``coef_*`` and the sink of ``rec_*`` have no
 ready: each must take one beat in every cycle in which its valid is high.
 This is an integration rule of the slice. While ``coef_valid`` is low,
 ``coef_data``, ``coef_last``, ``coef_error`` and ``coef_tag`` are zero, and

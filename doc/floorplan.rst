@@ -1,0 +1,314 @@
+Floorplan
+=========
+
+The slice is one flat block in a square core. The two engines sit west and
+east of a central channel, and the eight transpose banks stand in two columns
+on either side of that channel with their pins facing into it, so that the
+permutation network in the channel reaches all 512 bits of read data over a
+short distance. The two sample memories sit in opposite corners, close to the
+units that write and read them. A band along the north edge carries the
+reference-sample bus from the west edge to the east edge, clear of the
+channel.
+
+.. code-block:: text
+
+      north: desc_, smp_ pins (middle 70% of the edge)
+    +-------------------------------------------------------------+
+    | pt_in_ stage 1 |     pass-through band, 15.12 um    | stage 2 pt_out_
+    |                 u_input, u_seq                              |
+    | [resid MY]       [F0 MY] |           | [I0 R0]               |
+    |                  [F1 MY] |  channel  | [I1 R0]               |
+    |  forward engine  [F2 MY] | u_network | [I2 R0] inverse engine|
+    |  u_quant         [F3 MY] |   24 um   | [I3 R0]   u_dequant   |
+    |  u_regs                                  u_recon  [pred R0]  |
+    +-------------------------------------------------------------+
+      south: scan_, cfg_, cfg_clk, resets | core_clk, coef_ | rec_
+
+The scripts in ``flow/`` build this floorplan on the synthesized netlist.
+They find every macro, port and register by query, so the same scripts serve
+every netlist of the design. The figures below come from the first
+synthesis, which read 34,214 instances, unless they name the second
+netlist (33,540 instances).
+
+Outline
+-------
+
+The core is square and holds the cells and macros of the synthesized netlist
+at 46% utilization. The floorplan step reads 4,878 um² of cells and
+4,294 um² of macros, 9,172 um² in all, which gives a core of 19,895 um².
+Rows are 0.27 um high and sites 0.054 um wide, so the core comes out as
+141.16 um by 140.94 um, square to within one row. A margin of 2.16 um
+(8 rows, 45 M4 tracks) on every side holds the pins, so the die is
+145.5 um square. The outline is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells at the floorplan
+     - 4,878 um²
+   * - macros (2 of 16.72 x 42.0 um, 8 of 16.72 x 21.6 um)
+     - 4,294 um²
+   * - utilization at the floorplan
+     - 46%
+   * - core
+     - 141.16 x 140.94 um
+   * - die
+     - 145.5 x 145.5 um
+
+The scan swap, the port buffers, the clock tree and repair add area after
+the floorplan. The floorplan check accepts a placed utilization from 44% to
+60%, so that it finds both an outline that was sized from a stale netlist
+and a netlist that has outgrown its outline.
+
+Macros
+------
+
+Every macro is placed by the flow at a position computed from the core,
+and then fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - orientation
+     - place
+   * - ``u_resid_mem/u_macro``
+     - MY, pins east
+     - against the west edge of the core, with its top one halo below the
+       north band
+   * - ``u_fwd_bank0..3/u_macro``
+     - MY, pins east
+     - a column whose east side is 12 um west of the core's centre line,
+       bank 0 at the top
+   * - ``u_inv_bank0..3/u_macro``
+     - R0, pins west
+     - a column whose west side is 12 um east of the centre line, bank 0 at
+       the top
+   * - ``u_pred_mem/u_macro``
+     - R0, pins west
+     - in the south-east corner, against the east and south edges of the core
+
+The two bank columns are centred vertically between the south edge and the
+north band. Each bank stands 2.16 um above the next, because the router
+cannot reach the lowest pin of a bank that sits on another (abutted banks
+left one M4 spacing fault at each of the six joints). Every macro bottom
+lies on a 2.16 um grid, which is a whole number of rows (0.27 um) and of M4
+tracks (0.048 um), so the M4 pins of every bank and memory lie on M4 tracks
+in both orientations. Macro sides lie on the site grid. Rows are cut 2.16 um
+around every macro. This halo, a placement blockage too, keeps cells off the
+pin edges, where the router needs room to reach 138 pins in 21.6 um, and it
+leaves every row piece between two macros at least 14 um long, so that each
+piece gets a tap cell.
+
+Central channel
+---------------
+
+The channel between the bank columns is 24 um wide. The busiest horizontal
+cut through it is its middle, which is crossed by the read buses of the
+four upper banks (256 wires), the three write buses that run the height of
+the columns (one of 64 bits for the forward banks and two for buffers X and
+Y), and the addresses and enables of the upper banks (36 wires), about 480
+wires in all. M3, M5 and M7 give 61 vertical tracks per micron once the
+supply straps are taken out, so 24 um carries these wires on a third of its
+tracks. The rest is left to the network's own wiring and to the engine
+operand paths, which cross the banks on M6 and turn down into the channel.
+
+North band
+----------
+
+The 257 pass-through wires run east along the top of the core on M4 and M6.
+These two layers give 20.8 and 13.7 tracks per micron (M6 less its supply
+straps), and the wires are planned to take half of the tracks, so the band
+is 257 / (0.5 x 34.5) = 14.9 um high, rounded up to 56 rows (15.12 um). No
+macro stands in the band. The first pass-through stage is placed at the
+west edge and the second at the east edge, each next to its pins, so the
+bus crosses the block once, in the band, and never enters the channel.
+
+Pins
+----
+
+Pins are placed by the flow in groups, evenly over a span of their edge.
+Pins on the north and south edges alternate between M5 and M7, and pins on
+the west and east edges between M4 and M6. The flow writes the pin order,
+with each pin's edge, layer and place, to ``tqr_pin_order.csv`` in its
+results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - span
+     - ports, in order
+     - pins
+     - pitch
+   * - north
+     - middle 70% of the edge
+     - ``desc_*``, ``smp_valid``, ``smp_ready``, then each sample's
+       ``smp_orig`` bits beside its ``smp_pred`` bits
+     - 190
+     - 0.54 um
+   * - south, west third
+     - from the corner to 3 um short of the third
+     - ``scan_en``, ``scan_in[i]`` beside ``scan_out[i]``, ``cfg_rst_n``,
+       ``cfg_*``, ``core_rst_n``, and ``cfg_clk`` at the end
+     - 127
+     - 0.36 um
+   * - south, middle third
+     - the third, with ``core_clk`` at the centre
+     - ``coef_*``, half on each side of ``core_clk``
+     - 76
+     - 0.63 um
+   * - south, east third
+     - from the third to the prediction memory's halo
+     - ``rec_*``
+     - 91
+     - 0.28 um
+   * - west
+     - the north band
+     - ``pt_in_valid``, then ``pt_in_data`` from bit 255 down
+     - 257
+     - 0.059 um
+   * - east
+     - the north band
+     - ``pt_out_*`` in the same order, each at the height of its input
+     - 257
+     - 0.059 um
+
+The reconstruction pins stop short of the prediction memory, because no
+register could stand within 15 um of a pin under that macro.
+
+Port registers
+--------------
+
+Every register that a port reaches through buffers or inverters alone is a
+port register. Before global placement the flow places each of them at the
+free place nearest to the point where its pin meets the core, and fixes it
+there for the rest of the flow, so that repair and legalization place the
+other cells around it. Registers of pins near a corner of the core go
+first, because they have rows on fewer sides. On the second netlist the
+farthest of the 901 port registers lies 10.6 um from its pin in the routed
+layout, against the limit of 15 um. The register port's address, data,
+write and request inputs and the two input valids meet logic before their
+first register, so they have no port register of their own.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - pitch of each net
+     - use
+   * - M1, M2
+     - east-west
+     - 0.018 um
+     - 0.54 um
+     - rails on the row edges
+   * - M5
+     - north-south
+     - 0.12 um
+     - 2.7 um
+     - straps over the whole core, macros included, joined to the M2 rails
+       and to the macros' M4 supply pins
+   * - M6
+     - east-west
+     - 0.16 um
+     - 2.7 um
+     - straps
+   * - M7
+     - north-south
+     - 0.288 um
+     - 5.4 um
+     - straps under the M9 straps, which join M6 to M8, because both run
+       east-west
+   * - M8
+     - east-west
+     - 1.6 um
+     - 5.4 um
+     - mesh
+   * - M9
+     - north-south
+     - 1.6 um
+     - 5.4 um
+     - mesh, and the block's supply pins
+
+The static drop may take 3% of the 0.63 V supply, 18.9 mV, on each rail.
+The block's own grid is sized to stay near 2% when every M9 strap is fed,
+which leaves about 1% for the chip's grid above the block, since the two
+drops add. The drop is set in the dense clusters of the engines, where the
+current of many cells runs along the 0.018 um rails and up the via stacks
+from M2 to M5, so the M5 pitch sets most of it. At a 5.4 um M5 pitch the
+first layout dropped 3.4%. At 2.7 um, with the pitches above, the estimate
+at placement is 1.9% (119 mW at the default switching activity, sources
+every 10.8 um along each M9 strap) and the flow's final report reads 1.5%.
+These straps take about 11% of the M5 tracks, 17% of M6 and 13% of M7.
+The memories count 30 mW in this estimate, from their typical Liberty
+views, against the 28 mW of the specification (2.5 mW for each 128x64 bank
+and 4 mW for each 256x64 memory), so the figures are estimates.
+
+The vias between M6 and M7 are cut at a pitch of 0.078 um and those between
+M8 and M9 at 0.114 um, because the grid generator's default pitches break
+the cut spacing rules of the kit. On the routed layout the kit's deck finds
+no fault on M5 to M9 and their vias beyond those that stock blocks also
+show (via arrays under wide straps, and short parallel runs on M5). Signals
+use M2 to M7, and M8 and M9 carry the grid alone.
+
+Scan chains
+-----------
+
+Every flop is swapped for the kit's scan flop (SDFH) of the same drive and
+threshold voltage after the floorplan, with its scan enable on ``scan_en``.
+After a first global placement the flops are ordered along 5 um wide strips
+of the core, up one strip and down the next, and the order is cut into
+chains. Chain 0 holds the 187 flops of the ``cfg_clk`` domain, and chains
+1 to 23 share the 6,725 flops of the ``core_clk`` domain, 293 each at most,
+so each chain stays in one clock domain and under the limit of 500 flops.
+No chain ends on the first stage of a synchronizer. The flow writes the
+chains, flop by flop, to ``tqr_scan_chains.tsv`` in its results.
+
+The SDFH has only an inverted output (QN), and each flop's scan input is
+the QN of the one before it, so every stage inverts. In shift, a bit that
+enters ``scan_in[i]`` lands inverted in every second flop of the chain, and
+leaves on ``scan_out[i]`` inverted once for each flop of the chain.
+
+Clock tree
+----------
+
+The ``core_clk`` pin sits at the middle of the south edge. Its wire runs up
+the channel to the root buffer near the centre of the core, and the first
+branches stand in the channel too, so the tree is balanced about the
+centre. The tree is built of SLVT buffers, which shorten the insertion
+delay and so the part of it that the 5% derate takes. Clock wires are
+estimated on M5, which has a third of the platform's average clock wire
+resistance.
+
+The memories' clock pins are taken off the clock net before the tree is
+built, and each is then joined to the register leaf nearest to it, so that
+the memories are clocked with the registers around them. On the first
+netlist the clock reaches the port registers 215 ps after the pin at the
+slow corner and 133 ps after it at the fast corner, and every port register
+lies within 13 ps of their mean at both corners.
+
+Checking a layout
+-----------------
+
+``flow/check_floorplan.py`` holds a placed or routed DEF to the targets on
+this page: a square core, a utilization from 44% to 60%, the macros'
+places, orientations, grid and tracks, no cell in a macro halo once the
+cells are legalized, every pin on its edge, span and layer, every port
+register within 15 um of its pin, 24 chains of at most 500 flops in one
+clock domain each, and no signal above M7. It prints one line for each
+item and exits with 1 if any fails.
+
+.. code-block:: text
+
+   python3 flow/check_floorplan.py build/flow/results/asap7/tqr/base/3_place.def
+
+``tests/cases/floorplan_faults.py`` makes two faulty copies of a DEF (a
+forward bank turned to R0, and ``pt_in_data[0]`` moved to the south edge)
+and passes only if the check fails on each of them.

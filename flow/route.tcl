@@ -1,0 +1,5 @@
+# Routing settings
+
+# Keep signals on M2 to M7 and clocks on M4 to M7; M8 and M9 carry the supply mesh only
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25

@@ -1,0 +1,55 @@
+# Layout settings by stage
+
+LAYOUT_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# floorplan
+export CORE_UTILIZATION = 46
+export CORE_ASPECT_RATIO = 1
+export CORE_MARGIN = 2.16
+export FOOTPRINT_TCL = $(LAYOUT_SCRIPTS)/pins.tcl
+export POST_FLOORPLAN_TCL = $(LAYOUT_SCRIPTS)/scan_swap.tcl
+
+# plan figures shared by the scripts and the floorplan check
+export TQR_CHANNEL_WIDTH = 24.0
+export TQR_BAND_HEIGHT = 15.12
+export TQR_MACRO_HALO = 2.16
+export TQR_PORT_REGISTER_REACH = 15.0
+export TQR_UTILIZATION_CEILING = 60
+export TQR_SCAN_CHAINS = 24
+export TQR_SCAN_CHAIN_LIMIT = 500
+
+# macros and taps
+export MACRO_PLACEMENT_TCL = $(LAYOUT_SCRIPTS)/macros.tcl
+export MACRO_ROWS_HALO_X = $(TQR_MACRO_HALO)
+export MACRO_ROWS_HALO_Y = $(TQR_MACRO_HALO)
+
+# power grid
+export PDN_TCL = $(LAYOUT_SCRIPTS)/pdn.tcl
+
+# scan stitching after a first placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_SCRIPTS)/scan_stitch.tcl
+
+# placement
+export PRE_GLOBAL_PLACE_TCL = $(LAYOUT_SCRIPTS)/place.tcl
+export PLACE_DENSITY_LB_ADDON = 0.20
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# clock tree
+export PRE_CTS_TCL = $(LAYOUT_SCRIPTS)/cts.tcl
+export POST_CTS_TCL = $(LAYOUT_SCRIPTS)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Build the tree of SLVT buffers, which shortens the insertion delay and so the part of it that the 5% derate takes
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+
+# in ps, the kit's time unit
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/route.tcl
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(LAYOUT_SCRIPTS)/final.tcl
