@@ -1,0 +1,263 @@
+Own sign-off checks
+===================
+
+The sign-off run judges the slice's timing, layout, netlists and bench. Four
+short checks of the project cover the targets that it does not measure: a
+four-state simulation of the resets, a scan shift through every chain, the
+share of SLVT cells, and the clock tree's slew and port-register skew at each
+corner and mode. Each check prints its progress, ends with a line that holds
+``PASS`` or ``FAIL``, and exits with one of these codes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - exit
+     - meaning
+   * - 0
+     - the check ran and every figure is within its limit
+   * - 1
+     - the check ran and found a miss
+   * - 2
+     - the check could not run (a missing file, an unreadable netlist or
+       report, a simulator that stopped before the bench began, a crash or a
+       time-out)
+
+Exit 2 is a failure like exit 1. Every check is also run on a deliberately
+bad input, and its make target passes only when the check exits with 1 there
+and names the planted fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - make target
+     - runs
+     - needs
+   * - ``xcheck-rtl``
+     - four-state reset check
+     - the RTL of ``design.json``
+   * - ``xcheck-synth``
+     - four-state reset check
+     - the synthesized netlist
+   * - ``xcheck-final``
+     - four-state reset check
+     - the final netlist
+   * - ``xcheck-bad``
+     - four-state reset check, expecting a miss
+     - the RTL
+   * - ``scan-shift``
+     - scan shift simulation
+     - the final netlist
+   * - ``scan-shift-tiny``, ``scan-shift-bad``
+     - scan shift simulation on the hand-made netlists, the second
+       expecting a miss
+     - nothing built
+   * - ``vt-share``
+     - SLVT share
+     - the final DEF
+   * - ``vt-share-bad``
+     - SLVT share, expecting a miss
+     - nothing built
+   * - ``clock-tree``
+     - clock tree figures
+     - the final DEF and SPEF
+   * - ``clock-tree-bad``
+     - clock tree figures under a slew limit that no tree meets, expecting
+       a miss
+     - the final DEF and SPEF
+   * - ``own-checks-bad``
+     - every bad input that needs no layout
+     - the RTL
+   * - ``own-checks``
+     - every check on the final layout
+     - the whole flow
+
+The simulator command of the first two checks is in ``tools/check_sim.sh``.
+Work files go to ``build/checks/``.
+
+Four-state reset check
+----------------------
+
+The bench ``tests/xcheck/tqr_xcheck_tb.sv`` starts the slice with every flop,
+latch and memory word unknown, runs ``core_clk`` at 943 ps and ``cfg_clk`` at
+4 ns with an offset of 1,237 ps, and holds every input at its idle value. It
+then goes through these phases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - phase
+     - stimulus
+   * - start from X
+     - both resets asserted at time 0, each released after its minimum
+       length (8 cycles of its own clock), then one pass-through beat
+   * - traffic
+     - a write of ``DEADZONE``, one 4 x 4 unit until its last ``coef_`` and
+       ``rec_`` beats, then reads of ``STATUS``, ``ERR_COUNT`` and
+       ``UNIT_COUNT``
+   * - core reset alone
+     - ``core_rst_n`` for 8 cycles while a unit is being taken, then a new
+       unit to its end and the three reads
+   * - register reset alone
+     - ``cfg_rst_n`` for 8 cycles while a write waits for its acknowledge,
+       then the reads and a new unit
+   * - both together
+     - both resets asserted at the same instant during a unit and a
+       request, each released after its minimum length, then a unit and
+       the reads
+   * - core reset inside a register reset
+     - ``core_rst_n`` asserted one ``cfg_clk`` cycle after ``cfg_rst_n``,
+       so that it ends first, then a unit and the reads
+
+From 4 cycles after the first release of its domain's reset, the bench
+samples these outputs in the middle of every cycle of their clock and
+counts every sample that holds X or Z.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - clock
+     - outputs
+   * - ``core_clk``
+     - ``desc_ready``, ``smp_ready``, ``coef_valid``, ``coef_last``,
+       ``coef_error``, ``coef_data``, ``coef_tag``, ``rec_valid``,
+       ``rec_last``, ``rec_error``, ``rec_data``, ``rec_tag``, and
+       ``pt_out_valid`` and ``pt_out_data`` from 3 cycles after the first
+       pass-through beat
+   * - ``cfg_clk``
+     - ``cfg_ack``, ``cfg_rdata``
+
+``scan_out`` is not checked, because in a stitched netlist it shows the last
+flop of each chain, which can be a flop without reset. The check fails on any
+unknown sample, on an assertion of the RTL that fails, and when a unit does
+not leave the slice within 2,000 cycles.
+
+The check runs on the RTL of ``design.json`` with the models in
+``tb/models``, and on a netlist with the kit's cell models. The models are
+copied at run time into the work folder, once for each threshold flavour
+(``_L``, ``_R`` and ``_SL``), and run without their specify blocks. Fill, tap
+and decap cells get empty modules. The memories keep the models of
+``tb/models``.
+
+To run it by hand, use::
+
+    python3 tests/xcheck/run_xcheck.py --simulator tools/check_sim.sh
+    python3 tests/xcheck/run_xcheck.py --simulator tools/check_sim.sh --netlist build/synth/tqr.v
+
+The bad input is a copy of ``rtl/tqr_regs_core.sv`` without the reset of the
+unit counter. Its value then stays unknown and shows in ``cfg_rdata`` when
+``UNIT_COUNT`` is read.
+
+Scan shift simulation
+---------------------
+
+``tests/scan/scan_shift.py`` reads the flat Verilog netlist and traces each
+chain back from ``scan_out[i]`` to ``scan_in[i]``, with ``i`` from 0 to 23.
+Between two stages it accepts only buffers and inverters, and each scan flop
+adds one inversion because SDFH has only ``QN``. The tracer also holds the
+chains to the scan plan of the interface description, and reports a miss
+where one of these does not hold:
+
+* chain 0 is clocked by ``cfg_clk`` alone and chains 1 to 23 by
+  ``core_clk`` alone, traced through buffers, inverters and clock gates,
+  without inversion,
+* the scan enable of every stage is ``scan_en``,
+* every chain holds at least one flop and at most 500,
+* every flop of the netlist is on a chain.
+
+The script writes the chains, with their lengths, output inversion and the
+inversion from each stage to the output, to ``build/checks/scan/chains.txt``.
+That file gives the figures of the hand-off notes.
+
+It then builds a random bit stream for each chain (seed 1), ``2 L + 32``
+cycles long for the longest chain ``L``, and the stream that each chain must
+give back: the bit that entered ``L - 1`` edges earlier, inverted where the
+chain inverts. The bench ``tests/scan/tqr_scan_tb.sv`` runs both clocks at
+10 ns in phase with ``scan_en`` high and the resets released, shifts the
+stream in, and compares every ``scan_out`` bit after each rising edge from
+the cycle in which the chain is full. A chain passes when every compared bit
+is known and right, which holds only for its traced length and inversion.
+
+To run it by hand, use::
+
+    python3 tests/scan/scan_shift.py build/flow/results/asap7/tqr/base/6_final.v --simulator tools/check_sim.sh
+
+``tests/cases/checks/scan_tiny.v`` is a hand-made netlist with three chains,
+which tests the tracer on a buffer and an inverter in a chain, a clock gate
+and an escaped name (use ``--chains 3``). In
+``tests/cases/checks/scan_tiny_gated.v`` the test enable of that clock gate
+is tied low, so that the flop behind it never shifts and chain 1 must fail.
+
+SLVT share
+----------
+
+``signoff/checks/vt_share.py`` counts the standard cells of the final DEF (or
+of a flat netlist) by their suffix, ``_L`` for LVT, ``_R`` for RVT and
+``_SL`` for SLVT. Fill, tap and decap cells and the memory macros are left
+out of the count, and the script prints how many of each it left out. A cell
+that is none of these fails the check. The limit is 32% SLVT of the counted
+cells.
+
+To run it by hand, use::
+
+    python3 signoff/checks/vt_share.py build/flow/results/asap7/tqr/base/6_final.def
+
+The bad input ``tests/cases/checks/vt_share_over.def`` holds 2 SLVT cells of
+6 counted cells (33%).
+
+Clock tree figures
+------------------
+
+``signoff/checks/clock_tree.py`` runs ``signoff/checks/clock_tree.tcl`` once
+for each mode (``func`` and ``shift``, with their SDC files) and
+corner, each in an OpenROAD process of its own, two at a time. The slow corner
+reads the kit's SS libraries and the fast corner its FF libraries, of every
+threshold flavour. The memories have a typical view only, which both corners
+read. Each run reads the final DEF and SPEF, sets ``clock_tree_built``
+and reads the mode's SDC, so that the clocks are propagated. ASAP7 has one
+set of extraction rules, so both corners read the same SPEF.
+
+The timer passes no clock edge through a clock gate whose test enable is held
+at 1, so that in shift mode every gated flop would have no clock. The script
+therefore lifts the case analysis on ``scan_en`` before it measures. The tree
+is the same in both modes.
+
+The latency of each flop is taken midway between its early and late clock
+arrival, as the port budgets take it. For each clock the script reports
+these figures, and fails on the three that have a limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - figure
+     - limit
+   * - insertion delay (least, mean and largest over the flops)
+     - none, reported
+   * - skew over the flops
+     - none, reported
+   * - offset of the memory clock pins from the flops' mean
+     - none, reported
+   * - port-register offset: every flop on a path from an input or to an
+       output, clocks, resets and ``scan_en`` aside, against the mean of all
+       flops of its clock, which is where the port budgets count from
+     - 30 ps
+   * - slew at every pin of the clock tree, found by walking from the
+       clock's source through buffers, inverters and clock gates to the
+       clock pins of flops and memories
+     - the SDC's ``set_max_transition -clock_path`` for that clock. Where
+       the SDC sets none, the worst slew is reported and nothing is judged
+   * - flops of the clock that no clock edge reaches
+     - none may exist
+
+Each run writes its figures to ``build/checks/clock_tree/MODE.CORNER.tsv``
+and its log beside it. To run it by hand, use::
+
+    python3 signoff/checks/clock_tree.py build/flow/results/asap7/tqr/base/6_final.def build/flow/results/asap7/tqr/base/6_final.spef
+
+The bad input ``tests/cases/checks/clock_slew_tight.sdc`` reads the
+functional constraints and sets a clock-path limit of 20 ps, which no clock
+buffer of the kit meets.

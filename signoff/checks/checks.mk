@@ -1,0 +1,81 @@
+# Own sign-off checks, included by the Makefile
+
+CHECK_SIMULATOR := tools/check_sim.sh
+CHECK_CASES := tests/cases/checks
+CHECK_WORK := build/checks
+FINAL_NETLIST := $(FINAL).v
+FINAL_DEF := $(FINAL).def
+FINAL_SPEF := $(FINAL).spef
+
+.PHONY: own-checks own-checks-bad xcheck-rtl xcheck-synth xcheck-final xcheck-bad scan-shift scan-shift-tiny \
+        scan-shift-bad vt-share vt-share-bad clock-tree clock-tree-bad
+
+# Pass only when the check reports the expected miss (exit 1 and the given words) on its bad input, since any other
+# exit means that it did not run, and a miss for another reason shows nothing about the planted fault
+define expect-miss
+mkdir -p $(CHECK_WORK); \
+$(1) 2>&1 | tee $(CHECK_WORK)/$(2).log; status=$${PIPESTATUS[0]}; \
+if [ $$status -ne 1 ] || ! grep -q "$(3)" $(CHECK_WORK)/$(2).log; then \
+    echo "$(2): expected a miss with '$(3)', got exit $$status"; exit 1; \
+fi; \
+echo "$(2): the bad input gave the expected miss"
+endef
+
+# everything that the final layout needs
+own-checks: xcheck-rtl xcheck-synth xcheck-final scan-shift vt-share clock-tree clock-tree-bad
+
+# the bad inputs that need no layout
+own-checks-bad: xcheck-bad scan-shift-tiny scan-shift-bad vt-share-bad
+
+# four-state reset check
+xcheck-rtl:
+	@echo "== four-state reset check on the RTL"
+	python3 tests/xcheck/run_xcheck.py --simulator $(CHECK_SIMULATOR)
+
+xcheck-synth: build/synth/$(TOP).v
+	@echo "== four-state reset check on the synthesized netlist"
+	python3 tests/xcheck/run_xcheck.py --simulator $(CHECK_SIMULATOR) --netlist $<
+
+xcheck-final: $(FINAL_DEF)
+	@echo "== four-state reset check on the final netlist"
+	python3 tests/xcheck/run_xcheck.py --simulator $(CHECK_SIMULATOR) --netlist $(FINAL_NETLIST)
+
+# Drop the reset of the unit counter, which then stays unknown and shows on cfg_rdata
+xcheck-bad:
+	@echo "== four-state reset check on RTL with a reset patched away"
+	@$(call expect-miss,python3 tests/xcheck/run_xcheck.py --simulator $(CHECK_SIMULATOR) \
+	    --patch tqr_regs_core.sv "^\s*unit_count(_gray)? <= '0;",xcheck-bad,unknown output samples)
+
+# scan shift simulation
+scan-shift: $(FINAL_DEF)
+	@echo "== scan shift through every chain of the final netlist"
+	python3 tests/scan/scan_shift.py $(FINAL_NETLIST) --simulator $(CHECK_SIMULATOR)
+
+scan-shift-tiny:
+	@echo "== scan shift through the small hand-made netlist"
+	python3 tests/scan/scan_shift.py $(CHECK_CASES)/scan_tiny.v --chains 3 --simulator $(CHECK_SIMULATOR) \
+	    --out $(CHECK_WORK)/scan_tiny
+
+scan-shift-bad:
+	@echo "== scan shift through a netlist whose clock gate stays shut"
+	@$(call expect-miss,python3 tests/scan/scan_shift.py $(CHECK_CASES)/scan_tiny_gated.v --chains 3 \
+	    --simulator $(CHECK_SIMULATOR) --out $(CHECK_WORK)/scan_bad,scan-shift-bad,chain 1 wrong)
+
+# threshold voltage share
+vt-share: $(FINAL_DEF)
+	@echo "== SLVT share of the final layout"
+	python3 signoff/checks/vt_share.py $(FINAL_DEF)
+
+vt-share-bad:
+	@echo "== SLVT share of a layout with too many SLVT cells"
+	@$(call expect-miss,python3 signoff/checks/vt_share.py $(CHECK_CASES)/vt_share_over.def,vt-share-bad,SLVT share .* is over)
+
+# clock tree at every corner and mode
+clock-tree: $(FINAL_DEF)
+	@echo "== clock tree of the final layout"
+	python3 signoff/checks/clock_tree.py $(FINAL_DEF) $(FINAL_SPEF)
+
+clock-tree-bad: $(FINAL_DEF)
+	@echo "== clock tree of the final layout against a clock slew limit that it can't meet"
+	@$(call expect-miss,python3 signoff/checks/clock_tree.py $(FINAL_DEF) $(FINAL_SPEF) \
+	    --mode func=$(CHECK_CASES)/clock_slew_tight.sdc --out $(CHECK_WORK)/clock_tree_bad,clock-tree-bad,tree pins over the slew limit)
