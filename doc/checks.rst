@@ -227,7 +227,7 @@ is the same in both modes.
 
 The latency of each flop is taken midway between its early and late clock
 arrival, as the port budgets take it. For each clock the script reports
-these figures, and fails on the three that have a limit.
+these figures, and fails on those that have a limit.
 
 .. list-table::
    :header-rows: 1
@@ -239,12 +239,14 @@ these figures, and fails on the three that have a limit.
      - none, reported
    * - skew over the flops
      - none, reported
-   * - offset of the memory clock pins from the flops' mean
-     - none, reported
+   * - offset of the memory clock pins from the flops' mean, which the
+       sign-off command leaves out of its own skew figures
+     - 30 ps, as for the port registers, because the plan balances the
+       memories with the registers
    * - port-register offset: every flop on a path from an input or to an
        output, clocks, resets and ``scan_en`` aside, against the mean of all
        flops of its clock, which is where the port budgets count from
-     - 30 ps
+     - none, reported; the sign-off command judges it
    * - slew at every pin of the clock tree, found by walking from the
        clock's source through buffers, inverters and clock gates to the
        clock pins of flops and memories

@@ -184,17 +184,24 @@ foreach clock [all_clocks] {
     puts $report [format "%s\tskew\t%.1f\t\t" $name [expr {$highest - $lowest}]]
 
     # Memories against the flops' mean
+    # The plan balances the memories' clock pins with the registers, and the sign-off command leaves
+    # macro clock pins out of its skew figures, so hold them to the port registers' 30 ps here.
+    set memory_limit 30.0
     if {[dict size $macro_latency] > 0} {
         set values [dict values $macro_latency]
-        puts [format "clock_tree: %s %d memory clock pins at %.1f to %.1f ps, %+.1f to %+.1f from the flops' mean" \
+        set memory_offset [tcl::mathfunc::max {*}[lmap value $values {expr {abs($value - $flop_mean)}}]]
+        puts [format "clock_tree: %s %d memory clock pins at %.1f to %.1f ps, %+.1f to %+.1f from the flops' mean, limit %.0f ps" \
             $name [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
-            [expr {[tcl::mathfunc::min {*}$values] - $flop_mean}] [expr {[tcl::mathfunc::max {*}$values] - $flop_mean}]]
-        puts $report [format "%s\tmemory_offset_max\t%.1f\t\t" $name \
-            [tcl::mathfunc::max {*}[lmap value $values {expr {abs($value - $flop_mean)}}]]]
+            [expr {[tcl::mathfunc::min {*}$values] - $flop_mean}] [expr {[tcl::mathfunc::max {*}$values] - $flop_mean}] \
+            $memory_limit]
+        puts $report [format "%s\tmemory_offset_max\t%.1f\t%.1f\t" $name $memory_offset $memory_limit]
+        if {$memory_offset > $memory_limit} {
+            puts [format "clock_tree: FAIL %s memory clock pins up to %.1f ps from the flops' mean" $name $memory_offset]
+            incr failures
+        }
     }
 
-    # Port registers against the mean of every flop, which is where the port budgets count from
-    set port_limit 30.0
+    # Port registers against the mean of every flop, reported only: the sign-off command judges them
     set worst_offset 0.0
     set worst_pin ""
     set port_count 0
@@ -208,18 +215,14 @@ foreach clock [all_clocks] {
             set worst_offset $offset
             set worst_pin $pin
         }
-        if {$offset > $port_limit} {
-            puts [format "clock_tree: FAIL %s port register %s %.1f ps from the mean" $name $pin $offset]
-            incr failures
-        }
     }
     if {$port_count == 0} {
         puts "clock_tree: ERROR $name has no port register"
         incr failures
     } else {
-        puts [format "clock_tree: %s %d port registers, the farthest %.1f ps from the mean (%s), limit %.0f ps" \
-            $name $port_count $worst_offset $worst_pin $port_limit]
-        puts $report [format "%s\tport_skew\t%.1f\t%.1f\t%s" $name $worst_offset $port_limit $worst_pin]
+        puts [format "clock_tree: %s %d port registers, the farthest %.1f ps from the mean (%s)" \
+            $name $port_count $worst_offset $worst_pin]
+        puts $report [format "%s\tport_skew\t%.1f\t\t%s" $name $worst_offset $worst_pin]
     }
 
     # Walk the tree from its source through buffers, inverters and clock gates, and read the slew at every pin
