@@ -1,0 +1,166 @@
+# Build, test and sign-off of the TQR slice
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+TOP := tqr
+FLOW_HOME ?= /opt/orfs/flow
+JOBS := 4
+$(shell mkdir -p build)
+
+# sources, as design.json lists them
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+CELL_MODELS = $(wildcard tb/models/*.sv)
+
+include tools/tools.mk
+
+# Global placement for CI and the full layout go to variants of their own, so that neither disturbs the other
+FLOW_WORK := $(CURDIR)/build/flow
+PLACED := $(FLOW_WORK)/results/asap7/$(TOP)/place/3_place
+FINAL := $(FLOW_WORK)/results/asap7/$(TOP)/base/6_final
+variant_results = $(FLOW_WORK)/results/asap7/$(TOP)/$(1)
+
+# The flow's last stage writes the final DEF, netlist and parasitics beside the GDS
+$(FINAL).def $(FINAL).v $(FINAL).spef: $(FINAL).gds ;
+
+# own sign-off checks
+include signoff/checks/checks.mk
+
+# layout scripts and settings, the hand-off script aside
+LAYOUT_SCRIPTS := $(filter-out flow/views.tcl,$(wildcard flow/*.tcl flow/*.mk))
+LAYOUT_INPUTS := build/synth/$(TOP).v constraints/tqr_func.sdc constraints/tqr_common.tcl flow/config.mk $(LAYOUT_SCRIPTS)
+
+# Start a variant afresh from the synthesized netlist, since the flow sees neither a new copy nor changed hooks
+define start-flow
+rm -rf $(FLOW_WORK)/{results,logs,objects,reports}/asap7/$(TOP)/$(1)
+mkdir -p $(call variant_results,$(1))
+cp build/synth/$(TOP).v $(call variant_results,$(1))/1_2_yosys.v
+cp constraints/tqr_func.sdc $(call variant_results,$(1))/1_2_yosys.sdc
+endef
+
+# Run the flow on that netlist, which it must not synthesize again
+flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(1) $(FLOW_TOOLS) \
+       -o $(call variant_results,$(1))/1_2_yosys.v -o $(call variant_results,$(1))/1_2_yosys.sdc
+
+.PHONY: ci model cases lint bench synth floorplan place equivalence early check-floorplan gds signoff power-sources views clean clean-flow
+
+# Run what CI runs, in this order, timing each step and stopping at the first that fails
+CI_STEPS := model lint bench synth xcheck-rtl xcheck-synth own-checks-bad place equivalence early check-floorplan
+
+ci:
+	@passed=0; \
+	for step in $(CI_STEPS); do \
+	    start=$$(date +%s); \
+	    if ! $(MAKE) --no-print-directory $$step; then \
+	        echo "make ci: $$step failed after $$(( $$(date +%s) - start )) s"; \
+	        echo "ci: $$passed passed, 1 failed"; \
+	        exit 1; \
+	    fi; \
+	    passed=$$(( passed + 1 )); \
+	    echo "make ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "ci: $$passed passed, 0 failed"
+
+# model tests
+model:
+	@echo "== model tests"
+	python3 -m pytest -q model/tests
+
+# bench vectors, made again from the model
+cases:
+	@echo "== bench vectors"
+	python3 model/gen_cases.py
+
+# lint
+lint:
+	@echo "== lint"
+	verilator --lint-only -Wall --top-module $(TOP) $(RTL_FILES) $(CELL_MODELS)
+	$(run-lint-rules)
+
+# Run the bench on the RTL, and its mutants now that it passes. Coverage joins at RTL freeze.
+BENCH_CHECKS := lock,design,bench,mutants
+
+bench:
+	@echo "== bench"
+	signoff run signoff/$(TOP).toml -j $(JOBS) --only $(BENCH_CHECKS) --out build/signoff/bench
+
+# synthesis
+synth: build/synth/$(TOP).v
+
+build/synth/$(TOP).v: design.json $(RTL_FILES) tools/synth.tcl constraints/tqr_func.sdc constraints/tqr_common.tcl
+	@echo "== synthesis"
+	$(run-synthesis)
+
+# floorplan and global placement
+floorplan: $(LAYOUT_INPUTS)
+	@echo "== floorplan"
+	$(call start-flow,place)
+	$(call flow,place) $(call variant_results,place)/2_floorplan.odb
+
+place: $(PLACED).def
+
+$(PLACED).def: $(LAYOUT_INPUTS)
+	@echo "== floorplan and global placement"
+	$(call start-flow,place)
+	$(call flow,place) $(PLACED).odb
+	$(call export-layout,$(PLACED).odb,$(PLACED).def,$(PLACED).v)
+
+# equivalence of the placed netlist with the RTL
+equivalence: $(PLACED).def
+	@echo "== equivalence"
+	$(call run-eqcheck,$(PLACED).v)
+
+# Judge the constraints and taps on the placed layout, and whether its macros are legal and its supplies connected
+early: $(PLACED).def
+	@echo "== early sign-off"
+	signoff run signoff/$(TOP).toml -j $(JOBS) --early $(PLACED).def
+	signoff run signoff/$(TOP).toml -j $(JOBS) --only macros,grid -D layout=$(PLACED) --out build/signoff/placed
+
+# floorplan and scan targets on the placed layout
+check-floorplan: $(PLACED).def
+	@echo "== floorplan targets"
+	python3 flow/check_floorplan.py $(PLACED).def
+
+# everything to GDS, then the whole sign-off
+gds: $(FINAL).gds
+
+# Run the whole sign-off, then the project's own checks of what it leaves out, and fail if either fails
+signoff: $(FINAL).gds
+	@echo "== sign-off"
+	@status=0; \
+	signoff run signoff/$(TOP).toml -j $(JOBS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# The flow's last stage writes the final DEF and netlist beside the GDS
+$(FINAL).gds: $(LAYOUT_INPUTS)
+	@echo "== flow to GDS"
+	$(call start-flow,base)
+	$(call flow,base) finish
+
+# hand-off views: GDS, abstract, timing models at SS and FF, netlist, parasitics, constraints and pin order
+VIEWS := build/views
+
+views: $(FINAL).gds
+	@echo "== hand-off views"
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	cp $(FINAL).gds $(VIEWS)/$(TOP).gds
+	cp $(FINAL).v $(VIEWS)/$(TOP).v
+	cp $(FINAL).spef $(VIEWS)/$(TOP).spef
+	cp $(call variant_results,base)/$(TOP)_pin_order.csv $(VIEWS)/$(TOP)_pin_order.csv
+	$(call write-views,constraints,,$(SLOW_CELL_LIBS) $(MEMORY_LIBS))
+	$(call write-views,model,ss,$(SLOW_CELL_LIBS) $(MEMORY_LIBS))
+	$(call write-views,model,ff,$(FAST_CELL_LIBS) $(MEMORY_LIBS))
+	ls $(VIEWS)
+
+# supply feed points of the drop analysis, from the final layout's M9 straps
+power-sources: $(FINAL).gds
+	python3 signoff/power_sources.py $(FINAL).def signoff/tqr_sources.toml
+
+clean-flow:
+	rm -rf $(FLOW_WORK)
+
+clean:
+	rm -rf build/synth build/flow build/equivalence build/signoff build/views build/checks

@@ -1,0 +1,26 @@
+# Derates, drivers, loads and asynchronous bounds of every mode
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The memories have a typical view only, so their delays carry 10% each way
+set memories [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
+set_timing_derate -early 0.90 -cell_delay $memories
+set_timing_derate -late 1.10 -cell_delay $memories
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Bound every path between the two clocks to one core period and leave out its hold check. Each crossing bit enters a
+# two-stage synchronizer, or is held stable while a synchronized request qualifies it, and the Gray counts need their
+# bits within one core period of each other.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+
+# Bound the raw resets the same way. Each enters only the two-stage synchronizer of its own clock.
+set_max_delay 943 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]

@@ -1,0 +1,69 @@
+# Functional mode
+
+# clocks
+create_clock -name core_clk -period 943 [get_ports core_clk]
+create_clock -name cfg_clk -period 4000 [get_ports cfg_clk]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Propagate the clocks once the tree is built, so that the flow reads this file before and after the tree
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Hold the scan enable low in functional mode. The flow's own runs set SCAN_EN_FREE and leave it free, so that the
+# shift paths get hold repair as well.
+if {![info exists ::env(SCAN_EN_FREE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+source constraints/tqr_common.tcl
+
+# Count the budgets from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set cfg [at_mean_arrival cfg_clk]
+
+# north: descriptors and samples
+set north_inputs [get_ports -filter "direction == input" {desc_* smp_*}]
+set_input_delay {*}$core -max 380 $north_inputs
+set_input_delay {*}$core -min 0 $north_inputs
+set_output_delay {*}$core -max 380 [get_ports {desc_ready smp_ready}]
+set_output_delay {*}$core -min 0 [get_ports {desc_ready smp_ready}]
+
+# south: coefficients
+set_output_delay {*}$core -max 515 [get_ports coef_*]
+set_output_delay {*}$core -min 0 [get_ports coef_*]
+
+# south: reconstruction
+set_output_delay {*}$core -max 425 [get_ports rec_*]
+set_output_delay {*}$core -min 0 [get_ports rec_*]
+
+# west and east: pass-through
+set_input_delay {*}$core -max 470 [get_ports pt_in_*]
+set_input_delay {*}$core -min 0 [get_ports pt_in_*]
+set_output_delay {*}$core -max 470 [get_ports pt_out_*]
+set_output_delay {*}$core -min 0 [get_ports pt_out_*]
+
+# south: register port
+set_input_delay {*}$cfg -max 1600 [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}]
+set_input_delay {*}$cfg -min 0 [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}]
+set_output_delay {*}$cfg -max 1600 [get_ports {cfg_ack cfg_rdata*}]
+set_output_delay {*}$cfg -min 0 [get_ports {cfg_ack cfg_rdata*}]
+
+# south: scan chain 0, on cfg_clk at 40% of its period
+set_input_delay {*}$cfg -max 1600 [get_ports {scan_in[0]}]
+set_input_delay {*}$cfg -min 0 [get_ports {scan_in[0]}]
+set_output_delay {*}$cfg -max 1600 [get_ports {scan_out[0]}]
+set_output_delay {*}$cfg -min 0 [get_ports {scan_out[0]}]
+
+# south: scan chains 1 to 23 and the scan enable, on core_clk at 40% of its period. The enable also reaches the
+# cfg_clk flops, over the bounded crossing, since an input takes one clock.
+set core_scan_in [get_ports -filter "direction == input" {scan_en scan_in*}]
+set core_scan_out [get_ports scan_out*]
+set core_scan_in [delete_from_list $core_scan_in [get_ports {scan_in[0]}]]
+set core_scan_out [delete_from_list $core_scan_out [get_ports {scan_out[0]}]]
+set_input_delay {*}$core -max 377.2 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 377.2 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out

@@ -1,0 +1,9 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
+layout_01_first_layout,final,37.7,0,11.3,0,0,5872,39411
+layout_02_power_grid,final,32.3,0,13.3,0,0,5895,39700
+synth_01_first_synthesis,synthesis,17,0,,,,4904,33530
+layout_03_both_corners,final,26.2,0,8.1,0,0,6189,43576
+layout_04_bank_gap,route,,,,0,6,,
+layout_05_second_netlist,final,25.4,0,7.6,0,0,6198,42168
+layout_06_port_registers_held,final,26.2,0,7.1,0,0,6183,42051
+signoff_01_first_whole_run,final,32.2,0,6.6,,0,6183,42051
