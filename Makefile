@@ -150,6 +150,7 @@ views: $(FINAL).gds
 	cp $(FINAL).v $(VIEWS)/$(TOP).v
 	cp $(FINAL).spef $(VIEWS)/$(TOP).spef
 	cp $(call variant_results,base)/$(TOP)_pin_order.csv $(VIEWS)/$(TOP)_pin_order.csv
+	cp $(call variant_results,base)/$(TOP)_scan_chains.tsv $(VIEWS)/$(TOP)_scan_chains.tsv
 	$(call write-views,constraints,,$(SLOW_CELL_LIBS) $(MEMORY_LIBS))
 	$(call write-views,model,ss,$(SLOW_CELL_LIBS) $(MEMORY_LIBS))
 	$(call write-views,model,ff,$(FAST_CELL_LIBS) $(MEMORY_LIBS))

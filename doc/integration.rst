@@ -27,12 +27,16 @@ Views
      - ``tqr_ff.lib``
    * - netlist
      - ``tqr.v``
-   * - parasitics, slow and fast
-     - ``tqr_ss.spef``, ``tqr_ff.spef``
-   * - constraints, functional and scan shift
-     - ``tqr_func.sdc``, ``tqr_shift.sdc``
+   * - parasitics (ASAP7 has one set of extraction rules)
+     - ``tqr.spef``
+   * - constraints, as timed on the layout
+     - ``tqr.sdc``
+   * - constraints the timing models were written from
+     - ``tqr_model.sdc``
    * - pin order
      - ``tqr_pin_order.csv``
+   * - scan chains
+     - ``tqr_scan_chains.tsv``
 
 Each Liberty view is written in a session that loads only its own corner,
 from constraints without the port driving cells, so that the clock-to-output
@@ -82,6 +86,5 @@ The block holds 24 scan chains. Chain 0 holds every ``cfg_clk`` flop and
 chains 1 to 23 the ``core_clk`` flops, at most 500 flops a chain, so no
 chain crosses a clock domain. Each stage of a chain inverts, because the
 kit's scan flop has only an inverted output. The order, length and
-inversion of each chain are written to ``tqr_scan_chains.tsv`` with the
-views. ``scan_en`` must be 0 in functional operation, and both clocks run at
+inversion of each chain are in ``tqr_scan_chains.tsv``. ``scan_en`` must be 0 in functional operation, and both clocks run at
 10 ns in scan shift.
