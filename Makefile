@@ -28,7 +28,7 @@ $(FINAL).def $(FINAL).v $(FINAL).spef: $(FINAL).gds ;
 include signoff/checks/checks.mk
 
 # layout scripts and settings, the hand-off script aside
-LAYOUT_SCRIPTS := $(filter-out flow/views.tcl,$(wildcard flow/*.tcl flow/*.mk))
+LAYOUT_SCRIPTS := $(filter-out flow/views.tcl flow/picture.tcl,$(wildcard flow/*.tcl flow/*.mk))
 LAYOUT_INPUTS := build/synth/$(TOP).v constraints/tqr_func.sdc constraints/tqr_common.tcl flow/config.mk $(LAYOUT_SCRIPTS)
 
 # Start a variant afresh from the synthesized netlist, since the flow sees neither a new copy nor changed hooks
@@ -44,7 +44,7 @@ flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
        WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(1) $(FLOW_TOOLS) \
        -o $(call variant_results,$(1))/1_2_yosys.v -o $(call variant_results,$(1))/1_2_yosys.sdc
 
-.PHONY: ci model cases lint bench synth floorplan place equivalence early check-floorplan gds signoff power-sources views clean clean-flow
+.PHONY: ci model cases lint bench synth floorplan place equivalence early check-floorplan gds signoff power-sources views picture clean clean-flow
 
 # Run what CI runs, in this order, timing each step and stopping at the first that fails
 CI_STEPS := model lint bench synth xcheck-rtl xcheck-synth own-checks-bad place equivalence early check-floorplan
@@ -155,6 +155,11 @@ views: $(FINAL).gds
 	$(call write-views,model,ss,$(SLOW_CELL_LIBS) $(MEMORY_LIBS))
 	$(call write-views,model,ff,$(FAST_CELL_LIBS) $(MEMORY_LIBS))
 	ls $(VIEWS)
+
+# layout picture of the README, drawn by OpenROAD from the final DEF
+picture: $(FINAL).def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL).def PICTURE_FILE=doc/images/$(TOP)_layout.png \
+	    openroad -exit -no_splash flow/picture.tcl
 
 # supply feed points of the drop analysis, from the final layout's M9 straps
 power-sources: $(FINAL).gds
