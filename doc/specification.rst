@@ -384,3 +384,41 @@ Full scan uses the kit's SDFH flops, swapped in after the floorplan and
 stitched by location after the first global placement. Chain 0 holds the
 ``cfg_clk`` flops and chains 1 to 23 the ``core_clk`` flops, so no chain
 crosses a clock domain and no lockup latch is needed.
+
+Floorplan, clock and power
+--------------------------
+
+The floorplan, the pin plan, the power grid and their derived sizes are
+given in the floorplan description (``floorplan.rst``). In short, the core is
+square at 46% utilization of cells and memories, the forward banks stand
+west and the inverse banks east of a 24 um channel that holds
+``u_network``, the residual memory sits in the north-west corner and the
+prediction memory in the south-east corner, and the pass-through runs in a
+15 um band along the north edge.
+
+The core clock enters at the middle of the south edge and its root wire
+runs up the channel. The memories' clock pins hang on the register tree,
+so that they are balanced with the registers, and the port registers are
+placed at their pins.
+
+Timing plan
+-----------
+
+The tightest stage by design is a bank read. The macro's clock-to-output
+of 218 ps in its typical view becomes 240 ps with the 10% derate that a
+typical-only view carries. The selection of one of eight 64-bit words and
+of its 16-bit field takes about 150 ps, the wire from a bank pin to the
+channel about 50 ps, and the operand flop's setup and the 28 ps of
+uncertainty about 60 ps, so the stage needs about 500 ps, and about 550 ps
+with the 5% derate on everything else, against 943 ps.
+
+Every other stage holds at most one of: a 16 x 7 multiply (the kernel
+entries lie within -45..45), a 27-bit accumulation, a ROM lookup, one half
+of a 15 x 22 multiply, or a 512-bit selection. Port registers sit within
+15 um of their pins, so that the port budgets of 380, 425 and 515 ps leave
+most of the cycle to the wire outside the block.
+
+The static drop may take 3% of the supply on each rail. The grid is sized
+for about 2% inside the block, with the memories at their analysis power
+(2.5 mW for each 128 x 64 macro and 4 mW for each 256 x 64 macro), and
+leaves the rest to the levels above, because the drops add.
