@@ -76,7 +76,7 @@ cases:
 # lint
 lint:
 	@echo "== lint"
-	verilator --lint-only -Wall --top-module $(TOP) $(RTL_FILES) $(CELL_MODELS)
+	verilator --lint-only -Wall --top-module $(TOP) rtl/tqr_lint.vlt $(RTL_FILES) $(CELL_MODELS)
 	$(run-lint-rules)
 
 # Run the bench on the RTL, and its mutants now that it passes. Coverage joins at RTL freeze.

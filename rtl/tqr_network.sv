@@ -131,6 +131,16 @@ module tqr_network
   logic        row_dest_bank;
   logic [6:0]  row_dest_address;
   logic        row_dest_last;
+  logic        row_unused_read_bank;
+  logic [1:0]  row_unused_read_last;
+  logic        row_unused_group_issue;
+  logic        row_unused_word_bank;
+  logic        row_unused_block_first;
+  logic        row_unused_block_last;
+  logic        row_unused_coef_valid;
+  logic [63:0] row_unused_coef_data;
+  logic        row_unused_coef_last;
+  logic        row_unused_coef_error;
 
   // Column pass
   logic        column_buffer;
@@ -159,6 +169,11 @@ module tqr_network
   logic        column_dest_last;
   logic        column_block_first;
   logic        column_block_last;
+  logic        column_unused_group_issue;
+  logic        column_unused_coef_valid;
+  logic [63:0] column_unused_coef_data;
+  logic        column_unused_coef_last;
+  logic        column_unused_coef_error;
 
   // First pass
   logic [1:0]  first_kernel;
@@ -185,6 +200,9 @@ module tqr_network
   logic [63:0] first_coef_data;
   logic        first_coef_last;
   logic        first_coef_error;
+  logic        first_unused_group_issue;
+  logic        first_unused_block_first;
+  logic        first_unused_block_last;
 
   // Second pass
   logic [1:0]  second_kernel;
@@ -202,6 +220,15 @@ module tqr_network
   logic [1:0]  second_group;
   logic        second_first;
   logic        second_last;
+  logic        second_unused_dest_bank;
+  logic [6:0]  second_unused_dest_address;
+  logic        second_unused_dest_last;
+  logic        second_unused_block_first;
+  logic        second_unused_block_last;
+  logic        second_unused_coef_valid;
+  logic [63:0] second_unused_coef_data;
+  logic        second_unused_coef_last;
+  logic        second_unused_coef_error;
 
   // Reconstruction credits
   logic [3:0]  credits;
@@ -290,11 +317,11 @@ module tqr_network
     .read_allowed      (2'b11),
     .group_allowed     (1'b1),
     .read_valid        (row_read_valid),
-    .read_bank         (),
+    .read_bank         (row_unused_read_bank),
     .read_address      (row_read_address),
-    .read_last         (),
-    .group_issue       (),
-    .word_bank         (),
+    .read_last         (row_unused_read_last),
+    .group_issue       (row_unused_group_issue),
+    .word_bank         (row_unused_word_bank),
     .read_word         (resid_rdata),
     .adjust            (1'b0),
     .operand_valid     (row_operand_valid),
@@ -307,12 +334,12 @@ module tqr_network
     .dest_bank         (row_dest_bank),
     .dest_address      (row_dest_address),
     .dest_last         (row_dest_last),
-    .block_first       (),
-    .block_last        (),
-    .coef_valid        (),
-    .coef_data         (),
-    .coef_last         (),
-    .coef_error        ()
+    .block_first       (row_unused_block_first),
+    .block_last        (row_unused_block_last),
+    .coef_valid        (row_unused_coef_valid),
+    .coef_data         (row_unused_coef_data),
+    .coef_last         (row_unused_coef_last),
+    .coef_error        (row_unused_coef_error)
   );
 
   // Column pass: vertical forward transform of A or B, on to the quantizer
@@ -353,7 +380,7 @@ module tqr_network
     .read_bank         (column_read_bank),
     .read_address      (column_read_address),
     .read_last         (column_read_last),
-    .group_issue       (),
+    .group_issue       (column_unused_group_issue),
     .word_bank         (column_word_bank),
     .read_word         (column_word),
     .adjust            (1'b0),
@@ -369,10 +396,10 @@ module tqr_network
     .dest_last         (column_dest_last),
     .block_first       (column_block_first),
     .block_last        (column_block_last),
-    .coef_valid        (),
-    .coef_data         (),
-    .coef_last         (),
-    .coef_error        ()
+    .coef_valid        (column_unused_coef_valid),
+    .coef_data         (column_unused_coef_data),
+    .coef_last         (column_unused_coef_last),
+    .coef_error        (column_unused_coef_error)
   );
 
   assign column_word = fwd_bank_rdata[{column_buffer, column_word_bank}];
@@ -412,7 +439,7 @@ module tqr_network
     .read_bank         (first_read_bank),
     .read_address      (first_read_address),
     .read_last         (first_read_last),
-    .group_issue       (),
+    .group_issue       (first_unused_group_issue),
     .word_bank         (first_word_bank),
     .read_word         (inv_bank_rdata[{1'b0, first_word_bank}]),
     .adjust            (x_adjust),
@@ -426,8 +453,8 @@ module tqr_network
     .dest_bank         (first_dest_bank),
     .dest_address      (first_dest_address),
     .dest_last         (first_dest_last),
-    .block_first       (),
-    .block_last        (),
+    .block_first       (first_unused_block_first),
+    .block_last        (first_unused_block_last),
     .coef_valid        (first_coef_valid),
     .coef_data         (first_coef_data),
     .coef_last         (first_coef_last),
@@ -477,15 +504,15 @@ module tqr_network
     .operand_group     (second_group),
     .operand_first     (second_first),
     .operand_last      (second_last),
-    .dest_bank         (),
-    .dest_address      (),
-    .dest_last         (),
-    .block_first       (),
-    .block_last        (),
-    .coef_valid        (),
-    .coef_data         (),
-    .coef_last         (),
-    .coef_error        ()
+    .dest_bank         (second_unused_dest_bank),
+    .dest_address      (second_unused_dest_address),
+    .dest_last         (second_unused_dest_last),
+    .block_first       (second_unused_block_first),
+    .block_last        (second_unused_block_last),
+    .coef_valid        (second_unused_coef_valid),
+    .coef_data         (second_unused_coef_data),
+    .coef_last         (second_unused_coef_last),
+    .coef_error        (second_unused_coef_error)
   );
 
   // Count the groups that reconstruction has room for

@@ -151,32 +151,33 @@ package tqr_pkg;
   endfunction
 
   // Return the legality code of a descriptor, 0 when legal
-  function automatic logic [2:0] legality_code(input desc_t desc, input logic held_valid,
-                                               input logic [1:0] held_width_code,
+  function automatic logic [2:0] legality_code(input logic [1:0] width_code, input logic [1:0] height_code,
+                                               input logic [1:0] split_kind, input logic split_dir,
+                                               input logic [6:0] qp, input logic intra, input logic implicit,
+                                               input logic implicit_en, input logic reuse,
+                                               input logic held_valid, input logic [1:0] held_width_code,
                                                input logic [1:0] held_height_code);
     logic [1:0] cut_side;
     logic [2:0] code;
 
-    cut_side = (desc.split_dir == SPLIT_VERTICAL) ? desc.width_code : desc.height_code;
+    cut_side = (split_dir == SPLIT_VERTICAL) ? width_code : height_code;
     code = 3'd0;
 
-    if (desc.split_kind == SPLIT_RESERVED) begin
+    if (split_kind == SPLIT_RESERVED) begin
       code = 3'd1;
-    end else if (desc.split_kind == SPLIT_HALF && cut_side == 2'd0) begin
+    end else if (split_kind == SPLIT_HALF && cut_side == 2'd0) begin
       code = 3'd2;
-    end else if (desc.split_kind == SPLIT_QUARTER && cut_side <= 2'd1) begin
+    end else if (split_kind == SPLIT_QUARTER && cut_side <= 2'd1) begin
       code = 3'd2;
-    end else if (desc.qp > QP_MAX) begin
+    end else if (qp > QP_MAX) begin
       code = 3'd3;
-    end else if (desc.implicit && desc.split_kind != SPLIT_NONE) begin
+    end else if (implicit && split_kind != SPLIT_NONE) begin
       code = 3'd4;
-    end else if (desc.implicit && (desc.width_code == SIZE_32 || desc.height_code == SIZE_32 ||
-                                   !desc.intra || !desc.implicit_en)) begin
+    end else if (implicit && (width_code == SIZE_32 || height_code == SIZE_32 || !intra || !implicit_en)) begin
       code = 3'd5;
-    end else if (desc.reuse && !held_valid) begin
+    end else if (reuse && !held_valid) begin
       code = 3'd6;
-    end else if (desc.reuse && (desc.width_code != held_width_code ||
-                                desc.height_code != held_height_code)) begin
+    end else if (reuse && (width_code != held_width_code || height_code != held_height_code)) begin
       code = 3'd7;
     end
 
@@ -184,16 +185,18 @@ package tqr_pkg;
   endfunction
 
   // Return the region that a split selects
-  function automatic region_t unit_region(input desc_t desc);
+  function automatic region_t unit_region(input logic [1:0] width_code, input logic [1:0] height_code,
+                                          input logic [1:0] split_kind, input logic split_dir,
+                                          input logic split_pos);
     region_t    region;
     logic [2:0] log2_width;
     logic [2:0] log2_height;
     logic [2:0] cut;
     logic [2:0] offset;
 
-    log2_width = side_log2(desc.width_code);
-    log2_height = side_log2(desc.height_code);
-    cut = (desc.split_kind == SPLIT_QUARTER) ? 3'd2 : (desc.split_kind == SPLIT_HALF) ? 3'd1 : 3'd0;
+    log2_width = side_log2(width_code);
+    log2_height = side_log2(height_code);
+    cut = (split_kind == SPLIT_QUARTER) ? 3'd2 : (split_kind == SPLIT_HALF) ? 3'd1 : 3'd0;
 
     region.x0_quad = 3'd0;
     region.y0_quad = 3'd0;
@@ -201,16 +204,16 @@ package tqr_pkg;
     region.log2h = log2_height;
 
     // Cut the split side, and move the last band to the far edge
-    if (desc.split_dir == SPLIT_VERTICAL) begin
+    if (split_dir == SPLIT_VERTICAL) begin
       region.log2w = log2_width - cut;
-      offset = 3'((4'd1 << desc.width_code) - (4'd1 << (desc.width_code - cut[1:0])));
-      if (desc.split_pos) begin
+      offset = 3'((4'd1 << width_code) - (4'd1 << (width_code - cut[1:0])));
+      if (split_pos) begin
         region.x0_quad = offset;
       end
     end else begin
       region.log2h = log2_height - cut;
-      offset = 3'((4'd1 << desc.height_code) - (4'd1 << (desc.height_code - cut[1:0])));
-      if (desc.split_pos) begin
+      offset = 3'((4'd1 << height_code) - (4'd1 << (height_code - cut[1:0])));
+      if (split_pos) begin
         region.y0_quad = offset;
       end
     end
@@ -221,14 +224,16 @@ package tqr_pkg;
   // Return the horizontal kernel per the kernel selection table of the arithmetic
   // (AVS3 video standard, Information technology - Intelligent media coding - Part 2: Video,
   // implicit selected transform and sub-block transform)
-  function automatic logic [1:0] horizontal_kernel(input desc_t desc);
+  function automatic logic [1:0] horizontal_kernel(input logic [1:0] width_code, input logic [1:0] split_kind,
+                                                    input logic split_dir, input logic split_pos,
+                                                    input logic implicit);
     logic [1:0] kernel;
 
-    if (desc.split_kind == SPLIT_NONE) begin
-      kernel = desc.implicit ? KERNEL_DST7 : KERNEL_DCT2;
-    end else if (desc.width_code == SIZE_32) begin
+    if (split_kind == SPLIT_NONE) begin
+      kernel = implicit ? KERNEL_DST7 : KERNEL_DCT2;
+    end else if (width_code == SIZE_32) begin
       kernel = KERNEL_DCT2;
-    end else if (desc.split_dir == SPLIT_VERTICAL && !desc.split_pos) begin
+    end else if (split_dir == SPLIT_VERTICAL && !split_pos) begin
       kernel = KERNEL_DCT8;
     end else begin
       kernel = KERNEL_DST7;
@@ -238,14 +243,16 @@ package tqr_pkg;
   endfunction
 
   // Return the vertical kernel per the same table
-  function automatic logic [1:0] vertical_kernel(input desc_t desc);
+  function automatic logic [1:0] vertical_kernel(input logic [1:0] height_code, input logic [1:0] split_kind,
+                                                  input logic split_dir, input logic split_pos,
+                                                  input logic implicit);
     logic [1:0] kernel;
 
-    if (desc.split_kind == SPLIT_NONE) begin
-      kernel = desc.implicit ? KERNEL_DST7 : KERNEL_DCT2;
-    end else if (desc.height_code == SIZE_32) begin
+    if (split_kind == SPLIT_NONE) begin
+      kernel = implicit ? KERNEL_DST7 : KERNEL_DCT2;
+    end else if (height_code == SIZE_32) begin
       kernel = KERNEL_DCT2;
-    end else if (desc.split_dir != SPLIT_VERTICAL && !desc.split_pos) begin
+    end else if (split_dir != SPLIT_VERTICAL && !split_pos) begin
       kernel = KERNEL_DCT8;
     end else begin
       kernel = KERNEL_DST7;
@@ -255,18 +262,8 @@ package tqr_pkg;
   endfunction
 
   // Return whether the unit gets the parity adjustment of implicit selection
-  function automatic logic parity_enable(input desc_t desc);
-    return desc.implicit_en && desc.intra && desc.split_kind == SPLIT_NONE;
-  endfunction
-
-  // Return whether the required nonzero count is odd (DST-VII asked for)
-  function automatic logic parity_odd(input desc_t desc);
-    return desc.implicit;
-  endfunction
-
-  // Return the dead-zone offset of the unit's prediction type
-  function automatic logic [8:0] unit_deadzone(input desc_t desc);
-    return desc.intra ? desc.dz_intra : desc.dz_inter;
+  function automatic logic parity_enable(input logic [1:0] split_kind, input logic intra, input logic implicit_en);
+    return implicit_en && intra && split_kind == SPLIT_NONE;
   endfunction
 
   // Return the forward row-pass shift, log2(w) for 10-bit video

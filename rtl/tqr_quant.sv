@@ -27,8 +27,9 @@ module tqr_quant #(
 
   // Quantization scales by QP, from the slice arithmetic description, section Quantization. The
   // AVS3 video standard (Information technology - Intelligent media coding - Part 2: Video) leaves
-  // the quantizer to the encoder.
-  localparam logic [13:0] QUANT_SCALE [80] = '{
+  // the quantizer to the encoder. The table is padded with zeros to every 7-bit QP, so that no read
+  // is undefined. QP above 79 never reaches the quantizer, because its descriptor is rejected.
+  localparam logic [13:0] QUANT_SCALE [128] = '{
     16302, 15024, 13777, 12634, 11626, 10624,  9742,  8958,
      8192,  7512,  6889,  6305,  5793,  5303,  4878,  4467,
      4091,  3756,  3444,  3161,  2894,  2654,  2435,  2235,
@@ -38,7 +39,13 @@ module tqr_quant #(
       256,   235,   215,   197,   181,   166,   152,   140,
       128,   116,   108,    99,    91,    83,    76,    69,
        64,    59,    54,    49,    45,    41,    38,    35,
-       32,    30,    27,    25,    23,    21,    19,    18
+       32,    30,    27,    25,    23,    21,    19,    18,
+        0,     0,     0,     0,     0,     0,     0,     0,
+        0,     0,     0,     0,     0,     0,     0,     0,
+        0,     0,     0,     0,     0,     0,     0,     0,
+        0,     0,     0,     0,     0,     0,     0,     0,
+        0,     0,     0,     0,     0,     0,     0,     0,
+        0,     0,     0,     0,     0,     0,     0,     0
   };
 
   logic                 capture_clk;
@@ -53,7 +60,7 @@ module tqr_quant #(
   logic [21:0]          multiplier;
   logic [3:0]           shift_code;
   logic [23:0]          offset;
-  logic signed [15:0]   coefficient_q [8];
+  logic [31:0]          coefficient_q [4];
   logic [21:0]          multiplier_q;
   logic [23:0]          offset_q;
   logic [3:0]           shift_code_q;
@@ -138,10 +145,10 @@ module tqr_quant #(
   assign shift_code = odd_area ? 4'd12 - 4'(size_log2) : 4'd5 - 4'(size_log2);
   assign offset = 24'(in_deadzone) << (shift_code + 4'd5);
 
-  // Capture the group
+  // Capture the group as four pairs of lanes
   always_ff @(posedge capture_clk) begin
-    for (int lane = 0; lane < 8; lane++) begin
-      coefficient_q[lane] <= in_data[16*lane+:16];
+    for (int pair_index = 0; pair_index < 4; pair_index++) begin
+      coefficient_q[pair_index] <= in_data[32*pair_index+:32];
     end
     multiplier_q <= multiplier;
     offset_q <= offset;
@@ -160,7 +167,7 @@ module tqr_quant #(
   // one's complement, and the missing 1 * M joins the dead-zone offset.
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
-      selected[slot] = coefficient_q[2*pair+slot];
+      selected[slot] = coefficient_q[pair][16*slot+:16];
       ones[slot] = selected[slot][14:0] ^ {15{selected[slot][15]}};
       product_low[slot] = ones[slot] * multiplier_q[10:0];
       product_high[slot] = ones[slot] * multiplier_q[21:11];

@@ -64,7 +64,6 @@ module tqr_recon (
   logic        unit_take;
   unit_t       unit_in;
 
-  unit_t       issue_unit;
   logic        issue_pending;
   logic        issue_now;
   logic        issue_skip;
@@ -96,7 +95,6 @@ module tqr_recon (
   logic [87:0] quad_group;
   logic [43:0] quad_head;
 
-  unit_t       consume_unit;
   logic [2:0]  column;
   logic [4:0]  row;
   logic        second_word;
@@ -188,16 +186,16 @@ module tqr_recon (
   end
 
   // Prediction read issue
-  assign issue_unit = units[issue_pointer];
   assign issue_pending = unit_held[issue_pointer] && !unit_issued[issue_pointer];
-  assign issue_skip = issue_pending && issue_unit.error;
+  assign issue_skip = issue_pending && units[issue_pointer].error;
 
-  assign issue_words_log2 = 4'(issue_unit.wcode) + 4'(issue_unit.hcode) + 4'd2;
+  assign issue_words_log2 = 4'(units[issue_pointer].wcode) + 4'(units[issue_pointer].hcode) + 4'd2;
   assign issue_mask = 8'((9'd1 << issue_words_log2) - 9'd1);
   assign issue_last = &(issue_word | ~issue_mask);
 
   // Read while a prefetch entry is free or is being emptied now
-  assign issue_now = issue_pending && !issue_unit.error && (issue_credit != 3'(PREFETCH_DEPTH) || consume_word);
+  assign issue_now = issue_pending && !units[issue_pointer].error &&
+                     (issue_credit != 3'(PREFETCH_DEPTH) || consume_word);
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
@@ -216,7 +214,7 @@ module tqr_recon (
   end
 
   always_ff @(posedge clk) begin
-    read_address <= issue_unit.base + issue_word;
+    read_address <= units[issue_pointer].base + issue_word;
   end
 
   // Prediction memory port, reads first
@@ -352,19 +350,20 @@ module tqr_recon (
   assign quad_head = quad_read_pointer[0] ? quad_group[87:44] : quad_group[43:0];
 
   // Word position in the unit
-  assign consume_unit = units[consume_pointer];
-  assign column_mask = 3'((4'd1 << consume_unit.wcode) - 4'd1);
-  assign row_mask = 5'((6'd4 << consume_unit.hcode) - 6'd1);
+  assign column_mask = 3'((4'd1 << units[consume_pointer].wcode) - 4'd1);
+  assign row_mask = 5'((6'd4 << units[consume_pointer].hcode) - 6'd1);
   assign last_column = &(column | ~column_mask);
   assign last_word = last_column && &(row | ~row_mask);
 
-  assign row_inside = row >= consume_unit.row_first && {1'b0, row} < consume_unit.row_end;
-  assign column_inside = column >= consume_unit.column_first && {1'b0, column} < consume_unit.column_end;
+  assign row_inside = row >= units[consume_pointer].row_first && {1'b0, row} < units[consume_pointer].row_end;
+  assign column_inside = column >= units[consume_pointer].column_first &&
+                         {1'b0, column} < units[consume_pointer].column_end;
   assign in_region = row_inside && column_inside;
 
   // Take one word a cycle, waiting only for its prediction and, inside the region, its residuals
-  assign emit_error = unit_held[consume_pointer] && consume_unit.error;
-  assign consume_word = unit_held[consume_pointer] && !consume_unit.error && prefetch_count != '0 && (!in_region || quad_count != '0);
+  assign emit_error = unit_held[consume_pointer] && units[consume_pointer].error;
+  assign consume_word = unit_held[consume_pointer] && !units[consume_pointer].error && prefetch_count != '0 &&
+                        (!in_region || quad_count != '0);
   assign consume_quad = consume_word && in_region;
   assign unit_finished = emit_error || (consume_word && last_word);
 
@@ -410,7 +409,7 @@ module tqr_recon (
   always_ff @(posedge operand_clk) begin
     operand_second <= second_word;
     operand_last <= unit_finished;
-    operand_tag <= consume_unit.tag;
+    operand_tag <= units[consume_pointer].tag;
     operand_prediction <= prefetch_head;
     operand_residual <= in_region ? quad_head : '0;
   end

@@ -150,7 +150,10 @@ module tqr_seq
   logic       hand_error;
 
   // Check each new descriptor against the held unit
-  assign push_code = legality_code(desc_data, held_valid, held_width_code, held_height_code);
+  assign push_code = legality_code(desc_data.width_code, desc_data.height_code, desc_data.split_kind,
+                                   desc_data.split_dir, desc_data.qp, desc_data.intra, desc_data.implicit,
+                                   desc_data.implicit_en, desc_data.reuse, held_valid, held_width_code,
+                                   held_height_code);
   assign push_legal = (push_code == 3'd0);
 
   always_comb begin
@@ -158,13 +161,18 @@ module tqr_seq
     push_entry.reuse = desc_data.reuse;
     push_entry.width_code = desc_data.width_code;
     push_entry.height_code = desc_data.height_code;
-    push_entry.region = unit_region(desc_data);
-    push_entry.kernel_h = horizontal_kernel(desc_data);
-    push_entry.kernel_v = vertical_kernel(desc_data);
+    push_entry.region = unit_region(desc_data.width_code, desc_data.height_code, desc_data.split_kind,
+                                    desc_data.split_dir, desc_data.split_pos);
+    push_entry.kernel_h = horizontal_kernel(desc_data.width_code, desc_data.split_kind, desc_data.split_dir,
+                                            desc_data.split_pos, desc_data.implicit);
+    push_entry.kernel_v = vertical_kernel(desc_data.height_code, desc_data.split_kind, desc_data.split_dir,
+                                          desc_data.split_pos, desc_data.implicit);
     push_entry.qp = desc_data.qp;
-    push_entry.deadzone = unit_deadzone(desc_data);
-    push_entry.parity_enable = parity_enable(desc_data);
-    push_entry.parity_odd = parity_odd(desc_data);
+    push_entry.deadzone = desc_data.intra ? desc_data.dz_intra : desc_data.dz_inter;
+    push_entry.parity_enable = parity_enable(desc_data.split_kind, desc_data.intra, desc_data.implicit_en);
+
+    // DST-VII both ways asks for an odd nonzero count
+    push_entry.parity_odd = desc_data.implicit;
     push_entry.tag = desc_data.tag;
   end
 
@@ -280,12 +288,9 @@ module tqr_seq
     end else if (sample_pending) begin
       if (entry[sample_index].reuse) begin
         sample_pointer <= sample_pointer + 4'd1;
-      end else if (entry[sample_index].error) begin
+      end else if (entry[sample_index].error || allocate) begin
         smp_unit_valid <= 1'b1;
-        smp_unit_drain <= 1'b1;
-      end else if (allocate) begin
-        smp_unit_valid <= 1'b1;
-        smp_unit_drain <= 1'b0;
+        smp_unit_drain <= entry[sample_index].error;
       end
     end
   end
@@ -413,12 +418,12 @@ module tqr_seq
       fwd_pointer <= 4'd0;
     end else if (fwd_skip) begin
       fwd_pointer <= fwd_pointer + 4'd1;
-    end else if (row_start) begin
-      fwd_phase <= 1'b1;
-    end else if (column_start) begin
-      fwd_phase <= 1'b0;
-      fwd_buffer <= !fwd_buffer;
-      fwd_pointer <= fwd_pointer + 4'd1;
+    end else if (row_start || column_start) begin
+      fwd_phase <= row_start;
+      if (column_start) begin
+        fwd_buffer <= !fwd_buffer;
+        fwd_pointer <= fwd_pointer + 4'd1;
+      end
     end
   end
 
