@@ -79,8 +79,8 @@ lint:
 	verilator --lint-only -Wall --top-module $(TOP) rtl/tqr_lint.vlt $(RTL_FILES) $(CELL_MODELS)
 	$(run-lint-rules)
 
-# Run the bench on the RTL, and its mutants now that it passes. Coverage joins at RTL freeze.
-BENCH_CHECKS := lock,design,bench,mutants
+# Run the bench on the RTL, its coverage and its mutants
+BENCH_CHECKS := lock,design,bench,coverage,mutants
 
 bench:
 	@echo "== bench"
