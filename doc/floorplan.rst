@@ -39,7 +39,9 @@ at 46% utilization. The floorplan step reads 4,878 um² of cells and
 Rows are 0.27 um high and sites 0.054 um wide, so the core comes out as
 141.16 um by 140.94 um, square to within one row. A margin of 2.16 um
 (8 rows, 45 M4 tracks) on every side holds the pins, so the die is
-145.5 um square. The outline is fixed at RTL freeze.
+145.7 um square. The outline is fixed at RTL freeze: the layout settings
+give the die (0, 0) to (145.726, 145.726) um and the core (2.16, 2.16) to
+(143.532, 143.37) um, which is what 46% gave for the netlist of that time.
 
 .. list-table::
    :header-rows: 1
@@ -288,8 +290,11 @@ estimated on M5, which has a third of the platform's average clock wire
 resistance.
 
 The memories' clock pins are taken off the clock net before the tree is
-built, and each is then joined to the register leaf nearest to it, so that
-the memories are clocked with the registers around them. On the first
+built, and each then gets a clock buffer of its own, fed from the net that
+drives the nearest register leaf, so that the memories are clocked with the
+registers around them. A memory clock pin loads as much as 40 flop clock
+pins, so sharing a leaf with flops made that leaf the slowest of the tree
+(see the run record of the memory clock buffers). On the first
 netlist the clock reaches the port registers 215 ps after the pin at the
 slow corner and 133 ps after it at the fast corner, and every port register
 lies within 13 ps of their mean at both corners.

@@ -204,7 +204,7 @@ def main():
         elif not re.search(r"WELLTAP|ENDCAP|SPACER", master["class"]) and not re.match(r"(FILLER|DECAP)", component.master):
             cell_area += area
     utilization = 100.0 * (cell_area + macro_area) / core_area
-    floor = float(settings["CORE_UTILIZATION"]) - 2.0
+    floor = float(settings["TQR_PLAN_UTILIZATION"]) - 2.0
     ceiling = float(settings["TQR_UTILIZATION_CEILING"])
     report.item("utilization", floor <= utilization <= ceiling,
                 f"{utilization:.1f}% ({cell_area:.0f} um2 cells, {macro_area:.0f} um2 macros), "

@@ -4,7 +4,7 @@
 set_wire_rc -clock -layer M5
 
 # Take the memory clock pins off the tree, so that it balances the registers alone.
-# post_cts.tcl hangs each of them on a register leaf afterwards.
+# post_cts.tcl gives each of them a buffer of its own afterwards.
 set block [ord::get_db_block]
 set ::memory_clock_pins {}
 foreach inst [$block getInsts] {

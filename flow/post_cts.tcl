@@ -31,34 +31,72 @@ proc register_leaves {root} {
   return $leaves
 }
 
-# Hang each memory clock pin on the nearest register leaf, so that memories and registers share one arrival
+# Give each memory clock pin a buffer of its own, fed from the net above the nearest register leaf.
+# A memory clock pin loads 25 fF, as much as 40 flops, so hung on a leaf that the tree sized for its flops it
+# slowed their clock edge past the slew limit and arrived late itself. With its own buffer one level below
+# the same net, the memory sees as many stages as the flops of that leaf.
 set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end]]
+if {$buffer_master eq "NULL"} {
+  error "cts: no clock buffer [lindex $::env(CTS_BUF_LIST) end] in the libraries"
+}
 foreach entry $::memory_clock_pins {
   lassign $entry name root_name
   set inst [$block findInst $name]
   set pin [$inst findITerm clk]
   lassign [$pin getAvgXY] found pin_x pin_y
-  set best ""
-  set best_distance 1e18
+
+  # Find the leaf buffer nearest to the pin
+  set nearest ""
+  set nearest_distance 1e18
   foreach leaf [register_leaves [$block findNet $root_name]] {
     foreach iterm [$leaf getITerms] {
       if {[$iterm isOutputSignal]} {
         lassign [[$iterm getInst] getLocation] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best_distance} {
-          set best $leaf
-          set best_distance $distance
+        if {$distance < $nearest_distance} {
+          set nearest [$iterm getInst]
+          set nearest_distance $distance
         }
       }
     }
   }
-  if {$best eq ""} {
+  if {$nearest eq ""} {
     error "cts: no register leaf of $root_name for $name"
   }
-  $pin connect $best
-  puts [format "cts: %s clocked from %s, %.1f um from its driver" $name [$best getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+
+  # Take the net that feeds it
+  set parent ""
+  foreach iterm [$nearest getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set parent [$iterm getNet]
+    }
+  }
+  if {$parent eq ""} {
+    error "cts: [$nearest getName] has no input net"
+  }
+
+  # Place the buffer at the pin, where legalization moves it out of the memory's halo
+  set label [string map {. _} $name]
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_$label]
+  set net [odb::dbNet_create $block clknet_$label]
+  $net setSigType CLOCK
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $parent
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  $pin connect $net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s clocked by %s from %s, beside leaf %s %.1f um away" $name [$buffer getName] \
+    [$parent getName] [$nearest getName] [expr {$nearest_distance / double([$block getDbUnitsPerMicron])}]]
 }
+
+# Legalize the new buffers
+detailed_placement
 
 # Time the ports from the built tree, then repair setup and hold
 set ::clock_tree_built 1

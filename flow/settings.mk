@@ -3,9 +3,10 @@
 LAYOUT_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 # floorplan
-export CORE_UTILIZATION = 46
-export CORE_ASPECT_RATIO = 1
-export CORE_MARGIN = 2.16
+# The square outline was sized at 46% of cells and memories with a 2.16 um margin, and is fixed at RTL freeze.
+export DIE_AREA = 0 0 145.726 145.726
+export CORE_AREA = 2.16 2.16 143.532 143.37
+export TQR_PLAN_UTILIZATION = 46
 export FOOTPRINT_TCL = $(LAYOUT_SCRIPTS)/pins.tcl
 export POST_FLOORPLAN_TCL = $(LAYOUT_SCRIPTS)/scan_swap.tcl
 
