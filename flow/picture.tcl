@@ -29,7 +29,7 @@ foreach {control value} {
 }
 set picture [file normalize $::env(PICTURE_FILE)]
 file delete -force $picture
-save_image -resolution 0.25 {*}$options $picture
+save_image -resolution 0.4 {*}$options $picture
 if {![file exists $picture]} {
     puts "picture: FAIL no image written to $picture"
     exit 1
