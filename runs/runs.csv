@@ -8,3 +8,4 @@ layout_05_second_netlist,final,25.4,0,7.6,0,0,6198,42168
 layout_06_port_registers_held,final,26.2,0,7.1,0,0,6183,42051
 signoff_01_first_whole_run,final,32.2,0,6.6,,0,6183,42051
 layout_07_memory_clock_buffers,final,43.6,0,8.3,0,0,6169,41827
+signoff_02_frozen_rtl,final,27.2,0,7.3,0,0,6159,42043
