@@ -44,7 +44,7 @@ flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
        WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(1) $(FLOW_TOOLS) \
        -o $(call variant_results,$(1))/1_2_yosys.v -o $(call variant_results,$(1))/1_2_yosys.sdc
 
-.PHONY: ci model cases lint bench synth floorplan place equivalence early check-floorplan gds signoff power-sources views picture clean clean-flow
+.PHONY: ci model cases lint bench synth floorplan place equivalence early check-floorplan gds signoff eco power-sources views picture clean clean-flow
 
 # Run what CI runs, in this order, timing each step and stopping at the first that fails
 CI_STEPS := model lint bench synth xcheck-rtl xcheck-synth own-checks-bad place equivalence early check-floorplan
@@ -139,6 +139,12 @@ $(FINAL).gds: $(LAYOUT_INPUTS)
 	@echo "== flow to GDS"
 	$(call start-flow,base)
 	$(call flow,base) finish
+
+# Timing ECO on the routed database: repair what routing left, move only new and resized cells, and route the
+# touched nets again. It writes 7_eco beside the final database and reports the slack before and after.
+eco: $(FINAL).gds
+	@echo "== timing ECO on the routed database"
+	$(call flow,base) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
 
 # hand-off views: GDS, abstract, timing models at SS and FF, netlist, parasitics, constraints and pin order
 VIEWS := build/views
