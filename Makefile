@@ -122,6 +122,7 @@ early: $(PLACED).def
 check-floorplan: $(PLACED).def
 	@echo "== floorplan targets"
 	python3 flow/check_floorplan.py $(PLACED).def
+	python3 tests/cases/floorplan_faults.py $(PLACED).def
 
 # everything to GDS, then the whole sign-off
 gds: $(FINAL).gds
