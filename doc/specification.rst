@@ -301,11 +301,24 @@ the figure in its closed-loop run.
    * - total (estimate)
      - 75
 
-A 4 x 4 unit queued behind other work waits for it. In the worst case, it
-is accepted just after a 32 x 32 unit whose passes have not started, and
-then waits for that unit's four passes of 4,096 cycles each on top of its
-own latency: about 8,200 cycles before its first beat of work, and under
-8,400 cycles in all.
+The closed-loop run of the bench measures 80 cycles (run ``signoff_02``);
+the estimate above leaves out two turn waits and the quantizer's fourth
+stage.
+
+A 4 x 4 unit queued behind other work waits for it, and the figures below
+are worked out from the schedule, not measured. Behind one 16 x 16 unit
+whose passes have not started, its samples are taken at once and it waits
+for the inverse engine, which finishes the 16 x 16 unit about 1,800 cycles
+after that unit's row pass starts, so the 4 x 4 unit's last ``rec_`` beat
+leaves about 1,860 cycles after its first beat. Behind one 32 x 32 unit, its
+samples wait instead: the 32 x 32 unit takes all four slots, which are
+released when its reconstruction has read its prediction, about 14,350
+cycles after its row pass starts (4,096 cycles for each of the row and
+column passes, the first pass starting when half of X is full, and 4,096
+cycles for each inverse pass). The 4 x 4 unit then runs in an idle slice,
+80 cycles from its first beat, but about 14,430 cycles after its
+descriptor. Each further 32 x 32 unit ahead of it adds about 14,350 cycles,
+and each further 16 x 16 unit about 1,024.
 
 Sample memories and slots
 -------------------------
