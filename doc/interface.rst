@@ -365,11 +365,13 @@ The residual memory and the prediction memory each hold 256 words of four
 16 x 16, 32 x 8 or 8 x 32) takes one slot; 32 x 16 and 16 x 32 take two
 aligned slots; 32 x 32 takes all four. A unit's slots are released when its
 reconstruction has read its prediction, no queued or running reuse refers
-to it, and it is no longer the held unit. So a 32 x 32 new unit is taken
-only after the previous unit and every reuse of it have finished, and the
-encoder can overlap the samples of at most one 32 x 32 unit with the
-processing of the one before. Units of up to 16 x 16 are taken while up to
-three earlier units are still being processed.
+to it, and it is no longer the held unit. So the beats of a 32 x 32 new
+unit are taken only after the previous unit and every reuse of it have read
+their prediction. Back-to-back 32 x 32 units therefore run at about one unit
+in 14,600 cycles (256 cycles of beats and about 14,350 cycles of passes, as
+worked out in the specification), not at the 4,096 cycles a side that the
+engines could give. Units of up to 16 x 16 are taken while up to three
+earlier units are still being processed.
 
 Output beats
 ------------
