@@ -369,7 +369,7 @@ to it, and it is no longer the held unit. So the beats of a 32 x 32 new
 unit are taken only after the previous unit and every reuse of it have read
 their prediction. Back-to-back 32 x 32 units therefore run at about one unit
 in 14,600 cycles (256 cycles of beats and about 14,350 cycles of passes, as
-worked out in the specification), not at the 4,096 cycles a side that the
+worked out in the specification), not at the 8,192 cycles a side that the
 engines could give. Units of up to 16 x 16 are taken while up to three
 earlier units are still being processed.
 
