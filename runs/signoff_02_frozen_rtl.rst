@@ -53,3 +53,11 @@ worst path is again a lane's 16 x 7 multiply in the inverse engine. The
 memories have a typical timing view only, so every figure that rests on them
 (their paths, their power and the drop) is an estimate. Antennas are not
 judged, because the kit has no antenna rules.
+
+Placed timing of the same netlist, from the CI flow's placed DEF in OpenROAD
+with the functional constraints, SS libraries, ideal clocks and placement
+parasitics::
+
+   worst slack max 4.16
+   worst slack min 11.39
+   tns max 0.00
