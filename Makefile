@@ -5,7 +5,10 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 TOP := tqr
+# Take the machine's flow and kit folders where the environment does not give them
 FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
 JOBS := 4
 $(shell mkdir -p build)
 
