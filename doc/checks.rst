@@ -246,7 +246,7 @@ these figures, and fails on those that have a limit.
    * - port-register offset: every flop on a path from an input or to an
        output, clocks, resets and ``scan_en`` aside, against the mean of all
        flops of its clock, which is where the port budgets count from
-     - none, reported; the sign-off command judges it
+     - none, reported, because the sign-off command judges it
    * - slew at every pin of the clock tree, found by walking from the
        clock's source through buffers, inverters and clock gates to the
        clock pins of flops and memories

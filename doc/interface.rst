@@ -333,9 +333,9 @@ A descriptor is illegal, and is rejected, if any of these holds:
      - ``desc_reuse`` is set and the width or height code differs from the
        held unit's
 
-The checks are made when the descriptor is accepted, in code order; the
+The checks are made when the descriptor is accepted, in code order, and the
 lowest failing code is counted. A rejected new unit still has its
-``W*H/8`` sample beats taken and discarded; a rejected reuse has none.
+``W*H/8`` sample beats taken and discarded. A rejected reuse has none.
 Each rejected descriptor gives exactly one beat on ``coef_*`` and one on
 ``rec_*``, in its place in the unit order, with ``_last`` and ``_error``
 set, its tag, and zero data. It increments ``ERR_COUNT`` and sets
@@ -362,8 +362,8 @@ accepted waits.
 
 The residual memory and the prediction memory each hold 256 words of four
 16-bit samples, in four slots of 64 words. A unit of up to 64 words (up to
-16 x 16, 32 x 8 or 8 x 32) takes one slot; 32 x 16 and 16 x 32 take two
-aligned slots; 32 x 32 takes all four. A unit's slots are released when its
+16 x 16, 32 x 8 or 8 x 32) takes one slot, 32 x 16 and 16 x 32 take two
+aligned slots, and 32 x 32 takes all four. A unit's slots are released when its
 reconstruction has read its prediction, no queued or running reuse refers
 to it, and it is no longer the held unit. So the beats of a 32 x 32 new
 unit are taken only after the previous unit and every reuse of it have read
@@ -407,7 +407,7 @@ A request starts when ``cfg_req`` rises and holds ``cfg_write``,
 ``cfg_ack`` for one cycle, two ``cfg_clk`` cycles after it first samples
 ``cfg_req`` high. The requester must drop ``cfg_req`` in the cycle after
 ``cfg_ack``, and may raise it again one cycle later. A read returns the
-register in ``cfg_rdata`` during the ``cfg_ack`` cycle; the write takes
+register in ``cfg_rdata`` during the ``cfg_ack`` cycle. A write takes
 effect at the same edge, and ``cfg_rdata`` stays zero in a write's
 ``cfg_ack`` cycle. From the third ``cfg_clk`` edge after ``cfg_rst_n`` is
 asserted until three cycles after it is released, ``cfg_ack`` stays low and
@@ -491,7 +491,7 @@ started when either register is written, after a register reset, and when
 the core reports that its copy is invalid, which it does from a core reset
 until a transfer completes. A write during a transfer starts another one
 when the first completes. ``STATUS.SETTINGS_BUSY`` is high from the write
-until the core holds the value; a unit accepted after that point uses the
+until the core holds the value, and a unit accepted after that point uses the
 new value. A transfer takes at most 6 ``cfg_clk`` cycles plus 4
 ``core_clk`` cycles.
 
@@ -526,15 +526,15 @@ Both resets may be asserted in any order and may overlap. At power-up
 both must be asserted, and ``core_rst_n`` must stay asserted until at least
 four ``cfg_clk`` cycles after ``cfg_rst_n`` was asserted, so that the
 register file is in reset before the core first looks at the settings
-transfer; otherwise the core can take an unreset settings copy. While
+transfer. Otherwise the core can take an unreset settings copy. While
 ``core_rst_n`` is asserted, ``desc_ready``, ``smp_ready``, ``coef_valid``
 and ``rec_valid`` are low and beats offered on ``desc_*`` and ``smp_*``
 are not taken. After the core reset ends, ``smp_ready`` can rise once a
 descriptor has been accepted, and ``desc_ready`` rises once the core holds
-the settings. A unit in flight at a core reset is lost, with no output;
-the encoder sends it again. A register request that is waiting at a
+the settings. A unit in flight at a core reset is lost, with no output,
+and the encoder sends it again. A register request that is waiting at a
 register reset is not acknowledged and must be issued again after the
-reset ends. A core reset alone does not change register contents; a
+reset ends. A core reset alone does not change register contents, and a
 register reset alone leaves units in flight untouched, and they finish
 with the settings that they were accepted with.
 

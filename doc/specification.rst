@@ -215,10 +215,10 @@ Bank ownership and the schedule
 reading. A producing pass starts only when both banks of its destination
 buffer are free, and marks them writing. It marks a bank full after its
 last write to that bank. A consuming pass issues a read of a bank only when
-that bank is full, and stalls its issue stage otherwise; it marks the bank
+that bank is full, and stalls its issue stage otherwise. It marks the bank
 free after its last read of it. So a bank is never read and written in the
 same cycle, and no write ever waits. Writes cannot stall because the lanes
-have no back-pressure; reads can, because a stalled issue stage only delays
+have no back-pressure. Reads can, because a stalled issue stage only delays
 the operand stream.
 
 .. list-table::
@@ -236,7 +236,7 @@ the operand stream.
    * - first
      - the inverse engine has issued the last operand of its previous pass,
        the unit's row pass has started (so that its prediction is written
-       before ``u_recon`` reads it), and Y is free; its reads then wait for
+       before ``u_recon`` reads it), and Y is free. Its reads then wait for
        each bank of X to be full
    * - second
      - the first pass has issued its last operand, and ``u_recon`` has room
@@ -356,8 +356,8 @@ Rejected descriptors
 
 A rejected descriptor keeps its place in the ring. It takes no pass. When
 the first pass reaches it, the first pass emits its error beat on ``coef_``
-in the unit order; when ``u_recon`` reaches it, ``u_recon`` emits its error
-beat on ``rec_``. ``u_seq`` drains its sample beats, if any, without
+in the unit order, and when ``u_recon`` reaches it, ``u_recon`` emits its
+error beat on ``rec_``. ``u_seq`` drains its sample beats, if any, without
 writing them.
 
 Clocks, resets and test
