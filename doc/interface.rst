@@ -389,6 +389,32 @@ coefficient stream of a unit ends before its reconstruction stream ends.
 Beats of one stream need not be consecutive: gaps of any length can occur
 between them.
 
+Rates and latency
+-----------------
+
+A stream of 16 x 16 units leaves one unit every 1,024 cycles, counted
+between the first ``coef_`` beats of consecutive units. A 4 x 4 unit that
+enters an idle slice (no unit queued or in flight) leaves its last ``rec_``
+beat at most 120 cycles after its first sample beat is taken. A unit
+queued behind others waits for them. The specification works out these
+cases from the schedule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - cycles
+   * - 4 x 4 unit behind one 16 x 16 unit, first sample beat to last
+       ``rec_`` beat
+     - about 1,860
+   * - 4 x 4 unit behind one 32 x 32 unit, descriptor to last ``rec_`` beat
+       (its beats wait for the slots)
+     - about 14,430
+   * - each further 32 x 32 or 16 x 16 unit ahead
+     - about 14,350 or 1,024 more
+   * - back-to-back 32 x 32 units
+     - about one unit in 14,600
+
 Pass-through
 ------------
 
