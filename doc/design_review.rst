@@ -37,9 +37,10 @@ serious one has a test or run that covers it. No requirement was eased.
      - bench run ``test=latency`` (closed loop), ``FIGURE latency_4x4``, held
        to 120 by the limits
    * - 3
-     - DCT-VIII derived the wrong way in the inverse engine. A DC-only
-       4-point input gave 55, 84, 74, 29 instead of 84, 74, 55, 29, because
-       reversing inputs and negating odd outputs is right only forward.
+     - DCT-VIII derived the wrong way in the inverse engine. With the
+       slice's 4-point DST-VII table, a DC-only input gave 27, 42, 37, 15
+       instead of 42, 37, 27, 15, because reversing inputs and negating odd
+       outputs is right only forward.
      - serious
      - Forward lanes read reversed columns and negate odd outputs' products;
        inverse lanes read column ``N-1-n`` and negate odd inputs' products.
