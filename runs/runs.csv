@@ -11,3 +11,4 @@ layout_07_memory_clock_buffers,final,43.6,0,8.3,0,0,6169,41827
 signoff_02_frozen_rtl,final,27.2,0,7.3,0,0,6159,42043
 eco_01_routed_database,eco,21.2,0,12.6,,0,,
 place_frozen_rtl,place,4.2,0,11.4,,,,
+signoff_03_clean_checkout,final,27.2,0,7.3,0,0,6159,42043

@@ -17,7 +17,9 @@ buffer. The slice is hardened as one block, `tqr`, in ASAP7 at 943 ps
 The design is signed off: the whole sign-off run `signoff_02` gave
 `SIGNOFF PASS`, and the project's own checks passed on the same layout
 (runs/signoff_02_frozen_rtl.rst). The layout was built from commit
-`f9eaccb`. Figures that rest on the memories are estimates, because the
+`f9eaccb`, and `make signoff` on a clean checkout rebuilt it and passed
+again with every figure within 2% of the recorded ones
+(runs/signoff_03_clean_checkout.rst). Figures that rest on the memories are estimates, because the
 kit gives them a typical timing view only.
 
 | target | required | measured | run |
