@@ -58,19 +58,19 @@ Units
    * - ``u_network``
      - Owns every port of the eight transpose banks and the read port of the
        residual memory. Its four issue stages walk the passes and send
-       operands, with their kernel controls, to the engines. Its write-back
-       stages place the engine and quantizer results into banks. It applies
+       operands, with their kernel controls, to the engines. Its packers
+       place the engine and quantizer results into banks in words. It applies
        the parity adjustment to levels read from X.
    * - ``u_fwd_engine``, ``u_inv_engine``
-     - ``LANES`` = 8 output-stationary MAC lanes each, with per-lane kernel
-       ROMs, rounding, shift and 16-bit clipping.
+     - ``LANES`` output-stationary MAC lanes each (the size parameter, 6 to
+       10), with per-lane kernel ROMs, rounding, shift and 16-bit clipping.
    * - ``u_quant``
-     - Quantizes 8 column-pass outputs in 4 cycles with two 16 x 16
-       multipliers, counts nonzero levels, packs levels into words for X,
-       and decides the parity adjustment at the end of each block.
+     - Quantizes a group of column-pass outputs in at most 4 cycles with
+       ``ceil(LANES / 4)`` multipliers, counts nonzero levels, and decides
+       the parity adjustment at the end of each block.
    * - ``u_dequant``
-     - Dequantizes up to two levels a cycle on the operand path of the
-       inverse first pass.
+     - Dequantizes up to ``SLOTS`` levels a cycle on the operand path of
+       the inverse first pass.
    * - ``u_recon``
      - Adds the inverse residual to the prediction, clips to 0..1023, and
        emits the unit in raster order, with the prediction alone outside
@@ -129,84 +129,163 @@ words from its slot base, word ``y*W/4 + x/4`` holding samples ``x`` to
 Passes
 ------
 
-Each pass is a sequence of groups. A group gives each of the 8 lanes one
-output, accumulated over ``N`` operand cycles, where ``N`` is the
-transform length. For ``N`` of 8 or more, all lanes take the same operand
-in each cycle and lane ``l`` of group ``g`` computes output ``8g+l``. For
-``N`` = 4 the engine works in pair mode: lanes 0 to 3 compute the four
-outputs of one line and lanes 4 to 7 those of the next, each half taking
-its own operand.
+A pass transforms ``L`` lines of ``N`` points, so it produces ``L * N``
+outputs. The outputs are numbered in line order, output ``o = i * N + k``
+being output ``k`` of line ``i``, and the lanes take them in groups of
+``LANES`` in that order: lane ``l`` of group ``g`` computes output
+``g * LANES + l``. A group therefore starts at offset ``f = (g * LANES) mod
+N`` in its first line and can run on into the next lines. Lane ``l`` works
+on line ``i0 + (f + l) / N`` and output ``(f + l) mod N`` of that line.
+The lines of a group are its slots, slot ``s`` holding line ``i0 + s``.
+Every lane works in every group except the pass's last, where the lanes
+beyond output ``L * N - 1`` idle. In cycle ``n`` of a group, with ``n``
+from 0 to ``N-1``, every slot takes operand ``n`` of its line, so a group
+takes ``N`` operand cycles and a pass takes ``ceil(L * N / LANES) * N``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 10 34 22 22
+   :widths: 12 30 30 28
 
    * - pass
-     - source
-     - operand order (``N`` >= 8)
-     - pair mode (``N`` = 4)
+     - source and operand ``n`` of line ``i``
+     - lines, operands, outputs
      - results go to
    * - row
-     - residuals
-     - for each row ``r``, group ``g``, ``n`` = 0..w-1: ``res[y0+r][x0+n]``
-     - rows ``r`` and ``r+1`` together
-     - A or B, words ``(r, 2g)`` and ``(r, 2g+1)``
-   * - column
+     - residuals, ``res[y0+i][x0+n]``
+     - region rows, ``w``, horizontal frequencies
      - A or B
-     - for each column ``k``, group ``g``, ``r`` = 0..h-1: ``t[r][k]``
-     - columns ``k`` and ``k+1`` together
+   * - column
+     - A or B, ``t[n][i]``
+     - region columns, ``h``, vertical frequencies
      - ``u_quant``, then X
    * - first
-     - X
-     - for each column ``k``, group ``g``, ``m`` = 0..h-1: ``c[m][k]``
-     - columns ``k`` and ``k+1`` together
+     - X, ``c[n][i]``
+     - region columns, ``h``, rows
      - Y
    * - second
-     - Y
-     - for each row ``r``, group ``g``, ``k`` = 0..w-1: ``u[r][k]``
-     - rows ``r`` and ``r+1`` together
+     - Y, ``u[i][n]``
+     - region rows, ``w``, columns
      - ``u_recon``
 
-An issue stage reads a word once and serves its four values over four
-cycles where consecutive operands share a word (row and first passes), and
-reads one word a cycle otherwise (column and second passes). The first
-pass sends each word that it reads in group 0 to ``coef_`` as one beat,
-so the levels leave in the order of the interface description.
+A group spans at most two lines for ``N`` of 8 or more, because ``LANES``
+is at most 10. For ``N`` = 4 it spans up to three lines, and the engines
+carry ``SLOTS`` operands a cycle, where ``SLOTS`` is 2 for ``LANES`` of 6
+and 8 and 3 for 7, 9 and 10. ``f`` is always a multiple of the largest
+power of two that divides ``LANES`` (2 for 6 and 10, 1 for 7 and 9, 8 for
+8). Taken modulo the smaller of that power and ``N``, a lane's output
+``k`` therefore always equals its own index ``l``.
+
+Operand supply
+~~~~~~~~~~~~~~
+
+In the row and first passes a source word holds four consecutive operands
+of one line. The issue stage reads the word of each slot once for every
+four operands, in slot order, and keeps it in that slot's hold register. A
+word read in the cycle of its first operand serves that operand directly,
+and a word read in the cycle of a hold register's last use replaces it
+after that use. Two reads a window of four operands thus need no further
+storage, and the third read of a three-slot group goes one cycle earlier
+into a read-ahead register. A pass starts with up to two read cycles ahead
+of its first operand. The issue stage reads at most three words in four
+cycles, and the input stage writes the residual memory in the free cycles.
+
+In the column and second passes a source word holds operand ``n`` of four
+consecutive lines (a block). In cycle ``n`` the issue stage reads word
+``n`` of the block of the group's last line, and every slot in that block
+takes its field of it. A slot in the block before (the group crosses a
+block boundary) takes its operand from the carry store, which keeps fields
+2 and 3 of the word read at operand ``n`` by the previous group. Such a
+slot's line is 3 (or 2, for ``N`` = 4) of its block, and the previous
+group ended in that block, so it read that word. The carry store holds 32
+entries of field 3 and 4 entries of field 2, is written by every read of
+the pass, and is read in the same cycle as it is written, before the
+write. Every cycle still reads one word from one bank, so the bank rules
+below are the same for every ``LANES``.
+
+The bank read path is the SRAM's clock-to-output, the selection of the
+slot's word and of its field, and the choice of the fresh word, a hold
+register or the carry store, into the operand register. Each lane takes
+its slot's operand into its own operand register in the next stage,
+beside the kernel lookup, so the wider selection adds no logic to the
+lane's multiply stage.
+
+Coefficient beats
+~~~~~~~~~~~~~~~~~
+
+The first pass sends each word of X to ``coef_`` on its first read, which
+is the read of a slot whose line starts in the current group (slot 1 or
+2, or slot 0 when ``f`` = 0). For ``N`` = 4 a line is one word and the
+reads of a window go in slot order, so the beats leave in X's word order.
+For ``N`` = 8 and ``LANES`` of 9 or 10 a group that starts a line at ``f``
+= 0 also starts the next line, and its reads alternate between the two
+lines. The second line's two words then wait in a two-entry beat queue
+until the first line's last word has left. No other case starts two lines
+in one group. The parity adjustment is applied to every read of the
+block's last word, so each group that reads it, and its beat, see the
+adjusted level.
 
 Kernels and DCT-VIII
 ~~~~~~~~~~~~~~~~~~~~
 
-Each operand carries its index (``n`` in a forward pass, ``k`` in an
-inverse pass), the kernel (DCT-II, DST-VII or DCT-VIII), the transform
-length, the group, the pair-mode bit, the first and last flags, and the
-pass's rounding shift. Each lane looks its coefficient up in its own ROM,
-which holds the DCT-II and DST-VII tables of the arithmetic description.
+Each operand cycle carries the index ``n``, the group's offset ``f``, the
+kernel (DCT-II, DST-VII or DCT-VIII), the transform length, the first and
+last flags, and the pass's rounding shift. Each lane works out its slot
+and its output ``k`` from ``f`` at the first operand of a group, and looks
+its coefficient up in its own ROM. The ROM is a function of ``k`` and
+``n`` over the DCT-II and DST-VII tables of the arithmetic description,
+and the bits of ``k`` that are fixed for the lane make it smaller. An
+inverse DCT-VIII lane reads column ``N-1-k``, whose fixed bits are the
+complements of those of ``k``.
 
 DCT-VIII is not stored. Its matrix is the DST-VII matrix with the columns
 reversed and the odd rows negated. A forward lane computing an odd output
-subtracts its products, and every forward lane reads ROM column ``N-1-n``.
-An inverse lane reads ROM column ``N-1-l`` for its output ``l``, and
-subtracts the product of every odd-indexed operand. The sign is applied to
-each product before accumulation and rounding, so no rounded output, level
-or stored value is ever negated, and the levels in X, on ``coef_`` and at
-the dequantizer are the DCT-VIII levels themselves.
+subtracts its products, and reads ROM column ``N-1-n``. An inverse lane
+reads ROM column ``N-1-k`` for its output ``k``, and subtracts the
+product of every odd-indexed operand. The sign is applied to each product
+before accumulation and rounding, so no rounded output, level or stored
+value is ever negated, and the levels in X, on ``coef_`` and at the
+dequantizer are the DCT-VIII levels themselves.
 
 Engine pipeline
 ~~~~~~~~~~~~~~~
 
 The operand register in ``u_network`` is stage 0. The lane then takes four
-stages: ROM lookup, 16 x 8 multiply, accumulate, and round, shift and clip
-to 16 bits. Results of a group are valid for one cycle, four cycles after
-the group's last operand, together with the destination fields that the
-operand carried. The write-back register adds one more cycle before the
-bank write, so the last write of a pass lands 6 cycles after its last
-operand. ``u_dequant`` adds two stages in front of the inverse engine in
-both inverse passes (the second pass goes through it with scale 1), and
-``u_quant`` four stages behind the forward engine in the column pass. The
-quantizer's scale for a block whose area is an odd power of two is the
-product of the quantization scale and 181, a 22-bit value, so each of its
-two multipliers is 15 x 22 bits, split into two 15 x 11 halves over two
-stages.
+stages: slot selection and ROM lookup, 16 x 7 multiply, accumulate, and
+round, shift and clip to 16 bits. Results of a group are valid for one
+cycle, four cycles after the group's last operand, together with the
+group's tag. ``u_dequant`` adds two stages in front of the inverse engine
+in both inverse passes (the second pass goes through it with scale 1). For
+each of the ``SLOTS`` operands of a cycle, its first stage multiplies the
+level by the two bytes of the scale, and its second adds the halves,
+rounds, shifts and clips, and applies the constant factor 181/256 of an
+odd-area block as shifts and adds beside the overflow test.
+
+Result packing
+~~~~~~~~~~~~~~
+
+Results leave a pass in output order, and that is the word order of
+every destination: A and B hold ``t[i][4j..4j+3]``, X ``c[4j..4j+3][i]``
+and Y ``u[4j..4j+3][i]`` at word ``i * N/4 + j`` of the pass, and the
+reconstruction queue takes the region's raster order. A packer
+(``tqr_packer``) in front of each destination takes a group's results,
+joins them to the up to three values left from the group before, and
+writes one complete word a cycle from its output register. A group leaves
+at most ``(LANES + 3) / 4`` = 3 words, so a packer is empty again before
+the next group, which comes at least four cycles later. Every pass ends
+on a whole word, so nothing is left over between passes. Word ``W`` of a
+pass goes to the bank of its line and to address ``W``, less the first
+bank's word count in the second bank. The last write of a pass lands at
+most 7 cycles after its last operand, and 6 when its last group leaves two
+words or fewer.
+
+``u_quant`` quantizes a column group with ``ceil(LANES / 4)`` multipliers
+(2 up to 8 lanes, 3 for 9 and 10), one value each a cycle, so a group
+clears it in 4 cycles, as fast as ``N`` = 4 groups come. Its scale for a
+block whose area is an odd power of two is the product of the quantization
+scale and 181, a 22-bit value, so each multiplier is 15 x 22 bits, split
+into two 15 x 11 halves over two stages. The levels leave as a group
+through X's packer, and the block's parity decision follows its last
+group by one cycle.
 
 Bank ownership and the schedule
 -------------------------------
@@ -244,34 +323,84 @@ the operand stream.
 
 The column pass reads rows ``0..h/2-1`` of each column from the first bank
 and rows ``h/2..h-1`` from the second. For ``h`` of 16 or 32 the row pass's
-last write to the second bank lands 6 cycles after its last operand, before
-the column pass first reads that bank ``h/2`` = 8 or 16 cycles after its
-start, so the turn costs no cycle. The same holds for the turn from the
-first to the second pass in Y with its split at column 12. Only the first
-pass may claim Y in the same cycle as the second pass's last read of it;
-every other claim waits one cycle for the registered bank state, which
-costs no cycle in a stream. For ``h`` of 4 and 8 the issue stage waits a
-few cycles at the turn.
+last write to the second bank lands at most 7 cycles after its last
+operand, before the column pass first reads that bank ``h/2`` = 8 or 16
+cycles after its start, so the turn costs at most one cycle, and none when
+the row pass's last group leaves two words or fewer (every 16 x 16 and
+32 x 32 unit at every ``LANES``). The turn from the first to the second
+pass in Y, with its split at column 12, costs at most one cycle for ``h``
+of 8 or more, where the dequantizer's two stages make the last write land
+at most 9 cycles after the last operand. A region 16 wide and 4 tall has
+only 16 outputs after the first bank's last line, so there the second pass
+waits up to two cycles for the first bank. Only the first pass may claim Y in the same cycle as the
+second pass's last read of it; every other claim waits one cycle for the
+registered bank state, which costs no cycle in a stream. At the turn into A or B the
+column pass waits a few cycles when ``h`` is 4 or 8, and at the turn into
+Y the second pass waits when ``w`` is 4 or 8 (up to 8 cycles for a region
+4 wide).
 
-The nonzero count of a block is final one cycle after its last level is
-written, and the last bank of X becomes full only then, so the parity
+The first pass reads each line's words from the bank that holds the line,
+so a group whose lines straddle X's split reads both banks. The last read
+of the first bank is in the last group that holds line ``w/2-1``, because
+the next group starts at a later line.
+
+The nonzero count of a block is final one cycle after its last level group
+leaves the quantizer, and the last bank of X becomes full only once that
+decision is known and the last level word is written, so the parity
 adjustment is always known before the adjusted level is read.
 
 Throughput
 ~~~~~~~~~~
 
-A pass of ``N``-point transforms over ``L`` lines takes ``L * N * N / 8``
-operand cycles, or ``L * 2`` for pair mode. A 16 x 16 unit needs 512 cycles
-a pass, 1,024 on each side.
+A pass takes ``ceil(L * N / LANES) * N`` operand cycles. The table gives
+the passes of the three unit sizes whose figures the interface states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - 4 x 4 pass
+     - 16 x 16 pass
+     - 16 x 16 forward side
+     - 32 x 32 pass
+   * - 6
+     - 12
+     - 688
+     - 1,376
+     - 5,472
+   * - 7
+     - 12
+     - 592
+     - 1,184
+     - 4,704
+   * - 8
+     - 8
+     - 512
+     - 1,024
+     - 4,096
+   * - 9
+     - 8
+     - 464
+     - 928
+     - 3,648
+   * - 10
+     - 8
+     - 416
+     - 832
+     - 3,296
+
+The requirement gives 1,024 cycles for the forward side of a 16 x 16 unit
+at 8 lanes, and the bench's workload figure is held to that limit. Six and
+seven lanes work but miss it, so ``LANES`` is chosen from 8 to 10.
 
 In a back-to-back 16 x 16 stream the forward engine starts each column pass
-1,024 cycles after the previous one, because the row pass and the column
-pass follow each other without a gap and X is free long before: the first
-pass of the previous unit starts reading X about 263 cycles into the
-column pass that fills it (when the first bank of X is full) and ends about
-775 cycles in. The inverse engine then starts each first pass 1,024 cycles
-after the previous one, so the coefficient stream of the unit leaves every
-1,024 cycles. Sample beats of a 16 x 16 unit take 64 cycles at the most.
+one forward side after the previous one, because the row pass and the
+column pass follow each other without a gap and X is free long before: the
+first pass of the previous unit starts reading X once the first bank of X
+is full, about half-way through the column pass that fills it. The inverse
+engine runs its two passes in the same time, so the coefficient stream of
+the unit leaves once every forward side. Sample beats of a 16 x 16 unit
+take at least 64 cycles.
 
 Latency
 ~~~~~~~
@@ -285,40 +414,62 @@ the figure in its closed-loop run.
    :header-rows: 1
 
    * - step
-     - cycles
+     - 6 or 7 lanes
+     - 8 lanes
+     - 9 or 10 lanes
    * - two beats taken and written to the sample memories
      - 5
-   * - row pass: 8 operand cycles, read latency 2, engine 4, write-back 1
+     - 5
+     - 5
+   * - row pass: operand cycles, reads ahead, read latency 2, engine 4,
+       packing 1
+     - 19
      - 15
+     - 16
    * - column pass, with the turn wait and ``u_quant``
+     - 22
+     - 18
      - 18
    * - first pass, with the turn wait and ``u_dequant``
+     - 22
      - 18
+     - 21
    * - second pass into ``u_recon``
+     - 19
+     - 15
      - 15
    * - reconstruction of two beats
      - 4
+     - 4
+     - 4
    * - total (estimate)
+     - 91
      - 75
+     - 79
 
-The closed-loop run of the bench measures 80 cycles (run ``signoff_02``);
-the estimate above leaves out two turn waits and the quantizer's fourth
-stage.
+At 9 and 10 lanes the first group of a 4 x 4 pass holds three lines, so the
+row and first passes read two words ahead, and the first pass needs line 2
+in its first group, which lies in the second bank of X, so it waits for the
+whole block and its parity decision. The estimate leaves out two turn
+waits and the quantizer's fourth stage, which together took 5 cycles at 8
+lanes before the change (80 measured in run ``signoff_02``, against 75).
 
-A 4 x 4 unit queued behind other work waits for it, and the figures below
-are worked out from the schedule, not measured. Behind one 16 x 16 unit
-whose passes have not started, its samples are taken at once and it waits
-for the inverse engine, which finishes the 16 x 16 unit about 1,800 cycles
-after that unit's row pass starts, so the 4 x 4 unit's last ``rec_`` beat
-leaves about 1,860 cycles after its first beat. Behind one 32 x 32 unit, its
-samples wait instead: the 32 x 32 unit takes all four slots, which are
-released when its reconstruction has read its prediction, about 14,350
-cycles after its row pass starts (4,096 cycles for each of the row and
-column passes, the first pass starting when half of X is full, and 4,096
-cycles for each inverse pass). The 4 x 4 unit then runs in an idle slice,
-80 cycles from its first beat, but about 14,430 cycles after its
-descriptor. Each further 32 x 32 unit ahead of it adds about 14,350 cycles,
-and each further 16 x 16 unit about 1,024.
+A 4 x 4 unit queued behind other work waits for it. With ``P16`` and
+``P32`` the pass lengths of a 16 x 16 and a 32 x 32 unit (Throughput),
+behind one 16 x 16 unit whose passes have not started its samples are
+taken at once and it waits for the inverse engine, which finishes the
+16 x 16 unit about ``3.5 * P16`` cycles after that unit's row pass starts.
+The 4 x 4 unit's last ``rec_`` beat then leaves about ``3.5 * P16 + 60``
+cycles after its first beat (about 1,850 at 8 lanes and 1,520 at 10).
+Behind one 32 x 32 unit, its samples wait instead: the 32 x 32 unit takes
+all four slots, which are released when its reconstruction has read its
+prediction, about ``3.5 * P32`` cycles after its row pass starts (the first
+pass starts when half of X is full). The 4 x 4 unit then runs in an idle
+slice, but about ``3.5 * P32 + 80`` cycles after its descriptor (about
+14,420 at 8 lanes and 11,620 at 10). Each further 32 x 32 unit ahead of it
+adds about ``3.5 * P32`` cycles, and each further 16 x 16 unit about
+``2 * P16``. The bench measures these cases in its own runs and prints
+them beside the figures above.
 
 Sample memories and slots
 -------------------------
@@ -342,14 +493,17 @@ Reconstruction
 ``u_recon`` walks the unit in the raster order of the interface
 description. For each beat it reads two prediction words ahead of time,
 takes 0, 4 or 8 inverse residuals from its residual queue, and emits the
-clipped sum, or the prediction alone outside the region. The second pass
-delivers residuals in the region's raster order, four at a time, so the
-queue holds 16 groups of four and its free space gates the second pass's
-issue stage. ``u_recon`` reads one prediction word a cycle, so ``rec_``
-beats leave at most one in two cycles. A unit whose region is the whole
-unit never waits on the prediction port, because it needs at most two
-prediction words in every four cycles. The last ``rec_`` beat leaves 4
-cycles after the last residual group arrives.
+clipped sum, or the prediction alone outside the region. The second pass's
+results reach the queue through a packer, four values an entry, in the
+region's raster order. The queue holds 16 entries, and ``u_network``
+counts its free values: the second pass issues a group only when at least
+``LANES`` values are free beyond those of the groups in flight, and each
+entry that ``u_recon`` takes frees four. ``u_recon`` reads one prediction
+word a cycle, so ``rec_`` beats leave at most one in two cycles, and its
+reads take the prediction port before the input's writes, so it never
+waits on the port. A region 4 wide at 9 or 10 lanes delivers up to 2.5
+residuals a cycle, which the beat rate of 4 a cycle still takes. The last
+``rec_`` beat leaves 4 cycles after the last residual entry arrives.
 
 Rejected descriptors
 --------------------
@@ -427,7 +581,8 @@ with the 5% derate on everything else, against 943 ps.
 
 Every other stage holds at most one of: a 16 x 7 multiply (the kernel
 entries lie within -45..45), a 27-bit accumulation, a ROM lookup, one half
-of a 15 x 22 multiply, or a 512-bit selection. Port registers sit within
+of a 15 x 22 multiply, a 512-bit selection, or the dequantizer's sum,
+shift and constant factor of 181/256. Port registers sit within
 15 um of their pins, so that the port budgets of 380, 425 and 515 ps leave
 most of the cycle to the wire outside the block.
 
