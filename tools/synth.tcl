@@ -33,8 +33,12 @@ set_design_rules -same_polarity
 
 set_thread_count 4
 
-# Leave the assertions to the simulator
-read_rtl -top tqr -include rtl -ignore_assertions {*}$sources
+# Leave the assertions to the simulator. A lane-count study sets TQR_LANES; the build itself never does.
+set defines {}
+if {[info exists ::env(TQR_LANES)]} {
+    lappend defines -define TQR_LANES=$::env(TQR_LANES)
+}
+read_rtl -top tqr -include rtl -ignore_assertions {*}$defines {*}$sources
 read_sdc -read_dir /opt/signoff constraints/tqr_func.sdc
 
 # Build, and keep the inner stages for the equivalence checker
