@@ -47,10 +47,10 @@ flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
        WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(1) $(FLOW_TOOLS) \
        -o $(call variant_results,$(1))/1_2_yosys.v -o $(call variant_results,$(1))/1_2_yosys.sdc
 
-.PHONY: ci model cases lint bench synth floorplan place equivalence early check-floorplan gds signoff eco power-sources views picture clean clean-flow
+.PHONY: ci model cases engine-cases lint bench bench-engine synth floorplan place equivalence early check-floorplan gds signoff eco power-sources views picture clean clean-flow
 
 # Run what CI runs, in this order, timing each step and stopping at the first that fails
-CI_STEPS := model lint bench synth xcheck-rtl xcheck-synth own-checks-bad place equivalence early check-floorplan
+CI_STEPS := model lint bench bench-engine synth xcheck-rtl xcheck-synth own-checks-bad place equivalence early check-floorplan
 
 ci:
 	@passed=0; \
@@ -76,6 +76,11 @@ cases:
 	@echo "== bench vectors"
 	python3 model/gen_cases.py
 
+# engine bench vectors, made again from the model
+engine-cases:
+	@echo "== engine bench vectors"
+	python3 -m model.gen_engine_cases
+
 # lint
 lint:
 	@echo "== lint"
@@ -88,6 +93,35 @@ BENCH_CHECKS := lock,design,bench,coverage,mutants
 bench:
 	@echo "== bench"
 	signoff run signoff/$(TOP).toml -j $(JOBS) --only $(BENCH_CHECKS) --out build/signoff/bench
+
+# Run the engine bench at every lane count in both directions, and fail if any run fails
+ENGINE_BENCH ?= build/engine_bench
+ENGINE_LANES := 6 8 9 10
+ENGINE_RUNS := $(foreach lanes,$(ENGINE_LANES),forward_$(lanes) inverse_$(lanes))
+ENGINE_SOURCES ?= rtl/tqr_pkg.sv -y rtl -y tb/models
+ENGINE_SEED ?= 1
+
+bench-engine:
+	@echo "== engine bench"
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j $(JOBS) $(ENGINE_RUNS:%=$(ENGINE_BENCH)/%.run) || status=1; \
+	for run in $(ENGINE_RUNS); do \
+	    echo "engine bench $$run: $$(tail -n 1 $(ENGINE_BENCH)/$$run.log 2>/dev/null || echo 'no log')"; \
+	done; \
+	exit $$status
+
+# The verdict must be the last line, so the simulator's own line after it is dropped.
+$(ENGINE_BENCH)/%.run:
+	@mkdir -p $(ENGINE_BENCH)/$*
+	@rm -f $(ENGINE_BENCH)/$*.log
+	@echo "engine bench $*: building"
+	@verilator --binary --timing -Wno-fatal -Wno-lint --timescale 1ns/1ps --top-module tqr_engine_tb \
+	    -GINVERSE=$(if $(filter inverse_%,$*),1,0) -GLANE_COUNT=$(lastword $(subst _, ,$*)) \
+	    -Mdir $(ENGINE_BENCH)/$* $(ENGINE_SOURCES) tb/engine/tqr_engine_tb.sv \
+	    > $(ENGINE_BENCH)/$*/build.log 2>&1 || { tail -20 $(ENGINE_BENCH)/$*/build.log; exit 1; }
+	@$(ENGINE_BENCH)/$*/Vtqr_engine_tb +seed=$(ENGINE_SEED) +verilator+quiet $(ENGINE_PLUSARGS) \
+	    | grep -v '^- .*: Verilog \$$finish$$' | tee $(ENGINE_BENCH)/$*.log
+	@tail -n 1 $(ENGINE_BENCH)/$*.log | grep -qx 'ENGINE BENCH PASS'
 
 # synthesis
 synth: build/synth/$(TOP).v
