@@ -133,6 +133,11 @@ def case_latency():
         intra = index % 2 == 0 or rng.randrange(3) == 0
         implicit = intra and rng.randrange(2)
         stream.new(4, 4, natural_unit(4, 4, rng), intra=int(intra), implicit=int(implicit), qp=rng.randrange(16, 52))
+
+    # Queue a 4x4 unit behind a 16x16 unit, then behind a 32x32 unit
+    for side in (16, 32):
+        stream.new(side, side, natural_unit(side, side, rng), intra=1, qp=rng.randrange(22, 40))
+        stream.new(4, 4, natural_unit(4, 4, rng), intra=1, qp=rng.randrange(16, 52))
     return stream
 
 
@@ -312,6 +317,10 @@ def case_big():
         direction = M.SPLIT_VERTICAL if index != 1 else M.SPLIT_HORIZONTAL
         stream.reuse(32, 32, split_kind=M.SPLIT_HALF, split_dir=direction, split_pos=index % 2,
                      intra=intra, qp=rng.randrange(22, 40))
+
+    # End with new units back to back, with no reuse between them
+    for index in range(3):
+        stream.new(32, 32, natural_unit(32, 32, rng), intra=index % 2, qp=rng.randrange(22, 40))
     return stream
 
 
