@@ -18,6 +18,7 @@
     "rtl/tqr_engine.sv",
     "rtl/tqr_mac_lane.sv",
     "rtl/tqr_kernel_rom.sv",
+    "rtl/tqr_packer.sv",
     "rtl/tqr_quant.sv",
     "rtl/tqr_dequant.sv",
     "rtl/tqr_recon.sv"

@@ -218,8 +218,10 @@ is the read of a slot whose line starts in the current group (slot 1 or
 reads of a window go in slot order, so the beats leave in X's word order.
 For ``N`` = 8 and ``LANES`` of 9 or 10 a group that starts a line at ``f``
 = 0 also starts the next line, and its reads alternate between the two
-lines. The second line's two words then wait in a two-entry beat queue
-until the first line's last word has left. No other case starts two lines
+lines. The second line's words then wait, one at a time, in a beat
+register until the first line's last word has left. The second line's next
+word is read in the cycle after that, so one waiting word is the most
+there ever is. No other case starts two lines
 in one group. The parity adjustment is applied to every read of the
 block's last word, so each group that reads it, and its beat, see the
 adjusted level.
@@ -231,10 +233,19 @@ Each operand cycle carries the index ``n``, the group's offset ``f``, the
 kernel (DCT-II, DST-VII or DCT-VIII), the transform length, the first and
 last flags, and the pass's rounding shift. Each lane works out its slot
 and its output ``k`` from ``f`` at the first operand of a group, and looks
-its coefficient up in its own ROM. The ROM is a function of ``k`` and
-``n`` over the DCT-II and DST-VII tables of the arithmetic description,
-and the bits of ``k`` that are fixed for the lane make it smaller. An
-inverse DCT-VIII lane reads column ``N-1-k``, whose fixed bits are the
+its coefficient up in its own ROM. The ROM holds no DCT-II table. Row
+``k`` of the N-point kernel is row ``r = 32k/N`` of the 32-point kernel,
+and its entry in column ``c`` is plus or minus an entry of that kernel's
+first column, chosen by the phase ``r(2c + 1) mod 128`` folded into the
+first quadrant. So the ROM forms the phase with a 6 x 5 multiply and reads
+a 32-entry table. A DST-VII entry is likewise plus or minus an entry of
+the kernel's first row, at the phase ``(2k + 1)(n + 1) mod (4N + 2)``
+folded over the half period ``2N + 1``. Inverse lanes at 6, 7, 9 and 10
+lanes form it in this way with the same multiply. Forward lanes, and
+inverse lanes at 8 lanes, read DST-VII from a table, which is smaller
+there because synthesis shares the decoding of the operand index between
+lanes. The bits of ``k`` that are fixed for the lane make the ROM smaller.
+An inverse DCT-VIII lane reads column ``N-1-k``, whose fixed bits are the
 complements of those of ``k``.
 
 DCT-VIII is not stored. Its matrix is the DST-VII matrix with the columns
@@ -269,7 +280,9 @@ and Y ``u[4j..4j+3][i]`` at word ``i * N/4 + j`` of the pass, and the
 reconstruction queue takes the region's raster order. A packer
 (``tqr_packer``) in front of each destination takes a group's results,
 joins them to the up to three values left from the group before, and
-writes one complete word a cycle from its output register. A group leaves
+passes one complete word a cycle to the memory port's flops, the first in
+the cycle in which the group's results arrive. A register of its own there
+would cost the column pass a cycle at every turn from the row pass. A group leaves
 at most ``(LANES + 3) / 4`` = 3 words, so a packer is empty again before
 the next group, which comes at least four cycles later. Every pass ends
 on a whole word, so nothing is left over between passes. Word ``W`` of a
@@ -580,7 +593,8 @@ uncertainty about 60 ps, so the stage needs about 500 ps, and about 550 ps
 with the 5% derate on everything else, against 943 ps.
 
 Every other stage holds at most one of: a 16 x 7 multiply (the kernel
-entries lie within -45..45), a 27-bit accumulation, a ROM lookup, one half
+entries lie within -45..45), a 27-bit accumulation, a kernel lookup (a
+6 x 5 multiply, a subtraction and a small table), one half
 of a 15 x 22 multiply, a 512-bit selection, or the dequantizer's sum,
 shift and constant factor of 181/256. Port registers sit within
 15 um of their pins, so that the port budgets of 380, 425 and 515 ps leave

@@ -144,60 +144,56 @@ module tqr
   logic [3:0][63:0] inv_bank_rdata;
 
   // Forward engine
-  logic         fwd_op_valid;
-  logic [15:0]  fwd_op_data0;
-  logic [15:0]  fwd_op_data1;
-  logic [4:0]   fwd_op_index;
-  logic [1:0]   fwd_op_kernel;
-  logic [2:0]   fwd_op_log2n;
-  logic         fwd_op_pair;
-  logic [1:0]   fwd_op_group;
-  logic         fwd_op_first;
-  logic         fwd_op_last;
-  logic [4:0]   fwd_op_shift;
-  fwd_tag_t     fwd_op_tag;
-  logic         fwd_res_valid;
-  logic [127:0] fwd_res_data;
-  fwd_tag_t     fwd_res_tag;
+  logic                fwd_op_valid;
+  logic [SLOTS*16-1:0] fwd_op_data;
+  logic [4:0]          fwd_op_index;
+  logic [4:0]          fwd_op_offset;
+  logic [1:0]          fwd_op_kernel;
+  logic [2:0]          fwd_op_log2n;
+  logic                fwd_op_first;
+  logic                fwd_op_last;
+  logic [4:0]          fwd_op_shift;
+  fwd_tag_t            fwd_op_tag;
+  logic                fwd_res_valid;
+  logic [LANES*16-1:0] fwd_res_data;
+  fwd_tag_t            fwd_res_tag;
 
   // Quantizer
-  logic         quant_in_valid;
-  logic [127:0] quant_in_data;
-  logic         quant_in_pair;
-  logic         quant_in_first;
-  logic         quant_in_last;
-  logic [6:0]   quant_in_qp;
-  logic [8:0]   quant_in_deadzone;
-  logic [2:0]   quant_in_log2w;
-  logic [2:0]   quant_in_log2h;
-  logic         quant_in_parity_enable;
-  logic         quant_in_parity_odd;
-  quant_tag_t   quant_in_tag;
-  logic         quant_word_valid;
-  logic [63:0]  quant_word_data;
-  logic         quant_word_half;
-  quant_tag_t   quant_word_tag;
-  logic         quant_adjust_valid;
-  logic         quant_adjust;
+  logic                quant_in_valid;
+  logic [LANES*16-1:0] quant_in_data;
+  logic [3:0]          quant_in_count;
+  logic                quant_in_first;
+  logic                quant_in_last;
+  logic [6:0]          quant_in_qp;
+  logic [8:0]          quant_in_deadzone;
+  logic [2:0]          quant_in_log2w;
+  logic [2:0]          quant_in_log2h;
+  logic                quant_in_parity_enable;
+  logic                quant_in_parity_odd;
+  logic                quant_out_valid;
+  logic [LANES*16-1:0] quant_out_data;
+  logic [3:0]          quant_out_count;
+  logic                quant_out_first;
+  logic                quant_out_last;
+  logic                quant_adjust_valid;
+  logic                quant_adjust;
 
   // Dequantizer
-  logic         dequant_in_valid;
-  logic [15:0]  dequant_in_level0;
-  logic [15:0]  dequant_in_level1;
-  logic         dequant_in_bypass;
-  logic [6:0]   dequant_in_qp;
-  logic [2:0]   dequant_in_log2w;
-  logic [2:0]   dequant_in_log2h;
-  inv_side_t    dequant_in_side;
-  logic         dequant_out_valid;
-  logic [15:0]  dequant_out_data0;
-  logic [15:0]  dequant_out_data1;
-  inv_side_t    dequant_out_side;
+  logic                dequant_in_valid;
+  logic [SLOTS*16-1:0] dequant_in_level;
+  logic                dequant_in_bypass;
+  logic [6:0]          dequant_in_qp;
+  logic [2:0]          dequant_in_log2w;
+  logic [2:0]          dequant_in_log2h;
+  inv_side_t           dequant_in_side;
+  logic                dequant_out_valid;
+  logic [SLOTS*16-1:0] dequant_out_data;
+  inv_side_t           dequant_out_side;
 
   // Inverse engine
-  logic         inv_res_valid;
-  logic [127:0] inv_res_data;
-  inv_tag_t     inv_res_tag;
+  logic                inv_res_valid;
+  logic [LANES*16-1:0] inv_res_data;
+  inv_tag_t            inv_res_tag;
 
   // Reconstruction
   logic         unit_valid;
@@ -212,8 +208,8 @@ module tqr
   logic [2:0]   unit_log2h;
   logic [7:0]   unit_base;
   logic         recon_res_valid;
-  logic [127:0] recon_res_data;
-  logic         group_free;
+  logic [63:0]  recon_res_data;
+  logic         recon_entry_free;
 
   // Tie the scan outputs low until the chains are stitched
   assign scan_out = 24'd0;
@@ -401,13 +397,11 @@ module tqr
     .inv_bank_wdata         (inv_bank_wdata),
     .inv_bank_rdata         (inv_bank_rdata),
     .fwd_op_valid           (fwd_op_valid),
-    .fwd_op_data0           (fwd_op_data0),
-    .fwd_op_data1           (fwd_op_data1),
+    .fwd_op_data            (fwd_op_data),
     .fwd_op_index           (fwd_op_index),
+    .fwd_op_offset          (fwd_op_offset),
     .fwd_op_kernel          (fwd_op_kernel),
     .fwd_op_log2n           (fwd_op_log2n),
-    .fwd_op_pair            (fwd_op_pair),
-    .fwd_op_group           (fwd_op_group),
     .fwd_op_first           (fwd_op_first),
     .fwd_op_last            (fwd_op_last),
     .fwd_op_shift           (fwd_op_shift),
@@ -417,7 +411,7 @@ module tqr
     .fwd_res_tag            (fwd_res_tag),
     .quant_in_valid         (quant_in_valid),
     .quant_in_data          (quant_in_data),
-    .quant_in_pair          (quant_in_pair),
+    .quant_in_count         (quant_in_count),
     .quant_in_first         (quant_in_first),
     .quant_in_last          (quant_in_last),
     .quant_in_qp            (quant_in_qp),
@@ -426,16 +420,15 @@ module tqr
     .quant_in_log2h         (quant_in_log2h),
     .quant_in_parity_enable (quant_in_parity_enable),
     .quant_in_parity_odd    (quant_in_parity_odd),
-    .quant_in_tag           (quant_in_tag),
-    .quant_word_valid       (quant_word_valid),
-    .quant_word_data        (quant_word_data),
-    .quant_word_half        (quant_word_half),
-    .quant_word_tag         (quant_word_tag),
+    .quant_out_valid        (quant_out_valid),
+    .quant_out_data         (quant_out_data),
+    .quant_out_count        (quant_out_count),
+    .quant_out_first        (quant_out_first),
+    .quant_out_last         (quant_out_last),
     .quant_adjust_valid     (quant_adjust_valid),
     .quant_adjust           (quant_adjust),
     .dequant_in_valid       (dequant_in_valid),
-    .dequant_in_level0      (dequant_in_level0),
-    .dequant_in_level1      (dequant_in_level1),
+    .dequant_in_level       (dequant_in_level),
     .dequant_in_bypass      (dequant_in_bypass),
     .dequant_in_qp          (dequant_in_qp),
     .dequant_in_log2w       (dequant_in_log2w),
@@ -446,7 +439,7 @@ module tqr
     .inv_res_tag            (inv_res_tag),
     .recon_res_valid        (recon_res_valid),
     .recon_res_data         (recon_res_data),
-    .group_free             (group_free),
+    .recon_entry_free       (recon_entry_free),
     .coef_valid             (coef_valid),
     .coef_data              (coef_data),
     .coef_last              (coef_last),
@@ -456,20 +449,20 @@ module tqr
 
   // Forward engine
   tqr_engine #(
-    .INVERSE   (1'b0),
-    .TAG_WIDTH (FWD_TAG_WIDTH)
+    .INVERSE    (1'b0),
+    .TAG_WIDTH  (FWD_TAG_WIDTH),
+    .LANE_COUNT (LANES),
+    .SLOT_COUNT (SLOTS)
   ) u_fwd_engine (
     .clk        (core_clk),
     .rst_n_sync (core_rst_n_sync),
     .scan_en    (scan_en),
     .op_valid   (fwd_op_valid),
-    .op_data0   (fwd_op_data0),
-    .op_data1   (fwd_op_data1),
+    .op_data    (fwd_op_data),
     .op_index   (fwd_op_index),
+    .op_offset  (fwd_op_offset),
     .op_kernel  (fwd_op_kernel),
     .op_log2n   (fwd_op_log2n),
-    .op_pair    (fwd_op_pair),
-    .op_group   (fwd_op_group),
     .op_first   (fwd_op_first),
     .op_last    (fwd_op_last),
     .op_shift   (fwd_op_shift),
@@ -481,14 +474,14 @@ module tqr
 
   // Quantizer
   tqr_quant #(
-    .TAG_WIDTH (QUANT_TAG_WIDTH)
+    .LANE_COUNT (LANES)
   ) u_quant (
     .clk              (core_clk),
     .rst_n_sync       (core_rst_n_sync),
     .scan_en          (scan_en),
     .in_valid         (quant_in_valid),
     .in_data          (quant_in_data),
-    .in_pair          (quant_in_pair),
+    .in_count         (quant_in_count),
     .in_first         (quant_in_first),
     .in_last          (quant_in_last),
     .in_qp            (quant_in_qp),
@@ -497,52 +490,51 @@ module tqr
     .in_log2h         (quant_in_log2h),
     .in_parity_enable (quant_in_parity_enable),
     .in_parity_odd    (quant_in_parity_odd),
-    .in_tag           (quant_in_tag),
-    .word_valid       (quant_word_valid),
-    .word_data        (quant_word_data),
-    .word_half        (quant_word_half),
-    .word_tag         (quant_word_tag),
+    .out_valid        (quant_out_valid),
+    .out_data         (quant_out_data),
+    .out_count        (quant_out_count),
+    .out_first        (quant_out_first),
+    .out_last         (quant_out_last),
     .adjust_valid     (quant_adjust_valid),
     .adjust           (quant_adjust)
   );
 
   // Dequantizer
   tqr_dequant #(
-    .SIDE_WIDTH (INV_SIDE_WIDTH)
+    .SIDE_WIDTH (INV_SIDE_WIDTH),
+    .SLOT_COUNT (SLOTS)
   ) u_dequant (
     .clk        (core_clk),
     .rst_n_sync (core_rst_n_sync),
     .scan_en    (scan_en),
     .in_valid   (dequant_in_valid),
-    .in_level0  (dequant_in_level0),
-    .in_level1  (dequant_in_level1),
+    .in_level   (dequant_in_level),
     .in_bypass  (dequant_in_bypass),
     .in_qp      (dequant_in_qp),
     .in_log2w   (dequant_in_log2w),
     .in_log2h   (dequant_in_log2h),
     .in_side    (dequant_in_side),
     .out_valid  (dequant_out_valid),
-    .out_data0  (dequant_out_data0),
-    .out_data1  (dequant_out_data1),
+    .out_data   (dequant_out_data),
     .out_side   (dequant_out_side)
   );
 
   // Inverse engine
   tqr_engine #(
-    .INVERSE   (1'b1),
-    .TAG_WIDTH (INV_TAG_WIDTH)
+    .INVERSE    (1'b1),
+    .TAG_WIDTH  (INV_TAG_WIDTH),
+    .LANE_COUNT (LANES),
+    .SLOT_COUNT (SLOTS)
   ) u_inv_engine (
     .clk        (core_clk),
     .rst_n_sync (core_rst_n_sync),
     .scan_en    (scan_en),
     .op_valid   (dequant_out_valid),
-    .op_data0   (dequant_out_data0),
-    .op_data1   (dequant_out_data1),
+    .op_data    (dequant_out_data),
     .op_index   (dequant_out_side.index),
+    .op_offset  (dequant_out_side.offset),
     .op_kernel  (dequant_out_side.kernel),
     .op_log2n   (dequant_out_side.log2n),
-    .op_pair    (dequant_out_side.pair),
-    .op_group   (dequant_out_side.group),
     .op_first   (dequant_out_side.first),
     .op_last    (dequant_out_side.last),
     .op_shift   (dequant_out_side.shift),
@@ -571,7 +563,7 @@ module tqr
     .unit_done     (unit_event),
     .res_valid     (recon_res_valid),
     .res_data      (recon_res_data),
-    .group_free    (group_free),
+    .entry_free    (recon_entry_free),
     .pred_ce       (pred_ce),
     .pred_we       (pred_we),
     .pred_addr     (pred_addr),

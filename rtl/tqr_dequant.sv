@@ -1,22 +1,21 @@
 // Dequantizer
 module tqr_dequant #(
-  parameter int SIDE_WIDTH = 64
+  parameter int SIDE_WIDTH = 64,
+  parameter int SLOT_COUNT = tqr_pkg::SLOTS
 ) (
-  input  logic                  clk,
-  input  logic                  rst_n_sync,
-  input  logic                  scan_en,
-  input  logic                  in_valid,
-  input  logic signed [15:0]    in_level0,
-  input  logic signed [15:0]    in_level1,
-  input  logic                  in_bypass,
-  input  logic [6:0]            in_qp,
-  input  logic [2:0]            in_log2w,
-  input  logic [2:0]            in_log2h,
-  input  logic [SIDE_WIDTH-1:0] in_side,
-  output logic                  out_valid,
-  output logic signed [15:0]    out_data0,
-  output logic signed [15:0]    out_data1,
-  output logic [SIDE_WIDTH-1:0] out_side
+  input  logic                        clk,
+  input  logic                        rst_n_sync,
+  input  logic                        scan_en,
+  input  logic                        in_valid,
+  input  logic [SLOT_COUNT*16-1:0]    in_level,
+  input  logic                        in_bypass,
+  input  logic [6:0]                  in_qp,
+  input  logic [2:0]                  in_log2w,
+  input  logic [2:0]                  in_log2h,
+  input  logic [SIDE_WIDTH-1:0]       in_side,
+  output logic                        out_valid,
+  output logic [SLOT_COUNT*16-1:0]    out_data,
+  output logic [SIDE_WIDTH-1:0]       out_side
 );
 
   // Dequantization scales and shifts by QP, from the scaling process of the AVS3 video standard
@@ -72,19 +71,19 @@ module tqr_dequant #(
   logic [15:0]           scale;
   logic [3:0]            shift;
   logic [14:0]           rounding;
-  logic signed [23:0]    product_low [2];
-  logic signed [23:0]    product_high [2];
-  logic signed [23:0]    product_low_q [2];
-  logic signed [23:0]    product_high_q [2];
-  logic signed [15:0]    level [2];
+  logic signed [23:0]    product_low [SLOT_COUNT];
+  logic signed [23:0]    product_high [SLOT_COUNT];
+  logic signed [23:0]    product_low_q [SLOT_COUNT];
+  logic signed [23:0]    product_high_q [SLOT_COUNT];
+  logic signed [15:0]    level [SLOT_COUNT];
   logic [3:0]            shift_q;
   logic [14:0]           rounding_q;
   logic                  odd_area_q;
   logic [SIDE_WIDTH-1:0] side_q;
-  logic signed [31:0]    scaled [2];
-  logic [1:0]            overflow;
-  logic signed [24:0]    corrected [2];
-  logic signed [15:0]    result [2];
+  logic signed [31:0]    scaled [SLOT_COUNT];
+  logic [SLOT_COUNT-1:0] overflow;
+  logic signed [24:0]    corrected [SLOT_COUNT];
+  logic signed [15:0]    result [SLOT_COUNT];
 
   // Valid pipeline
   always_ff @(posedge clk) begin
@@ -120,11 +119,9 @@ module tqr_dequant #(
   assign rounding = (shift == 4'd0) ? 15'd0 : 15'd1 << (shift - 4'd1);
 
   // Multiply by the two bytes of the scale, so that the final sum falls into the second stage
-  assign level[0] = in_level0;
-  assign level[1] = in_level1;
-
   always_comb begin
-    for (int slot = 0; slot < 2; slot++) begin
+    for (int slot = 0; slot < SLOT_COUNT; slot++) begin
+      level[slot] = in_level[16*slot+:16];
       product_low[slot] = level[slot] * $signed({1'b0, scale[7:0]});
       product_high[slot] = level[slot] * $signed({1'b0, scale[15:8]});
     end
@@ -143,7 +140,7 @@ module tqr_dequant #(
   // power of two. The scaling runs beside the overflow test, and an overflow takes the scaled
   // clip limit instead.
   always_comb begin
-    for (int slot = 0; slot < 2; slot++) begin
+    for (int slot = 0; slot < SLOT_COUNT; slot++) begin
       scaled[slot] = ((32'(product_high_q[slot]) <<< 8)
                       + 32'(product_low_q[slot])
                       + $signed(32'(rounding_q))) >>> shift_q;
@@ -162,8 +159,9 @@ module tqr_dequant #(
   end
 
   always_ff @(posedge output_clk) begin
-    out_data0 <= result[0];
-    out_data1 <= result[1];
+    for (int slot = 0; slot < SLOT_COUNT; slot++) begin
+      out_data[16*slot+:16] <= result[slot];
+    end
     out_side <= side_q;
   end
 

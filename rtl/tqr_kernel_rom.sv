@@ -1,144 +1,101 @@
 // Transform kernel ROM
 module tqr_kernel_rom #(
   parameter int LANE = 0,
-  parameter bit INVERSE = 0
+  parameter bit INVERSE = 0,
+  parameter int STEP_BITS = 3
 ) (
-  input  logic [1:0]        kernel,
-  input  logic [2:0]        log2n,
-  input  logic [1:0]        group,
-  input  logic [4:0]        index,
-  output logic signed [6:0] coefficient
+  input  logic [1:0]           kernel,
+  input  logic [2:0]           log2n,
+  input  logic [4-STEP_BITS:0] output_high,
+  input  logic [4:0]           index,
+  output logic signed [6:0]    coefficient
 );
 
-  // Kernel tables of the AVS3 video standard (Information technology - Intelligent media coding -
-  // Part 2: Video), inverse transform process, first index the frequency. Every entry lies within
-  // -45..45, so 7 bits hold it. The N-point DCT-II kernel is not stored: its row k is the first N
-  // entries of row 32k/N of the 32-point kernel. DST-VII is held up to 16 points, the longest that
-  // a split or an implicit-selection unit uses.
-  localparam logic signed [6:0] DCT2_32 [32][32] = '{
-    '{ 32,  32,  32,  32,  32,  32,  32,  32,  32,  32,  32,  32,  32,  32,  32,  32,
-       32,  32,  32,  32,  32,  32,  32,  32,  32,  32,  32,  32,  32,  32,  32,  32},
-    '{ 45,  45,  44,  43,  41,  39,  36,  34,  30,  27,  23,  19,  15,  11,   7,   2,
-       -2,  -7, -11, -15, -19, -23, -27, -30, -34, -36, -39, -41, -43, -44, -45, -45},
-    '{ 45,  43,  40,  35,  29,  21,  13,   4,  -4, -13, -21, -29, -35, -40, -43, -45,
-      -45, -43, -40, -35, -29, -21, -13,  -4,   4,  13,  21,  29,  35,  40,  43,  45},
-    '{ 45,  41,  34,  23,  11,  -2, -15, -27, -36, -43, -45, -44, -39, -30, -19,  -7,
-        7,  19,  30,  39,  44,  45,  43,  36,  27,  15,   2, -11, -23, -34, -41, -45},
-    '{ 44,  38,  25,   9,  -9, -25, -38, -44, -44, -38, -25,  -9,   9,  25,  38,  44,
-       44,  38,  25,   9,  -9, -25, -38, -44, -44, -38, -25,  -9,   9,  25,  38,  44},
-    '{ 44,  34,  15,  -7, -27, -41, -45, -39, -23,  -2,  19,  36,  45,  43,  30,  11,
-      -11, -30, -43, -45, -36, -19,   2,  23,  39,  45,  41,  27,   7, -15, -34, -44},
-    '{ 43,  29,   4, -21, -40, -45, -35, -13,  13,  35,  45,  40,  21,  -4, -29, -43,
-      -43, -29,  -4,  21,  40,  45,  35,  13, -13, -35, -45, -40, -21,   4,  29,  43},
-    '{ 43,  23,  -7, -34, -45, -36, -11,  19,  41,  44,  27,  -2, -30, -45, -39, -15,
-       15,  39,  45,  30,   2, -27, -44, -41, -19,  11,  36,  45,  34,   7, -23, -43},
-    '{ 42,  17, -17, -42, -42, -17,  17,  42,  42,  17, -17, -42, -42, -17,  17,  42,
-       42,  17, -17, -42, -42, -17,  17,  42,  42,  17, -17, -42, -42, -17,  17,  42},
-    '{ 41,  11, -27, -45, -30,   7,  39,  43,  15, -23, -45, -34,   2,  36,  44,  19,
-      -19, -44, -36,  -2,  34,  45,  23, -15, -43, -39,  -7,  30,  45,  27, -11, -41},
-    '{ 40,   4, -35, -43, -13,  29,  45,  21, -21, -45, -29,  13,  43,  35,  -4, -40,
-      -40,  -4,  35,  43,  13, -29, -45, -21,  21,  45,  29, -13, -43, -35,   4,  40},
-    '{ 39,  -2, -41, -36,   7,  43,  34, -11, -44, -30,  15,  45,  27, -19, -45, -23,
-       23,  45,  19, -27, -45, -15,  30,  44,  11, -34, -43,  -7,  36,  41,   2, -39},
-    '{ 38,  -9, -44, -25,  25,  44,   9, -38, -38,   9,  44,  25, -25, -44,  -9,  38,
-       38,  -9, -44, -25,  25,  44,   9, -38, -38,   9,  44,  25, -25, -44,  -9,  38},
-    '{ 36, -15, -45, -11,  39,  34, -19, -45,  -7,  41,  30, -23, -44,  -2,  43,  27,
-      -27, -43,   2,  44,  23, -30, -41,   7,  45,  19, -34, -39,  11,  45,  15, -36},
-    '{ 35, -21, -43,   4,  45,  13, -40, -29,  29,  40, -13, -45,  -4,  43,  21, -35,
-      -35,  21,  43,  -4, -45, -13,  40,  29, -29, -40,  13,  45,   4, -43, -21,  35},
-    '{ 34, -27, -39,  19,  43, -11, -45,   2,  45,   7, -44, -15,  41,  23, -36, -30,
-       30,  36, -23, -41,  15,  44,  -7, -45,  -2,  45,  11, -43, -19,  39,  27, -34},
-    '{ 32, -32, -32,  32,  32, -32, -32,  32,  32, -32, -32,  32,  32, -32, -32,  32,
-       32, -32, -32,  32,  32, -32, -32,  32,  32, -32, -32,  32,  32, -32, -32,  32},
-    '{ 30, -36, -23,  41,  15, -44,  -7,  45,  -2, -45,  11,  43, -19, -39,  27,  34,
-      -34, -27,  39,  19, -43, -11,  45,   2, -45,   7,  44, -15, -41,  23,  36, -30},
-    '{ 29, -40, -13,  45,  -4, -43,  21,  35, -35, -21,  43,   4, -45,  13,  40, -29,
-      -29,  40,  13, -45,   4,  43, -21, -35,  35,  21, -43,  -4,  45, -13, -40,  29},
-    '{ 27, -43,  -2,  44, -23, -30,  41,   7, -45,  19,  34, -39, -11,  45, -15, -36,
-       36,  15, -45,  11,  39, -34, -19,  45,  -7, -41,  30,  23, -44,   2,  43, -27},
-    '{ 25, -44,   9,  38, -38,  -9,  44, -25, -25,  44,  -9, -38,  38,   9, -44,  25,
-       25, -44,   9,  38, -38,  -9,  44, -25, -25,  44,  -9, -38,  38,   9, -44,  25},
-    '{ 23, -45,  19,  27, -45,  15,  30, -44,  11,  34, -43,   7,  36, -41,   2,  39,
-      -39,  -2,  41, -36,  -7,  43, -34, -11,  44, -30, -15,  45, -27, -19,  45, -23},
-    '{ 21, -45,  29,  13, -43,  35,   4, -40,  40,  -4, -35,  43, -13, -29,  45, -21,
-      -21,  45, -29, -13,  43, -35,  -4,  40, -40,   4,  35, -43,  13,  29, -45,  21},
-    '{ 19, -44,  36,  -2, -34,  45, -23, -15,  43, -39,   7,  30, -45,  27,  11, -41,
-       41, -11, -27,  45, -30,  -7,  39, -43,  15,  23, -45,  34,   2, -36,  44, -19},
-    '{ 17, -42,  42, -17, -17,  42, -42,  17,  17, -42,  42, -17, -17,  42, -42,  17,
-       17, -42,  42, -17, -17,  42, -42,  17,  17, -42,  42, -17, -17,  42, -42,  17},
-    '{ 15, -39,  45, -30,   2,  27, -44,  41, -19, -11,  36, -45,  34,  -7, -23,  43,
-      -43,  23,   7, -34,  45, -36,  11,  19, -41,  44, -27,  -2,  30, -45,  39, -15},
-    '{ 13, -35,  45, -40,  21,   4, -29,  43, -43,  29,  -4, -21,  40, -45,  35, -13,
-      -13,  35, -45,  40, -21,  -4,  29, -43,  43, -29,   4,  21, -40,  45, -35,  13},
-    '{ 11, -30,  43, -45,  36, -19,  -2,  23, -39,  45, -41,  27,  -7, -15,  34, -44,
-       44, -34,  15,   7, -27,  41, -45,  39, -23,   2,  19, -36,  45, -43,  30, -11},
-    '{  9, -25,  38, -44,  44, -38,  25,  -9,  -9,  25, -38,  44, -44,  38, -25,   9,
-        9, -25,  38, -44,  44, -38,  25,  -9,  -9,  25, -38,  44, -44,  38, -25,   9},
-    '{  7, -19,  30, -39,  44, -45,  43, -36,  27, -15,   2,  11, -23,  34, -41,  45,
-      -45,  41, -34,  23, -11,  -2,  15, -27,  36, -43,  45, -44,  39, -30,  19,  -7},
-    '{  4, -13,  21, -29,  35, -40,  43, -45,  45, -43,  40, -35,  29, -21,  13,  -4,
-       -4,  13, -21,  29, -35,  40, -43,  45, -45,  43, -40,  35, -29,  21, -13,   4},
-    '{  2,  -7,  11, -15,  19, -23,  27, -30,  34, -36,  39, -41,  43, -44,  45, -45,
-       45, -45,  44, -43,  41, -39,  36, -34,  30, -27,  23, -19,  15, -11,   7,  -2}
+  // Kernel figures of the AVS3 video standard (Information technology - Intelligent media coding -
+  // Part 2: Video), inverse transform process. COSINE is the first column of the 32-point DCT-II
+  // kernel, and SINE_N is 0 followed by the first row of the N-point DST-VII kernel. Every other
+  // entry is one of these with a sign, chosen by the phase of the entry. SINE_8[0] is never read.
+  localparam logic [5:0] COSINE [32] = '{
+    32, 45, 45, 45, 44, 44, 43, 43, 42, 41, 40, 39, 38, 36, 35, 34,
+    32, 30, 29, 27, 25, 23, 21, 19, 17, 15, 13, 11,  9,  7,  4,  2
   };
 
-  localparam logic signed [6:0] DST7_4 [4][4] = '{
-    '{ 15,  27,  37,  42},
-    '{ 37,  37,   0, -37},
-    '{ 42, -15, -37,  27},
-    '{ 27, -42,  37, -15}
+  localparam logic [5:0] SINE_4 [5] = '{0, 15, 27, 37, 42};
+
+  localparam logic [5:0] SINE_8 [9] = '{0, 8, 16, 23, 30, 35, 39, 42, 44};
+
+  localparam logic [5:0] SINE_16 [17] = '{
+    0, 4, 8, 13, 17, 20, 24, 28, 31, 34, 36, 39, 41, 42, 43, 44, 45
   };
 
-  localparam logic signed [6:0] DST7_8 [8][8] = '{
-    '{  8,  16,  23,  30,  35,  39,  42,  44},
-    '{ 23,  39,  44,  35,  16,  -8, -30, -42},
-    '{ 35,  42,  16, -23, -44, -30,   8,  39},
-    '{ 42,  23, -30, -39,   8,  44,  16, -35},
-    '{ 44,  -8, -42,  16,  39, -23, -35,  30},
-    '{ 39, -35,  -8,  42, -30, -16,  44, -23},
-    '{ 30, -44,  35,  -8, -23,  42, -39,  16},
-    '{ 16, -30,  39, -44,  42, -35,  23,  -8}
-  };
+  localparam logic [4:0] OUTPUT_LOW = 5'(LANE % (1 << STEP_BITS));
 
-  localparam logic signed [6:0] DST7_16 [16][16] = '{
-    '{  4,   8,  13,  17,  20,  24,  28,  31,  34,  36,  39,  41,  42,  43,  44,  45},
-    '{ 13,  24,  34,  41,  44,  44,  41,  34,  24,  13,   0, -13, -24, -34, -41, -44},
-    '{ 20,  36,  44,  42,  31,  13,  -8, -28, -41, -45, -39, -24,  -4,  17,  34,  43},
-    '{ 28,  43,  41,  20,  -8, -34, -45, -36, -13,  17,  39,  44,  31,   4, -24, -42},
-    '{ 34,  44,  24, -13, -41, -41, -13,  24,  44,  34,   0, -34, -44, -24,  13,  41},
-    '{ 39,  39,   0, -39, -39,   0,  39,  39,   0, -39, -39,   0,  39,  39,   0, -39},
-    '{ 42,  28, -24, -43,  -4,  41,  31, -20, -44,  -8,  39,  34, -17, -45, -13,  36},
-    '{ 44,  13, -41, -24,  34,  34, -24, -41,  13,  44,   0, -44, -13,  41,  24, -34},
-    '{ 45,  -4, -44,   8,  43, -13, -42,  17,  41, -20, -39,  24,  36, -28, -34,  31},
-    '{ 43, -20, -34,  36,  17, -44,   4,  42, -24, -31,  39,  13, -45,   8,  41, -28},
-    '{ 41, -34, -13,  44, -24, -24,  44, -13, -34,  41,   0, -41,  34,  13, -44,  24},
-    '{ 36, -42,  13,  28, -45,  24,  17, -43,  34,   4, -39,  41,  -8, -31,  44, -20},
-    '{ 31, -45,  34,  -4, -28,  44, -36,   8,  24, -43,  39, -13, -20,  42, -41,  17},
-    '{ 24, -41,  44, -34,  13,  13, -34,  44, -41,  24,   0, -24,  41, -44,  34, -13},
-    '{ 17, -31,  41, -45,  42, -34,  20,  -4, -13,  28, -39,  44, -43,  36, -24,   8},
-    '{  8, -17,  24, -31,  36, -41,  43, -45,  44, -42,  39, -34,  28, -20,  13,  -4}
-  };
+  // Synthesis shares the decoding of a table's operand index between the lanes of an engine. So
+  // forward lanes read DST-VII from a table, and inverse lanes form it from its phase, which is
+  // smaller there unless the lane fixes three bits of the sample (eight lanes).
+  localparam bit DST7_TABLE = !INVERSE || STEP_BITS >= 3;
 
-  logic [2:0]        lane_bits;
+  typedef logic [6:0] dst7_table_t [3 * 256];
+
+  // Return DST-VII entry n of row k of the N-point kernel as a sign bit and a magnitude
+  function automatic logic [6:0] dst7_entry(input int size, input int k, input int n);
+    int period;
+    int sine_phase;
+    int offset;
+    logic [5:0] sine;
+    period = 2 * size + 1;
+    sine_phase = ((2 * k + 1) * (n + 1)) % (2 * period);
+    offset = sine_phase % period;
+    if (offset > size) begin
+      offset = period - offset;
+    end
+    if (size == 4) begin
+      sine = SINE_4[offset];
+    end else if (size == 8) begin
+      sine = SINE_8[offset];
+    end else begin
+      sine = SINE_16[offset];
+    end
+    return {sine_phase > period, sine};
+  endfunction
+
+  // Return the DST-VII kernels at 4, 8 and 16 points, each repeated over 16 x 16 entries
+  function automatic dst7_table_t dst7_tables();
+    dst7_table_t entries;
+    int size;
+    for (int size_bits = 2; size_bits <= 4; size_bits++) begin
+      size = 1 << size_bits;
+      for (int k = 0; k < 16; k++) begin
+        for (int n = 0; n < 16; n++) begin
+          entries[256 * (size_bits - 2) + 16 * k + n] = dst7_entry(size, k % size, n % size);
+        end
+      end
+    end
+    return entries;
+  endfunction
+
   logic [4:0]        output_index;
   logic [4:0]        size_mask;
+  logic              dct2;
   logic              reverse;
   logic [4:0]        frequency;
   logic [4:0]        sample;
-  logic [4:0]        dct2_row;
-  logic [4:0]        dct2_column;
-  logic              upper_half;
-  logic signed [6:0] dct2_folded;
-  logic signed [6:0] dct2_value;
-  logic signed [6:0] dst7_value;
-  logic              negate;
+  logic [4:0]        row;
+  logic [5:0]        odd_column;
+  logic [6:0]        phase;
+  logic [4:0]        angle;
+  logic              dst7_negative;
+  logic [5:0]        dst7_magnitude;
+  logic              negative;
+  logic [5:0]        magnitude;
+  logic signed [6:0] value;
 
-  // Form the output index of this lane
-  assign lane_bits = 3'(LANE);
-  assign output_index = {group, lane_bits};
+  // Form the output index modulo 32, whose low bits the lane never changes
+  assign output_index = (5'(output_high) << STEP_BITS) | OUTPUT_LOW;
 
   // Map DCT-VIII onto DST-VII with the sample index reversed
   assign size_mask = ~(5'b11111 << log2n);
+  assign dct2 = kernel == tqr_pkg::KERNEL_DCT2;
   assign reverse = kernel == tqr_pkg::KERNEL_DCT8;
 
   if (INVERSE) begin : g_inverse
@@ -149,34 +106,99 @@ module tqr_kernel_rom #(
     assign sample = reverse ? ~index : index;
   end
 
-  // Read DCT-II, folding the upper half of the samples onto the lower half by
-  // K[k][N-1-n] = (-1)^k K[k][n], which shrinks the tables that a forward lane keeps
-  assign dct2_row = frequency << (3'd5 - log2n);
-  assign upper_half = (sample & size_mask & ~(size_mask >> 1)) != 5'd0;
-  assign dct2_column = (upper_half ? ~sample : sample) & (size_mask >> 1);
-  assign dct2_folded = DCT2_32[dct2_row][dct2_column];
-  assign dct2_value = (upper_half && frequency[0]) ? -dct2_folded : dct2_folded;
+  // DCT-II row k of N points is row r = 32k/N of 32 points, and its entry in column c has the
+  // phase r(2c + 1) in 128ths of a period.
+  assign row = frequency << (3'd5 - log2n);
+  assign odd_column = {sample & size_mask, 1'b1};
 
-  // Read DST-VII
-  always_comb begin
-    case (log2n)
-      3'd2: dst7_value = DST7_4[frequency[1:0]][sample[1:0]];
-      3'd3: dst7_value = DST7_8[frequency[2:0]][sample[2:0]];
-      default: dst7_value = DST7_16[frequency[3:0]][sample[3:0]];
-    endcase
-  end
+  if (DST7_TABLE) begin : g_dst7_table
+    localparam dst7_table_t DST7 = dst7_tables();
 
-  // Negate the odd DCT-VIII frequencies, so the sign rides on every product
-  assign negate = reverse & frequency[0];
+    logic [6:0] entry;
 
-  always_comb begin
-    if (kernel == tqr_pkg::KERNEL_DCT2) begin
-      coefficient = dct2_value;
-    end else if (negate) begin
-      coefficient = -dst7_value;
-    end else begin
-      coefficient = dst7_value;
+    // Multiply for DCT-II alone
+    assign phase = 7'(row * odd_column);
+
+    // Read DST-VII
+    always_comb begin
+      case (log2n)
+        3'd2: entry = DST7[{2'd0, frequency[3:0], sample[3:0]}];
+        3'd3: entry = DST7[{2'd1, frequency[3:0], sample[3:0]}];
+        default: entry = DST7[{2'd2, frequency[3:0], sample[3:0]}];
+      endcase
+    end
+
+    assign dst7_negative = entry[6];
+    assign dst7_magnitude = entry[5:0];
+  end else begin : g_dst7_phase
+    logic [5:0] odd_frequency;
+    logic [4:0] sample_count;
+    logic [5:0] multiplicand;
+    logic [4:0] multiplier;
+    logic [8:0] product;
+    logic [3:0] half_periods;
+    logic [4:0] remainder;
+    logic [5:0] difference;
+    logic [4:0] distance;
+
+    // Share one multiply between the DCT-II phase and the DST-VII phase (2k + 1)(n + 1)
+    assign odd_frequency = {frequency & size_mask, 1'b1};
+    assign sample_count = (sample & size_mask) + 5'd1;
+    assign multiplicand = dct2 ? odd_column : odd_frequency;
+    assign multiplier = dct2 ? row : sample_count;
+    assign product = 9'(multiplicand * multiplier);
+    assign phase = product[6:0];
+
+    // The DST-VII phase counts in units of 1/(4N + 2) of a period. Split it as 2N h + l, and
+    // since 2N is one less than a half period, the entry is (-1)^h times the sine at l - h.
+    always_comb begin
+      case (log2n)
+        3'd2: begin
+          half_periods = 4'(product[4:3]);
+          remainder = 5'(product[2:0]);
+        end
+        3'd3: begin
+          half_periods = 4'(product[6:4]);
+          remainder = 5'(product[3:0]);
+        end
+        default: begin
+          half_periods = product[8:5];
+          remainder = product[4:0];
+        end
+      endcase
+    end
+
+    assign difference = 6'(remainder) - 6'(half_periods);
+    assign distance = difference[5] ? -difference[4:0] : difference[4:0];
+    assign dst7_negative = half_periods[0] ^ difference[5];
+
+    // Fold the sine about the quarter period
+    always_comb begin
+      case (log2n)
+        3'd2: dst7_magnitude = SINE_4[3'(distance > 5'd4 ? 5'd9 - distance : distance)];
+        3'd3: dst7_magnitude = SINE_8[4'(distance > 5'd8 ? 5'd17 - distance : distance)];
+        default: dst7_magnitude = SINE_16[distance > 5'd16 ? 5'(6'd33 - 6'(distance)) : distance];
+      endcase
     end
   end
+
+  // Fold the DCT-II phase into the first quadrant. Phases 32 and 96, where the cosine is zero,
+  // never occur.
+  assign angle = phase[5] ? -phase[4:0] : phase[4:0];
+
+  // Select the sign and magnitude, negating the odd DCT-VIII frequencies so that the sign rides
+  // on every product
+  always_comb begin
+    if (dct2) begin
+      negative = phase[6] ^ phase[5];
+      magnitude = COSINE[angle];
+    end else begin
+      negative = dst7_negative ^ (reverse & frequency[0]);
+      magnitude = dst7_magnitude;
+    end
+  end
+
+  assign value = {1'b0, magnitude};
+  assign coefficient = negative ? -value : value;
 
 endmodule

@@ -22,17 +22,20 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/tqr_network.sv" -match "*'first_read_add
 // The second pass reads 128-word banks, and the issue stage's address has a bit more for the residual memory
 lint_off -rule UNUSEDSIGNAL -file "*rtl/tqr_network.sv" -match "*'second_read_address'[7]"
 
-// Only the passes that keep words between operands have hold registers behind clock gates
-lint_off -rule UNUSEDSIGNAL -file "*rtl/tqr_issue.sv" -match "*'scan_en'"
-
 // Only the passes that keep words between operands start at a line offset
 lint_off -rule UNUSEDSIGNAL -file "*rtl/tqr_issue.sv" -match "*'start_read_offset'"
 
 // Only the passes that keep words between operands step their lines by a stride
 lint_off -rule UNUSEDSIGNAL -file "*rtl/tqr_issue.sv" -match "*'start_read_shift'"
 
+// Only the passes that keep words between operands ask whether a group's last line goes on
+lint_off -rule UNUSEDSIGNAL -file "*rtl/tqr_issue.sv" -match "*'group'[0]"
+
 // Only the pass that reads quantized levels applies the parity adjustment
 lint_off -rule UNUSEDSIGNAL -file "*rtl/tqr_issue.sv" -match "*'adjust'"
+
+// Only the pass that reads quantized levels looks at the offset of the group that it reads for
+lint_off -rule UNUSEDSIGNAL -file "*rtl/tqr_issue.sv" -match "*'read_group_offset'"
 
 // A region's left edge is a multiple of four samples, and reconstruction counts columns of four
 lint_off -rule UNUSEDSIGNAL -file "*rtl/tqr_recon.sv" -match "*'unit_x0'[1:0]"

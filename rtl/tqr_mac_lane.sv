@@ -2,23 +2,31 @@
 module tqr_mac_lane #(
   parameter int LANE = 0,
   parameter bit INVERSE = 0,
+  parameter int STEP_BITS = 3,
+  parameter int SLOT_REACH = 1,
   parameter int ACCUMULATOR_WIDTH = 27
 ) (
   input  logic                                rom_clk,
   input  logic                                product_clk,
   input  logic                                accumulate_clk,
   input  logic                                result_clk,
-  input  logic [1:0]                          kernel,
-  input  logic [2:0]                          log2n,
-  input  logic [1:0]                          group,
-  input  logic [4:0]                          index,
-  input  logic signed [15:0]                  operand,
-  input  logic                                first,
+  input  logic [4-STEP_BITS:0]                op_offset_high,
+  input  logic [SLOT_REACH*16-1:0]            op_data,
+  input  logic [1:0]                          op_kernel,
+  input  logic [2:0]                          op_log2n,
+  input  logic [4:0]                          op_index,
+  input  logic                                rom_first,
   input  logic signed [ACCUMULATOR_WIDTH-1:0] rounding,
   input  logic [4:0]                          shift,
   output logic signed [15:0]                  result
 );
 
+  localparam int HIGH_BITS = 5 - STEP_BITS;
+  localparam logic [HIGH_BITS-1:0] LANE_HIGH = HIGH_BITS'(LANE >> STEP_BITS);
+
+  logic [HIGH_BITS-1:0]                output_high;
+  logic signed [15:0]                  operand;
+  logic signed [15:0]                  operand_q;
   logic signed [6:0]                   coefficient;
   logic signed [6:0]                   coefficient_q;
   logic signed [22:0]                  product_q;
@@ -28,15 +36,48 @@ module tqr_mac_lane #(
   logic signed [ACCUMULATOR_WIDTH-1:0] shifted;
   logic signed [15:0]                  saturated;
 
+  // Work out the output from the offset, which holds through the group. Its low bits are zero, so
+  // only the high bits are added, and the lookup sees the lane's own low bits as constants.
+  assign output_high = op_offset_high + LANE_HIGH;
+
+  // Select the slot's operand. A lane that only ever reaches slot 0 needs neither a slot
+  // register nor a select.
+  if (SLOT_REACH == 1) begin : g_one_slot
+    assign operand = op_data;
+  end else begin : g_slots
+    localparam int SLOT_BITS = $clog2(SLOT_REACH);
+    localparam logic [5:0] LANE_POSITION = 6'(LANE);
+
+    logic [5:0]           position;
+    logic [SLOT_BITS-1:0] slot;
+
+    assign position = (6'(op_offset_high) << STEP_BITS) + LANE_POSITION;
+    assign slot = SLOT_BITS'(position >> op_log2n);
+
+    always_comb begin
+      operand = op_data[15:0];
+      for (int candidate = 1; candidate < SLOT_REACH; candidate++) begin
+        if (slot == SLOT_BITS'(candidate)) begin
+          operand = op_data[16*candidate+:16];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge rom_clk) begin
+    operand_q <= operand;
+  end
+
   // Kernel lookup
   tqr_kernel_rom #(
-    .LANE    (LANE),
-    .INVERSE (INVERSE)
+    .LANE      (LANE),
+    .INVERSE   (INVERSE),
+    .STEP_BITS (STEP_BITS)
   ) u_rom (
-    .kernel      (kernel),
-    .log2n       (log2n),
-    .group       (group),
-    .index       (index),
+    .kernel      (op_kernel),
+    .log2n       (op_log2n),
+    .output_high (output_high),
+    .index       (op_index),
     .coefficient (coefficient)
   );
 
@@ -46,8 +87,8 @@ module tqr_mac_lane #(
 
   // Multiply, keeping a copy of the group's first flag in each lane for the wide load select
   always_ff @(posedge product_clk) begin
-    product_q <= operand * coefficient_q;
-    load_q <= first;
+    product_q <= operand_q * coefficient_q;
+    load_q <= rom_first;
   end
 
   // Accumulate, starting from the rounding offset on the first operand of a group

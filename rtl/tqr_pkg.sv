@@ -1,8 +1,28 @@
 // TQR common definitions
 package tqr_pkg;
 
-  // MAC lanes per engine
+  // MAC lanes per engine, the size parameter (6 to 10). A build can set it with TQR_LANES.
+`ifdef TQR_LANES
+  localparam int LANES = `TQR_LANES;
+`else
   localparam int LANES = 8;
+`endif
+
+  // Lines that a group of a 4-point pass can span, the most of any length
+  function automatic int slot_count(input int lanes);
+    int step;
+    int most;
+    step = (lanes % 4 == 0) ? 4 : (lanes % 2 == 0) ? 2 : 1;
+    most = 0;
+    for (int offset = 0; offset < 4; offset += step) begin
+      if ((offset + lanes + 3) / 4 > most) begin
+        most = (offset + lanes + 3) / 4;
+      end
+    end
+    return most;
+  endfunction
+
+  localparam int SLOTS = slot_count(LANES);
 
   // Kernel codes
   localparam logic [1:0] KERNEL_DCT2 = 2'd0;
@@ -94,46 +114,31 @@ package tqr_pkg;
     logic [6:0] qp;
   } inv_unit_t;
 
+  // Group fields that travel with a group's results to its packer or the quantizer
+  typedef struct packed {
+    logic       first;
+    logic       last;
+    logic [3:0] count;
+  } group_tag_t;
+
   // Forward engine tag: row results go to A or B, column results to the quantizer
   typedef struct packed {
     logic       column;
-    logic       buffer;
-    logic       dest_bank;
-    logic [6:0] dest_address;
-    logic       dest_last;
-    logic       block_first;
-    logic       block_last;
-    logic       pair;
-    logic [6:0] qp;
-    logic [8:0] deadzone;
-    logic [2:0] log2w;
-    logic [2:0] log2h;
-    logic       parity_enable;
-    logic       parity_odd;
+    group_tag_t group;
   } fwd_tag_t;
-
-  // Quantizer tag: destination of the level words in X
-  typedef struct packed {
-    logic       dest_bank;
-    logic [6:0] dest_address;
-    logic       dest_last;
-  } quant_tag_t;
 
   // Inverse engine tag: first-pass results go to Y, second-pass results to reconstruction
   typedef struct packed {
     logic       second;
-    logic       dest_bank;
-    logic [6:0] dest_address;
-    logic       dest_last;
+    group_tag_t group;
   } inv_tag_t;
 
   // Inverse engine operand fields, carried through the dequantizer
   typedef struct packed {
     logic [4:0] index;
+    logic [4:0] offset;
     logic [1:0] kernel;
     logic [2:0] log2n;
-    logic       pair;
-    logic [1:0] group;
     logic       first;
     logic       last;
     logic [4:0] shift;
@@ -141,7 +146,6 @@ package tqr_pkg;
   } inv_side_t;
 
   localparam int FWD_TAG_WIDTH = $bits(fwd_tag_t);
-  localparam int QUANT_TAG_WIDTH = $bits(quant_tag_t);
   localparam int INV_TAG_WIDTH = $bits(inv_tag_t);
   localparam int INV_SIDE_WIDTH = $bits(inv_side_t);
 

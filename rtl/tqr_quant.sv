@@ -1,28 +1,28 @@
 // Quantizer
 module tqr_quant #(
-  parameter int TAG_WIDTH = 48
+  parameter int LANE_COUNT = tqr_pkg::LANES
 ) (
-  input  logic                 clk,
-  input  logic                 rst_n_sync,
-  input  logic                 scan_en,
-  input  logic                 in_valid,
-  input  logic [127:0]         in_data,
-  input  logic                 in_pair,
-  input  logic                 in_first,
-  input  logic                 in_last,
-  input  logic [6:0]           in_qp,
-  input  logic [8:0]           in_deadzone,
-  input  logic [2:0]           in_log2w,
-  input  logic [2:0]           in_log2h,
-  input  logic                 in_parity_enable,
-  input  logic                 in_parity_odd,
-  input  logic [TAG_WIDTH-1:0] in_tag,
-  output logic                 word_valid,
-  output logic [63:0]          word_data,
-  output logic                 word_half,
-  output logic [TAG_WIDTH-1:0] word_tag,
-  output logic                 adjust_valid,
-  output logic                 adjust
+  input  logic                     clk,
+  input  logic                     rst_n_sync,
+  input  logic                     scan_en,
+  input  logic                     in_valid,
+  input  logic [LANE_COUNT*16-1:0] in_data,
+  input  logic [3:0]               in_count,
+  input  logic                     in_first,
+  input  logic                     in_last,
+  input  logic [6:0]               in_qp,
+  input  logic [8:0]               in_deadzone,
+  input  logic [2:0]               in_log2w,
+  input  logic [2:0]               in_log2h,
+  input  logic                     in_parity_enable,
+  input  logic                     in_parity_odd,
+  output logic                     out_valid,
+  output logic [LANE_COUNT*16-1:0] out_data,
+  output logic [3:0]               out_count,
+  output logic                     out_first,
+  output logic                     out_last,
+  output logic                     adjust_valid,
+  output logic                     adjust
 );
 
   // Quantization scales by QP, from the slice arithmetic description, section Quantization. The
@@ -48,19 +48,22 @@ module tqr_quant #(
         0,     0,     0,     0,     0,     0,     0,     0
   };
 
+  // Multipliers and steps of a group. Multiplier i takes value s * RATE + i in step s.
+  localparam int RATE = (LANE_COUNT + 3) / 4;
+  localparam int STEPS = (LANE_COUNT + RATE - 1) / RATE;
+
   logic                 capture_clk;
   logic                 multiply_clk;
-  logic                 even_clk;
-  logic                 odd_clk;
-  logic                 word_clk;
-  logic [6:1]           valid_delay;
+  logic                 side_clk;
+  logic [STEPS+2:1]     valid_delay;
   logic                 odd_area;
   logic [2:0]           size_log2;
   logic [13:0]          scale;
   logic [21:0]          multiplier;
   logic [3:0]           shift_code;
   logic [23:0]          offset;
-  logic [31:0]          coefficient_q [4];
+  logic [15:0]          coefficient_q [LANE_COUNT];
+  logic [3:0]           count_q;
   logic [21:0]          multiplier_q;
   logic [23:0]          offset_q;
   logic [3:0]           shift_code_q;
@@ -68,36 +71,33 @@ module tqr_quant #(
   logic                 last_q;
   logic                 parity_enable_q;
   logic                 parity_odd_q;
-  logic [TAG_WIDTH-1:0] tag_q;
-  logic [1:0]           pair;
-  logic signed [15:0]   selected [2];
-  logic [14:0]          ones [2];
-  logic [25:0]          product_low [2];
-  logic [25:0]          product_high [2];
-  logic [24:0]          addend [2];
-  logic [25:0]          product_low_q [2];
-  logic [25:0]          product_high_q [2];
-  logic [24:0]          addend_q [2];
-  logic [1:0]           negative_q;
+  logic signed [15:0]   selected [RATE];
+  logic [RATE-1:0]      active;
+  logic [14:0]          ones [RATE];
+  logic [25:0]          product_low [RATE];
+  logic [25:0]          product_high [RATE];
+  logic [24:0]          addend [RATE];
+  logic [25:0]          product_low_q [RATE];
+  logic [25:0]          product_high_q [RATE];
+  logic [24:0]          addend_q [RATE];
+  logic [RATE-1:0]      negative_q;
+  logic [RATE-1:0]      active_q;
   logic [3:0]           level_shift_q;
   logic                 clear_q;
-  logic [37:0]          magnitude_sum [2];
-  logic [37:0]          level_magnitude [2];
-  logic signed [15:0]   level [2];
-  logic [1:0]           nonzero;
-  logic signed [15:0]   level_even_q [2];
-  logic signed [15:0]   level_odd_q [2];
+  logic [37:0]          magnitude_sum [RATE];
+  logic [37:0]          level_magnitude [RATE];
+  logic signed [15:0]   level [RATE];
+  logic [RATE-1:0]      nonzero;
   logic                 parity;
-  logic                 word_last_q;
-  logic                 word_parity_enable_q;
-  logic                 word_parity_odd_q;
+  logic                 side_parity_enable;
+  logic                 side_parity_odd;
 
   // Valid pipeline, one bit for each cycle since the group arrived
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       valid_delay <= '0;
     end else begin
-      valid_delay <= {valid_delay[5:1], in_valid};
+      valid_delay <= {valid_delay[STEPS+1:1], in_valid};
     end
   end
 
@@ -111,30 +111,9 @@ module tqr_quant #(
 
   tqr_clock_gate u_multiply_gate (
     .clk         (clk),
-    .enable      ((|valid_delay[4:1]) | ~rst_n_sync),
+    .enable      ((|valid_delay[STEPS:1]) | ~rst_n_sync),
     .test_enable (scan_en),
     .gated_clk   (multiply_clk)
-  );
-
-  tqr_clock_gate u_even_gate (
-    .clk         (clk),
-    .enable      (valid_delay[2] | valid_delay[4] | ~rst_n_sync),
-    .test_enable (scan_en),
-    .gated_clk   (even_clk)
-  );
-
-  tqr_clock_gate u_odd_gate (
-    .clk         (clk),
-    .enable      (valid_delay[3] | valid_delay[5] | ~rst_n_sync),
-    .test_enable (scan_en),
-    .gated_clk   (odd_clk)
-  );
-
-  tqr_clock_gate u_word_gate (
-    .clk         (clk),
-    .enable      (valid_delay[3] | ~rst_n_sync),
-    .test_enable (scan_en),
-    .gated_clk   (word_clk)
   );
 
   // Block constants: multiplier M, shift S - 14 and dead-zone offset D << (S - 9)
@@ -145,11 +124,12 @@ module tqr_quant #(
   assign shift_code = odd_area ? 4'd12 - 4'(size_log2) : 4'd5 - 4'(size_log2);
   assign offset = 24'(in_deadzone) << (shift_code + 4'd5);
 
-  // Capture the group as four pairs of lanes
+  // Capture the group
   always_ff @(posedge capture_clk) begin
-    for (int pair_index = 0; pair_index < 4; pair_index++) begin
-      coefficient_q[pair_index] <= in_data[32*pair_index+:32];
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      coefficient_q[lane] <= in_data[16*lane+:16];
     end
+    count_q <= in_count;
     multiplier_q <= multiplier;
     offset_q <= offset;
     shift_code_q <= shift_code;
@@ -157,21 +137,42 @@ module tqr_quant #(
     last_q <= in_last;
     parity_enable_q <= in_parity_enable;
     parity_odd_q <= in_parity_odd;
-    tag_q <= in_tag;
   end
 
-  // Select the pair of this cycle, lanes 0 and 1 first
-  assign pair = {valid_delay[3] | valid_delay[4], valid_delay[2] | valid_delay[4]};
+  // Select the values of this step. A value beyond the group's count is no level, and an
+  // unused multiplier of the last step takes zero.
+  for (genvar index = 0; index < RATE; index++) begin : g_select
+    logic [15:0] choice [STEPS];
+    logic [STEPS-1:0] counted;
+
+    for (genvar step = 0; step < STEPS; step++) begin : g_step
+      if (step * RATE + index < LANE_COUNT) begin : g_used
+        assign choice[step] = valid_delay[step+1] ? coefficient_q[step*RATE+index] : 16'd0;
+        assign counted[step] = valid_delay[step+1] && count_q > 4'(step * RATE + index);
+      end else begin : g_unused
+        assign choice[step] = 16'd0;
+        assign counted[step] = 1'b0;
+      end
+    end
+
+    always_comb begin
+      selected[index] = '0;
+      for (int step = 0; step < STEPS; step++) begin
+        selected[index] = selected[index] | choice[step];
+      end
+    end
+
+    assign active[index] = |counted;
+  end
 
   // Multiply the magnitudes in two halves of the multiplier. A negative value enters as its
   // one's complement, and the missing 1 * M joins the dead-zone offset.
   always_comb begin
-    for (int slot = 0; slot < 2; slot++) begin
-      selected[slot] = coefficient_q[pair][16*slot+:16];
-      ones[slot] = selected[slot][14:0] ^ {15{selected[slot][15]}};
-      product_low[slot] = ones[slot] * multiplier_q[10:0];
-      product_high[slot] = ones[slot] * multiplier_q[21:11];
-      addend[slot] = 25'(offset_q) + (selected[slot][15] ? 25'(multiplier_q) : 25'd0);
+    for (int index = 0; index < RATE; index++) begin
+      ones[index] = selected[index][14:0] ^ {15{selected[index][15]}};
+      product_low[index] = ones[index] * multiplier_q[10:0];
+      product_high[index] = ones[index] * multiplier_q[21:11];
+      addend[index] = 25'(offset_q) + (selected[index][15] ? 25'(multiplier_q) : 25'd0);
     end
   end
 
@@ -179,62 +180,86 @@ module tqr_quant #(
     product_low_q <= product_low;
     product_high_q <= product_high;
     addend_q <= addend;
-    negative_q <= {selected[1][15], selected[0][15]};
+    for (int index = 0; index < RATE; index++) begin
+      negative_q[index] <= selected[index][15];
+    end
+    active_q <= active;
     level_shift_q <= shift_code_q;
     clear_q <= valid_delay[1] & first_q;
   end
 
   // Sum, shift and restore the sign. Every level fits in 16 bits, so no clip is needed.
   always_comb begin
-    for (int slot = 0; slot < 2; slot++) begin
-      magnitude_sum[slot] = 38'(product_low_q[slot])
-                            + (38'(product_high_q[slot]) << 11)
-                            + 38'(addend_q[slot]);
-      level_magnitude[slot] = magnitude_sum[slot] >> (6'd14 + 6'(level_shift_q));
-      nonzero[slot] = level_magnitude[slot] != '0;
-      level[slot] = negative_q[slot] ? -16'(level_magnitude[slot]) : 16'(level_magnitude[slot]);
+    for (int index = 0; index < RATE; index++) begin
+      magnitude_sum[index] = 38'(product_low_q[index])
+                             + (38'(product_high_q[index]) << 11)
+                             + 38'(addend_q[index]);
+      level_magnitude[index] = magnitude_sum[index] >> (6'd14 + 6'(level_shift_q));
+      nonzero[index] = level_magnitude[index] != '0;
+      level[index] = negative_q[index] ? -16'(level_magnitude[index]) : 16'(level_magnitude[index]);
     end
   end
 
-  always_ff @(posedge even_clk) begin
-    level_even_q <= level;
-  end
+  // Write each step's levels into their lanes of the output
+  for (genvar step = 0; step < STEPS; step++) begin : g_level
+    logic level_clk;
 
-  always_ff @(posedge odd_clk) begin
-    level_odd_q <= level;
+    tqr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (valid_delay[step+2] | ~rst_n_sync),
+      .test_enable (scan_en),
+      .gated_clk   (level_clk)
+    );
+
+    for (genvar index = 0; index < RATE; index++) begin : g_lane
+      if (step * RATE + index < LANE_COUNT) begin : g_used
+        logic [15:0] level_q;
+
+        always_ff @(posedge level_clk) begin
+          level_q <= level[index];
+        end
+
+        assign out_data[16*(step*RATE+index)+:16] = level_q;
+      end
+    end
   end
 
   // Nonzero parity of the block, cleared by its first group
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       parity <= 1'b0;
-    end else if (|valid_delay[5:2]) begin
-      parity <= (parity & ~clear_q) ^ nonzero[0] ^ nonzero[1];
+    end else if (|valid_delay[STEPS+1:2]) begin
+      parity <= (parity & ~clear_q) ^ (^(nonzero & active_q));
     end
   end
 
-  // Hold the group's tag and block flags while its two words leave
-  always_ff @(posedge word_clk) begin
-    word_tag <= tag_q;
-    word_last_q <= last_q;
-    word_parity_enable_q <= parity_enable_q;
-    word_parity_odd_q <= parity_odd_q;
+  // Load the group's flags in its third cycle. The next group can replace the captured
+  // copy a cycle later, and these must hold until the block's adjustment has left.
+  tqr_clock_gate u_side_gate (
+    .clk         (clk),
+    .enable      (valid_delay[3] | ~rst_n_sync),
+    .test_enable (scan_en),
+    .gated_clk   (side_clk)
+  );
+
+  always_ff @(posedge side_clk) begin
+    out_count <= count_q;
+    out_first <= first_q;
+    out_last <= last_q;
+    side_parity_enable <= parity_enable_q;
+    side_parity_odd <= parity_odd_q;
   end
 
-  assign word_data = {level_odd_q[1], level_odd_q[0], level_even_q[1], level_even_q[0]};
+  // Levels leave STEPS + 2 cycles after the group, the adjustment one cycle later
+  assign out_valid = valid_delay[STEPS+2];
 
-  // Words leave 4 and 6 cycles after the group, the adjustment one cycle after the last word
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
-      word_valid <= 1'b0;
-      word_half <= 1'b0;
       adjust_valid <= 1'b0;
       adjust <= 1'b0;
     end else begin
-      word_valid <= valid_delay[3] | valid_delay[5];
-      word_half <= valid_delay[5];
-      adjust_valid <= valid_delay[6] & word_last_q;
-      adjust <= valid_delay[6] & word_last_q & word_parity_enable_q & (parity ^ word_parity_odd_q);
+      adjust_valid <= out_valid & out_last;
+      adjust <= out_valid & out_last & side_parity_enable & (parity ^ side_parity_odd);
     end
   end
 
@@ -245,12 +270,14 @@ module tqr_quant #(
         else $error("QP out of range");
       assert (in_log2w >= 3'd2 && in_log2w <= 3'd5 && in_log2h >= 3'd2 && in_log2h <= 3'd5)
         else $error("region size out of range");
-      assert (in_pair == (in_log2h == 3'd2))
-        else $error("pair mode must be used exactly for 4-point columns");
+      assert (in_count != 4'd0 && in_count <= 4'(LANE_COUNT))
+        else $error("group count out of range");
     end
-    if (rst_n_sync && |valid_delay[5:2]) begin
-      assert (level_magnitude[0] < 38'd32768 && level_magnitude[1] < 38'd32768)
-        else $error("level beyond 16 bits");
+    if (rst_n_sync && |valid_delay[STEPS+1:2]) begin
+      for (int index = 0; index < RATE; index++) begin
+        assert (level_magnitude[index] < 38'd32768)
+          else $error("level beyond 16 bits");
+      end
     end
 
     // Groups arrive at least 4 cycles apart, because the capture registers hold one group

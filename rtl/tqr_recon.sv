@@ -18,8 +18,8 @@ module tqr_recon (
   output logic         unit_done,
 
   input  logic         res_valid,
-  input  logic [127:0] res_data,
-  output logic         group_free,
+  input  logic [63:0]  res_data,
+  output logic         entry_free,
 
   output logic         pred_ce,
   output logic         pred_we,
@@ -87,13 +87,12 @@ module tqr_recon (
   logic [2:0]  prefetch_count;
   logic [39:0] prefetch_head;
 
-  logic [87:0] residual_groups [8];
-  logic [87:0] residual_in;
-  logic [2:0]  group_write_pointer;
-  logic [3:0]  quad_read_pointer;
-  logic [4:0]  quad_count;
-  logic [87:0] quad_group;
-  logic [43:0] quad_head;
+  logic [43:0] residual_entries [16];
+  logic [43:0] residual_in;
+  logic [3:0]  entry_write_pointer;
+  logic [3:0]  entry_read_pointer;
+  logic [4:0]  entry_count;
+  logic [43:0] entry_head;
 
   logic [2:0]  column;
   logic [4:0]  row;
@@ -106,7 +105,7 @@ module tqr_recon (
   logic        column_inside;
   logic        in_region;
   logic        consume_word;
-  logic        consume_quad;
+  logic        consume_entry;
   logic        emit_error;
   logic        unit_finished;
   logic        operand_enable;
@@ -297,57 +296,56 @@ module tqr_recon (
   assign prefetch_head = prefetch[prefetch_read_pointer];
 
   // Saturate residuals to 11 bits on entry. The sum is clipped to 0..1023, so no result changes
-  for (genvar lane = 0; lane < 8; lane++) begin : g_saturate
+  for (genvar sample = 0; sample < 4; sample++) begin : g_saturate
     logic [15:0] value;
     logic        in_range;
 
-    assign value = res_data[16*lane +: 16];
+    assign value = res_data[16*sample +: 16];
     assign in_range = value[15:10] == {6{value[10]}};
-    assign residual_in[11*lane +: 11] = in_range ? value[10:0] : {value[15], {10{!value[15]}}};
+    assign residual_in[11*sample +: 11] = in_range ? value[10:0] : {value[15], {10{!value[15]}}};
   end
 
   // Residual queue
-  for (genvar group = 0; group < 8; group++) begin : g_group
-    logic        group_enable;
-    logic        group_clk;
-    logic [87:0] group_data;
+  for (genvar entry = 0; entry < 16; entry++) begin : g_entry
+    logic        entry_enable;
+    logic        entry_clk;
+    logic [43:0] entry_data;
 
-    assign group_enable = (res_valid && group_write_pointer == 3'(group)) || !rst_n_sync;
+    assign entry_enable = (res_valid && entry_write_pointer == 4'(entry)) || !rst_n_sync;
 
     tqr_clock_gate u_gate (
       .clk         (clk),
-      .enable      (group_enable),
+      .enable      (entry_enable),
       .test_enable (scan_en),
-      .gated_clk   (group_clk)
+      .gated_clk   (entry_clk)
     );
 
-    always_ff @(posedge group_clk) begin
-      group_data <= residual_in;
+    always_ff @(posedge entry_clk) begin
+      entry_data <= residual_in;
     end
 
-    assign residual_groups[group] = group_data;
+    assign residual_entries[entry] = entry_data;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
-      group_write_pointer <= '0;
-      quad_read_pointer <= '0;
-      quad_count <= '0;
-      group_free <= 1'b0;
+      entry_write_pointer <= '0;
+      entry_read_pointer <= '0;
+      entry_count <= '0;
+      entry_free <= 1'b0;
     end else begin
       if (res_valid) begin
-        group_write_pointer <= group_write_pointer + 1'b1;
+        entry_write_pointer <= entry_write_pointer + 1'b1;
       end
-      if (consume_quad) begin
-        quad_read_pointer <= quad_read_pointer + 1'b1;
+      if (consume_entry) begin
+        entry_read_pointer <= entry_read_pointer + 1'b1;
       end
-      quad_count <= quad_count + {3'b0, res_valid, 1'b0} - 5'(consume_quad);
-      group_free <= consume_quad && quad_read_pointer[0];
+      entry_count <= entry_count + 5'(res_valid) - 5'(consume_entry);
+      entry_free <= consume_entry;
     end
   end
 
-  assign quad_group = residual_groups[quad_read_pointer[3:1]];
-  assign quad_head = quad_read_pointer[0] ? quad_group[87:44] : quad_group[43:0];
+  assign entry_head = residual_entries[entry_read_pointer];
 
   // Word position in the unit
   assign column_mask = 3'((4'd1 << units[consume_pointer].wcode) - 4'd1);
@@ -363,8 +361,8 @@ module tqr_recon (
   // Take one word a cycle, waiting only for its prediction and, inside the region, its residuals
   assign emit_error = unit_held[consume_pointer] && units[consume_pointer].error;
   assign consume_word = unit_held[consume_pointer] && !units[consume_pointer].error && prefetch_count != '0 &&
-                        (!in_region || quad_count != '0);
-  assign consume_quad = consume_word && in_region;
+                        (!in_region || entry_count != '0);
+  assign consume_entry = consume_word && in_region;
   assign unit_finished = emit_error || (consume_word && last_word);
 
   always_ff @(posedge clk) begin
@@ -411,7 +409,7 @@ module tqr_recon (
     operand_last <= unit_finished;
     operand_tag <= units[consume_pointer].tag;
     operand_prediction <= prefetch_head;
-    operand_residual <= in_region ? quad_head : '0;
+    operand_residual <= in_region ? entry_head : '0;
   end
 
   // Add and clip
@@ -476,8 +474,8 @@ module tqr_recon (
     end
   end
 
-  // The second pass spends a credit per group, so the queue never overflows
-  no_residual_overflow : assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1) !res_valid || quad_count <= 5'd14);
+  // The second pass issues a group only against free values, so the queue never overflows
+  no_residual_overflow : assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1) !res_valid || entry_count <= 5'd15);
 
   no_prefetch_overflow : assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1) !read_returning || prefetch_count != 3'(PREFETCH_DEPTH) || consume_word);
 
