@@ -38,7 +38,7 @@ endef
 # scan enable is held low. Where the reference holds an x (a read past the end of a table, say), the netlist may give
 # any value there, as the reference's findings ask.
 EQ_DIR = $(realpath build)/equivalence
-define run-eqcheck
+define run-equivalence
 rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 gatesyn ref --top $(TOP) $(foreach lib,$(SLOW_CELL_LIBS) $(MEMORY_LIBS),--lib $(lib)) --remove-port scan_out \
     --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL_FILES)
