@@ -47,7 +47,8 @@ flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
        WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(1) $(FLOW_TOOLS) \
        -o $(call variant_results,$(1))/1_2_yosys.v -o $(call variant_results,$(1))/1_2_yosys.sdc
 
-.PHONY: ci model cases lint bench synth floorplan place equivalence early check-floorplan gds signoff eco power-sources views picture clean clean-flow
+.PHONY: ci model cases lint bench synth floorplan place equivalence early check-floorplan gds signoff eco power-sources \
+        views release-views picture clean clean-flow
 
 # Run what CI runs, in this order, timing each step and stopping at the first that fails
 CI_STEPS := model lint bench synth xcheck-rtl xcheck-synth own-checks-bad place equivalence early check-floorplan
@@ -74,7 +75,7 @@ model:
 # bench vectors, made again from the model
 cases:
 	@echo "== bench vectors"
-	python3 model/gen_cases.py
+	python3 -m model.gen_cases
 
 # lint
 lint:
@@ -113,7 +114,7 @@ $(PLACED).def: $(LAYOUT_INPUTS)
 # equivalence of the placed netlist with the RTL
 equivalence: $(PLACED).def
 	@echo "== equivalence"
-	$(call run-eqcheck,$(PLACED).v)
+	$(call run-equivalence,$(PLACED).v)
 
 # Judge the constraints and taps on the placed layout, and whether its macros are legal and its supplies connected
 early: $(PLACED).def
@@ -130,8 +131,9 @@ check-floorplan: $(PLACED).def
 # everything to GDS, then the whole sign-off
 gds: $(FINAL).gds
 
-# Run the whole sign-off, then the project's own checks of what it leaves out, and fail if either fails
-signoff: $(FINAL).gds
+# Build the hand-off views, which sign-off holds the committed ones to, then run the whole sign-off and the project's
+# own checks of what it leaves out, and fail if either fails
+signoff: views
 	@echo "== sign-off"
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(JOBS) || status=1; \
@@ -159,12 +161,21 @@ views: $(FINAL).gds
 	cp $(FINAL).gds $(VIEWS)/$(TOP).gds
 	cp $(FINAL).v $(VIEWS)/$(TOP).v
 	cp $(FINAL).spef $(VIEWS)/$(TOP).spef
-	cp $(call variant_results,base)/$(TOP)_pin_order.csv $(VIEWS)/$(TOP)_pin_order.csv
 	cp $(call variant_results,base)/$(TOP)_scan_chains.tsv $(VIEWS)/$(TOP)_scan_chains.tsv
 	$(call write-views,constraints,,$(SLOW_CELL_LIBS) $(MEMORY_LIBS))
 	$(call write-views,model,ss,$(SLOW_CELL_LIBS) $(MEMORY_LIBS))
 	$(call write-views,model,ff,$(FAST_CELL_LIBS) $(MEMORY_LIBS))
+	python3 flow/view_figures.py $(VIEWS) > $(VIEWS)/figures.txt || { cat $(VIEWS)/figures.txt; exit 1; }
 	ls $(VIEWS)
+
+# Copy the views that the repository keeps into views/, from the layout that is handed off. GDS, netlist and
+# parasitics stay build outputs.
+COMMITTED_VIEWS := $(TOP).lef $(TOP)_ss.lib $(TOP)_ff.lib $(TOP).sdc $(TOP)_pin_order.csv
+
+release-views: views
+	mkdir -p views
+	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
+	@echo "release-views: copied $(COMMITTED_VIEWS) into views/"
 
 # layout picture of the README, drawn by OpenROAD from the final DEF
 picture: $(FINAL).def

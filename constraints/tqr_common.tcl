@@ -13,11 +13,8 @@ set_timing_derate -late 1.10 -cell_delay $memories
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# Bound every path between the two clocks to one core period and leave out its hold check. Each crossing bit enters a
-# two-stage synchronizer, or is held stable while a synchronized request qualifies it, and the Gray counts need their
-# bits within one core period of each other.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
-set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+# Leave out the hold check between the two clocks. Each crossing bit enters a two-stage synchronizer, or is held
+# stable while a synchronized request qualifies it. In shift no chain crosses, and capture pulses one clock at a time.
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 

@@ -11,13 +11,19 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# Hold the scan enable low in functional mode. The flow's own runs set SCAN_EN_FREE and leave it free, so that the
-# shift paths get hold repair as well.
+# The flow's own runs set SCAN_EN_FREE and leave the scan enable free, so that the shift paths get hold repair as well
 if {![info exists ::env(SCAN_EN_FREE)]} {
+    # Hold the scan enable low, which is what defines the functional mode: every scan flop takes its D input and
+    # every clock gate follows its own enable.
     set_case_analysis 0 [get_ports scan_en]
 }
 
 source constraints/tqr_common.tcl
+
+# Bound every path between the two asynchronous clocks to one core period. The Gray counts need their bits within one
+# core period of each other, and no crossing may take longer than a synchronizer stage.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 
 # Count the budgets from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

@@ -11,8 +11,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# Hold the scan enable high, so that every flop shifts
-set_case_analysis 1 [get_ports scan_en]
+# The scan enable is left free, so that its tree to every scan flop and clock gate, and the capture paths, are timed
+# at the shift clock. It takes the 40% budget of the core inputs below.
 
 source constraints/tqr_common.tcl
 
@@ -38,3 +38,8 @@ set_input_delay {*}$core -max 4000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 4000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
+
+# The scan enable reaches the flops and clock gates of both clocks, so time it against cfg_clk as well. Both clocks
+# come from the one shift clock in phase, so setup between them is timed over the whole period.
+set_input_delay {*}$cfg -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$cfg -min 0 -add_delay [get_ports scan_en]

@@ -1,11 +1,13 @@
 Own sign-off checks
 ===================
 
-The sign-off run judges the slice's timing, layout, netlists and bench. Four
+The sign-off run judges the slice's timing, layout, netlists and bench. Five
 short checks of the project cover the targets that it does not measure: a
 four-state simulation of the resets, a scan shift through every chain, the
-share of SLVT cells, and the clock tree's slew and port-register skew at each
-corner and mode. Each check prints its progress, ends with a line that holds
+share of SLVT cells, the clock tree's slew and port-register skew at each
+corner and mode, and the floorplan, scan and routing-layer targets on the
+final layout. The last is the floorplan check that CI runs on the placed
+layout, and the floorplan description explains it under "Checking a layout". Each check prints its progress, ends with a line that holds
 ``PASS`` or ``FAIL``, and exits with one of these codes.
 
 .. list-table::
@@ -66,6 +68,12 @@ and names the planted fault.
      - clock tree figures under a slew limit that no tree meets, expecting
        a miss
      - the final DEF and SPEF
+   * - ``floorplan-final``
+     - floorplan check with ``--routed``
+     - the final DEF
+   * - ``floorplan-final-bad``
+     - floorplan check on copies with planted faults, each expecting a miss
+     - the final DEF
    * - ``own-checks-bad``
      - every bad input that needs no layout
      - the RTL
@@ -221,9 +229,10 @@ and reads the mode's SDC, so that the clocks are propagated. ASAP7 has one
 set of extraction rules, so both corners read the same SPEF.
 
 The timer passes no clock edge through a clock gate whose test enable is held
-at 1, so that in shift mode every gated flop would have no clock. The script
-therefore lifts the case analysis on ``scan_en`` before it measures. The tree
-is the same in both modes.
+at 1, so a mode that held ``scan_en`` high would leave every gated flop
+without a clock. The script therefore lifts any case analysis on ``scan_en``
+before it measures. Neither mode holds it high now, and the tree is the same
+in both modes.
 
 The latency of each flop is taken midway between its early and late clock
 arrival, as the port budgets take it. For each clock the script reports

@@ -307,13 +307,47 @@ this page: a square core, a utilization from 44% to 60%, the macros'
 places, orientations, grid and tracks, no cell in a macro halo once the
 cells are legalized, every pin on its edge, span and layer, every port
 register within 15 um of its pin, 24 chains of at most 500 flops in one
-clock domain each, and no signal above M7. It prints one line for each
-item and exits with 1 if any fails.
+clock domain each, and the routing layers. Signal wires, their vias and the
+signal pins must stay on M1 to M7, and every wire above M7 must belong to a
+supply net. The layers of a via are read from the technology LEF or from
+the DEF's own via definitions, so that a via from M7 up to M8 counts as
+metal on M8. The check prints one line for each item and exits with 1 if
+any fails.
+
+CI runs it on the placed DEF, which holds no signal wires yet. The own
+check ``floorplan-final`` runs it with ``--routed`` on the final DEF, where
+it also fails if no signal net carries a wire, because the layer items
+would then judge nothing.
 
 .. code-block:: text
 
-   python3 flow/check_floorplan.py build/flow/results/asap7/tqr/base/3_place.def
+   python3 flow/check_floorplan.py build/flow/results/asap7/tqr/place/3_place.def
+   python3 flow/check_floorplan.py --routed build/flow/results/asap7/tqr/base/6_final.def
 
-``tests/cases/floorplan_faults.py`` makes two faulty copies of a DEF (a
-forward bank turned to R0, and ``pt_in_data[0]`` moved to the south edge)
-and passes only if the check fails on each of them.
+``tests/cases/floorplan_faults.py`` makes faulty copies of a DEF and passes
+only if the check fails on each of them with the expected item.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - expected item
+     - DEF
+   * - forward bank 2 turned to R0
+     - ``macro u_fwd_bank2 orientation``
+     - placed and final
+   * - ``pt_in_data[0]`` moved to the south edge
+     - ``pins``
+     - placed and final
+   * - a signal wire on M8
+     - ``routing layers``
+     - final (``--routed``)
+   * - a signal via from M7 to M8
+     - ``routing layers``
+     - final
+   * - ``scan_en`` as a special net with a stripe on M9
+     - ``supply layers``
+     - final
+   * - every signal wire removed
+     - ``routed nets``
+     - final

@@ -61,14 +61,68 @@ def read_lef(paths):
     return masters
 
 
+def read_technology(paths):
+    """Layers in their order from the substrate up, and the layers of each fixed via."""
+    layers = []
+    vias = {}
+    for path in paths:
+        block = None
+        with open(path) as text:
+            for line in text:
+                words = line.split()
+                if not words:
+                    continue
+                if block is None and words[0] == "LAYER" and len(words) == 2:
+                    block = ("layer", words[1])
+                    if words[1] not in layers:
+                        layers.append(words[1])
+                elif block is None and words[0] == "VIA" and len(words) >= 2:
+                    block = ("via", words[1])
+                    vias[words[1]] = set()
+                elif block is None and words[0] in ("MACRO", "VIARULE", "SITE", "NONDEFAULTRULE") and len(words) >= 2:
+                    block = ("other", words[1])
+                elif block is None and words[0] == "PROPERTYDEFINITIONS":
+                    block = ("other", "PROPERTYDEFINITIONS")
+                elif block is not None and words[0] == "END" and len(words) == 2 and words[1] == block[1]:
+                    block = None
+                elif block is not None and block[0] == "via" and words[0] == "LAYER":
+                    vias[block[1]].add(words[1].rstrip(";"))
+    return layers, vias
+
+
 def plain(name):
     return name.replace("\\", "")
 
 
-def read_def(path):
+ROUTE_LAYER = re.compile(r"(?:\+\s*(?:ROUTED|FIXED|COVER|NOSHIELD)|\bNEW)\s+(\S+)")
+ROUTE_START = re.compile(r"\+\s*(?:ROUTED|FIXED|COVER|NOSHIELD)\s")
+VIA_USE = re.compile(r"\)\s+(?:MASK\s+\d+\s+)?([A-Za-z_][^\s()]*)")
+ROUTE_WORDS = {"NEW", "RECT", "VIRTUAL", "MASK", "ROUTED", "FIXED", "COVER", "NOSHIELD"}
+
+
+def route_layers(statement, via_layers):
+    """Every layer that a net's wires and vias touch, and the names of vias that no LEF or DEF defines."""
+    start = ROUTE_START.search(statement)
+    if not start:
+        return set(), set()
+    route = statement[start.start():]
+    layers = set(ROUTE_LAYER.findall(route))
+    unknown = set()
+    for via in VIA_USE.findall(route):
+        if via in ROUTE_WORDS:
+            continue
+        if via in via_layers:
+            layers |= via_layers[via]
+        else:
+            unknown.add(via)
+    return layers, unknown
+
+
+def read_def(path, technology_vias):
     """The parts of a DEF that the checks need, in database units."""
-    design = {"rows": [], "tracks": [], "components": {}, "pins": {}, "nets": {}, "routed_layers": set(),
-              "special_layers": collections.defaultdict(set)}
+    design = {"rows": [], "tracks": [], "components": {}, "pins": {}, "nets": {}, "signal_layers": {},
+              "routed_nets": 0, "unknown_vias": set(), "special_layers": collections.defaultdict(set),
+              "supply_nets": set()}
     with open(path) as text:
         content = text.read()
     design["units"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", content).group(1))
@@ -80,6 +134,17 @@ def read_def(path):
     for track in re.finditer(r"^TRACKS ([XY]) (-?\d+) DO (\d+) STEP (\d+) LAYER (\S+)", content, re.M):
         axis, start, count, step, layer = track.groups()
         design["tracks"].append((axis, int(start), int(count), int(step), layer))
+
+    # vias that the DEF defines, by their layers
+    via_layers = {name: set(layers) for name, layers in technology_vias.items()}
+    section = re.search(r"^VIAS \d+ ;(.*?)^END VIAS", content, re.M | re.S)
+    for statement in (section.group(1) if section else "").split(";"):
+        name = re.match(r"\s*-\s+(\S+)", statement)
+        if not name:
+            continue
+        layers = re.search(r"\+ LAYERS (\S+) (\S+) (\S+)", statement)
+        found = set(layers.groups()) if layers else set(re.findall(r"\+ (?:RECT|POLYGON) (\S+)", statement))
+        via_layers[name.group(1)] = found
 
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", content, re.M | re.S).group(1)
     for statement in section.split(";"):
@@ -119,15 +184,24 @@ def read_def(path):
         head = statement.split("+")[0]
         terminals = [(plain(first), plain(second)) for first, second in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
         design["nets"][plain(name.group(1))] = terminals
-        for layer in re.findall(r"(?:ROUTED|NEW)\s+(\S+)", statement):
-            design["routed_layers"].add(layer)
+        layers, unknown = route_layers(statement, via_layers)
+        design["unknown_vias"] |= unknown
+        if layers:
+            design["routed_nets"] += 1
+        for layer in layers:
+            design["signal_layers"].setdefault(layer, []).append(plain(name.group(1)))
 
     section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", content, re.M | re.S)
     for statement in (section.group(1) if section else "").split(";"):
         name = re.match(r"\s*-\s+(\S+)", statement)
-        if name:
-            for layer in re.findall(r"(?:ROUTED|NEW)\s+(\S+)", statement):
-                design["special_layers"][layer].add(plain(name.group(1)))
+        if not name:
+            continue
+        if re.search(r"\+\s*USE\s+(POWER|GROUND)", statement):
+            design["supply_nets"].add(plain(name.group(1)))
+        layers, unknown = route_layers(statement, via_layers)
+        design["unknown_vias"] |= unknown
+        for layer in layers:
+            design["special_layers"][layer].add(plain(name.group(1)))
     return design
 
 
@@ -163,6 +237,8 @@ def main():
     parser = argparse.ArgumentParser(description="Hold a placed layout to the floorplan and scan targets.")
     parser.add_argument("def_file", help="placed or routed DEF")
     parser.add_argument("--lef", action="append", help="technology, cell and macro LEF files; default the kit's")
+    parser.add_argument("--routed", action="store_true",
+                        help="the DEF is routed, so that it must hold signal wires for the layer check to judge")
     parser.add_argument("--settings", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "settings.mk"),
                         help="the layout settings; default flow/settings.mk")
     arguments = parser.parse_args()
@@ -172,7 +248,8 @@ def main():
     settings = read_settings(arguments.settings)
     print(f"reading {arguments.def_file}", flush=True)
     masters = read_lef(arguments.lef)
-    design = read_def(arguments.def_file)
+    layer_order, technology_vias = read_technology(arguments.lef)
+    design = read_def(arguments.def_file, technology_vias)
     units = design["units"]
     components = design["components"]
     pins = design["pins"]
@@ -432,14 +509,38 @@ def main():
                     f"{len(members)} flops on {' '.join(sorted(clocks)) or 'no clock'}, ends at {ending}")
     report.item("scan coverage", chained == flops, f"{len(flops - chained)} scan flops outside the chains")
 
-    # routing layers
-    top = settings.get("MAX_ROUTING_LAYER")
-    upper = {"M8", "M9", "Pad"}
-    signal_above = sorted(design["routed_layers"] & upper)
-    supply_above = {layer: sorted(names) for layer, names in design["special_layers"].items() if layer in upper}
-    report.item("routing layers", top == "M7" and not signal_above
-                and all(set(names) <= {"VDD", "VSS"} for names in supply_above.values()),
-                f"signals up to {top}, signal wires on {' '.join(signal_above) or 'no layer'} above M7")
+    # Signal wires, vias and pins stay on M1 to M7, and the layers above carry only the supplies
+    top = "M7"
+    lowest = "M1"
+    if top not in layer_order or lowest not in layer_order:
+        print(f"FAIL lef: no layer {top} or {lowest} in the technology LEF", flush=True)
+        return 1
+    signal_range = layer_order[layer_order.index(lowest):layer_order.index(top) + 1]
+    settings_top = settings.get("MAX_ROUTING_LAYER")
+    settings_low = settings.get("MIN_ROUTING_LAYER")
+    settings_ok = settings_top in signal_range and settings_low in signal_range
+    outside = {layer: nets for layer, nets in design["signal_layers"].items() if layer not in signal_range}
+    outside_pins = [pin.name for pin in pins.values() if pin.layer and pin.layer not in signal_range]
+    used = [layer for layer in layer_order if layer in design["signal_layers"] and not layer.startswith("V")]
+    detail = ", ".join(f"{layer} ({len(nets)} {'net' if len(nets) == 1 else 'nets'}, {' '.join(nets[:2])})"
+                       for layer, nets in sorted(outside.items()))
+    unknown = sorted(design["unknown_vias"])
+    report.item("routing layers", settings_ok and not outside and not outside_pins and not unknown,
+                f"settings route signals on {settings_low} to {settings_top}, signal wires and vias touch "
+                f"{' '.join(used) or 'no layer'}, outside {lowest} to {top}: {detail or 'none'}, "
+                f"pins outside: {' '.join(outside_pins[:3]) or 'none'}, "
+                f"vias of no known layer: {' '.join(unknown[:3]) or 'none'}")
+
+    upper = [layer for layer in layer_order if layer in design["special_layers"] and layer not in signal_range]
+    strangers = sorted({name for layer in upper for name in design["special_layers"][layer]} - design["supply_nets"])
+    report.item("supply layers", not strangers,
+                f"above {top}: " + ", ".join(f"{layer} {' '.join(sorted(design['special_layers'][layer]))}"
+                                              for layer in upper if not layer.startswith("V"))
+                + f", other special nets there: {' '.join(strangers[:3]) or 'none'}")
+
+    if arguments.routed:
+        report.item("routed nets", design["routed_nets"] > 0,
+                    f"{design['routed_nets']} of {len(nets)} signal nets carry wires")
 
     print(f"{'FAIL' if report.failures else 'PASS'}: {report.failures} items failed", flush=True)
     return 1 if report.failures else 0

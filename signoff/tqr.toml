@@ -70,6 +70,33 @@ from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "raw resets, each through the two-stage synchronizer of its own clock"
 
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "in scan shift, with scan_en free, the raw resets still reach only the two-stage synchronizer of their own clock, since no scan flop has an asynchronous reset"
+
 # Power comes from the workload run. The feed points under the chip's bumps are in tqr_sources.toml.
 [power]
 workload = "test=workload"
+
+# Hand-off views, which make release-views copies into views/ and make signoff builds afresh before the run
+[[rebuilt]]
+committed = "views/tqr.lef"
+built = "build/views/tqr.lef"
+
+[[rebuilt]]
+committed = "views/tqr_ss.lib"
+built = "build/views/tqr_ss.lib"
+
+[[rebuilt]]
+committed = "views/tqr_ff.lib"
+built = "build/views/tqr_ff.lib"
+
+[[rebuilt]]
+committed = "views/tqr.sdc"
+built = "build/views/tqr.sdc"
+
+[[rebuilt]]
+committed = "views/tqr_pin_order.csv"
+built = "build/views/tqr_pin_order.csv"

@@ -8,7 +8,7 @@ FINAL_DEF := $(FINAL).def
 FINAL_SPEF := $(FINAL).spef
 
 .PHONY: own-checks own-checks-bad xcheck-rtl xcheck-synth xcheck-final xcheck-bad scan-shift scan-shift-tiny \
-        scan-shift-bad vt-share vt-share-bad clock-tree clock-tree-bad
+        scan-shift-bad vt-share vt-share-bad clock-tree clock-tree-bad floorplan-final floorplan-final-bad
 
 # Pass only when the check reports the expected miss (exit 1 and the given words) on its bad input, since any other
 # exit means that it did not run, and a miss for another reason shows nothing about the planted fault
@@ -22,7 +22,8 @@ echo "$(2): the bad input gave the expected miss"
 endef
 
 # everything that the final layout needs
-own-checks: xcheck-rtl xcheck-synth xcheck-final scan-shift vt-share clock-tree clock-tree-bad
+own-checks: xcheck-rtl xcheck-synth xcheck-final scan-shift vt-share clock-tree clock-tree-bad floorplan-final \
+            floorplan-final-bad
 
 # the bad inputs that need no layout
 own-checks-bad: xcheck-bad scan-shift-tiny scan-shift-bad vt-share-bad
@@ -79,3 +80,13 @@ clock-tree-bad: $(FINAL_DEF)
 	@echo "== clock tree of the final layout against a clock slew limit that it can't meet"
 	@$(call expect-miss,python3 signoff/checks/clock_tree.py $(FINAL_DEF) $(FINAL_SPEF) \
 	    --mode func=$(CHECK_CASES)/clock_slew_tight.sdc --out $(CHECK_WORK)/clock_tree_bad,clock-tree-bad,tree pins over the slew limit)
+
+# floorplan, scan and routing layers of the final layout
+floorplan-final: $(FINAL_DEF)
+	@echo "== floorplan targets and routing layers of the final layout"
+	python3 flow/check_floorplan.py --routed $(FINAL_DEF)
+
+# Plant the placed layout's faults and the routing faults in copies of the final DEF, each of which the check must fail
+floorplan-final-bad: $(FINAL_DEF)
+	@echo "== floorplan check on copies of the final layout with planted faults"
+	python3 tests/cases/floorplan_faults.py --routed $(FINAL_DEF)

@@ -50,8 +50,9 @@ read_spef $::env(CLOCK_TREE_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_TREE_SDC)
 
-# Lift the case analysis on scan_en. The timer passes no clock edge through a clock gate whose test enable is held
-# at 1, so in shift mode it would leave every gated register without a clock, while the tree is the same in both modes.
+# Lift any case analysis on scan_en. The timer passes no clock edge through a clock gate whose test enable is held
+# at 1, so a mode that held it high would leave every gated register without a clock, while the tree is the same in
+# every mode.
 if {![catch {unset_case_analysis [get_ports scan_en]}]} {
     puts "clock_tree: scan_en left free, so that the clock passes the clock gates"
 }

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-# Faulty floorplans for the floorplan check
+# Faulty layouts for the floorplan check
 
+import argparse
 import os
 import re
 import subprocess
@@ -22,38 +23,81 @@ def move_pin(text):
     return re.sub(r"- pt_in_data\\?\[0\\?\] .*?;", to_south, text, count=1, flags=re.S)
 
 
+def first_routed_net(text, extra):
+    """Add a piece of route to the first routed signal net."""
+    nets = text.index("\nNETS ")
+    match = re.compile(r"\+ ROUTED [^;]*?( ;)").search(text, nets)
+    if match is None:
+        return text
+    return text[:match.start(1)] + "\n      " + extra + text[match.start(1):]
+
+
+def signal_on_m8(text):
+    """Give a signal net a wire on M8, which only the supplies may use."""
+    return first_routed_net(text, "NEW M8 ( 20000 20000 ) ( 24000 * )")
+
+
+def via_to_m8(text):
+    """End a signal net's M7 wire in a via up to M8."""
+    return first_routed_net(text, "NEW M7 ( 20000 20000 ) VIA78")
+
+
+def signal_on_m9(text):
+    """Add scan_en to the special nets with a stripe on M9."""
+    section = text.index("\nEND SPECIALNETS")
+    stripe = "\n    - scan_en ( PIN scan_en ) + USE SIGNAL\n      + ROUTED M9 800 ( 20000 20000 ) ( 20000 40000 ) ;"
+    return text[:section] + stripe + text[section:]
+
+
+def strip_routes(text):
+    """Remove every signal wire, so that the layer check would have nothing to judge."""
+    start = text.index("\nNETS ")
+    end = text.index("\nEND NETS")
+    return text[:start] + re.sub(r"\s*\+ ROUTED [^;]*", "", text[start:end]) + text[end:]
+
+
 FAULTS = [
     ("bank turned", turn_bank, "FAIL macro u_fwd_bank2 orientation"),
     ("pin moved", move_pin, "FAIL pins"),
 ]
 
+ROUTED_FAULTS = [
+    ("signal wire on M8", signal_on_m8, "FAIL routing layers"),
+    ("signal via to M8", via_to_m8, "FAIL routing layers"),
+    ("signal stripe on M9", signal_on_m9, "FAIL supply layers"),
+    ("routes removed", strip_routes, "FAIL routed nets"),
+]
+
 
 def main():
-    if len(sys.argv) != 2:
-        print("usage: floorplan_faults.py PLACED.def")
-        return 1
-    with open(sys.argv[1]) as text:
+    parser = argparse.ArgumentParser(description="Plant faults in a layout and see the floorplan check fail on each.")
+    parser.add_argument("def_file", help="placed or routed DEF")
+    parser.add_argument("--routed", action="store_true", help="the DEF is routed: plant the routing faults too")
+    arguments = parser.parse_args()
+    with open(arguments.def_file) as text:
         good = text.read()
+    faults = FAULTS + (ROUTED_FAULTS if arguments.routed else [])
+    check = [sys.executable, CHECK] + (["--routed"] if arguments.routed else [])
     failures = 0
     with tempfile.TemporaryDirectory() as folder:
-        for name, fault, expected in FAULTS:
+        for name, fault, expected in faults:
             bad = fault(good)
             if bad == good:
-                print(f"FAIL {name}: the fault could not be made in {sys.argv[1]}")
+                print(f"FAIL {name}: the fault could not be made in {arguments.def_file}")
                 failures += 1
                 continue
             path = os.path.join(folder, "faulty.def")
             with open(path, "w") as text:
                 text.write(bad)
-            print(f"checking a floorplan with the fault: {name}", flush=True)
-            result = subprocess.run([sys.executable, CHECK, path], capture_output=True, text=True)
+            print(f"checking a layout with the fault: {name}", flush=True)
+            result = subprocess.run(check + [path], capture_output=True, text=True)
             found = [line for line in result.stdout.splitlines() if line.startswith(expected)]
             if result.returncode == 1 and found:
                 print(f"PASS {name}: the check failed with '{found[0]}'")
             else:
                 print(f"FAIL {name}: the check returned {result.returncode} without '{expected}'")
                 failures += 1
-    print(f"{'FAIL' if failures else 'PASS'}: {len(FAULTS) - failures} of {len(FAULTS)} faults found")
+    print(f"{'FAIL' if failures else 'PASS'}: {len(faults) - failures} of {len(faults)} faults found")
     return 1 if failures else 0
 
 
