@@ -1,90 +1,526 @@
 Integration notes
 =================
 
-The slice is delivered as a hard macro, ``tqr``, for the encoder's top
-level, which places four of them. This page lists what you need to place,
-connect, clock and time it. The ports and their behaviour are in the
-interface description.
+The TQR slice is delivered as a hard block, ``tqr``, for the encoder's top
+level, which places four of them. The block is a square of 145.726 um with
+ten SRAM macros inside. Every signal port is a pin on its outline, its two
+supplies are M9 straps, and you time it at the chip level from its Liberty
+views. What the block does at its ports is specified in the interface
+description.
 
-Views
------
+The figures on this page come from the layout of run ``signoff_02``, which
+was built from commit ``f9eaccb`` and signed off. Run ``signoff_03`` rebuilt
+that layout from a clean checkout with every recorded figure within 2%, so
+both runs describe the same layout. Figures that depend on the layout carry
+their run in a table column and change with the next layout.
 
-``make views`` writes every hand-off view from the routed database into
-``build/views/``.
+Instantiation
+-------------
+
+Instantiate the module ``tqr``. It has no parameters. The MAC lane count of
+its two matrix engines is fixed when the block is built (``LANES`` in
+``rtl/tqr_pkg.sv``), and the layout of ``signoff_02`` has 8 lanes an engine.
 
 .. list-table::
    :header-rows: 1
+   :widths: 16 40 28 16
+
+   * - interface
+     - inputs
+     - outputs
+     - clock
+   * - clocks, resets
+     - ``core_clk``, ``cfg_clk``, ``core_rst_n``, ``cfg_rst_n``
+     -
+     -
+   * - descriptor
+     - ``desc_valid``, ``desc_width[1:0]``, ``desc_height[1:0]``,
+       ``desc_split_kind[1:0]``, ``desc_split_dir``, ``desc_split_pos``,
+       ``desc_intra``, ``desc_implicit``, ``desc_qp[6:0]``,
+       ``desc_reuse``, ``desc_tag[7:0]``
+     - ``desc_ready``
+     - ``core_clk``
+   * - samples
+     - ``smp_valid``, ``smp_orig[79:0]``, ``smp_pred[79:0]``
+     - ``smp_ready``
+     - ``core_clk``
+   * - coefficients
+     -
+     - ``coef_valid``, ``coef_data[63:0]``, ``coef_last``,
+       ``coef_error``, ``coef_tag[7:0]``
+     - ``core_clk``
+   * - reconstruction
+     -
+     - ``rec_valid``, ``rec_data[79:0]``, ``rec_last``, ``rec_error``,
+       ``rec_tag[7:0]``
+     - ``core_clk``
+   * - register port
+     - ``cfg_req``, ``cfg_write``, ``cfg_addr[7:0]``, ``cfg_wdata[31:0]``
+     - ``cfg_ack``, ``cfg_rdata[31:0]``
+     - ``cfg_clk``
+   * - pass-through
+     - ``pt_in_valid``, ``pt_in_data[255:0]``
+     - ``pt_out_valid``, ``pt_out_data[255:0]``
+     - ``core_clk``
+   * - scan
+     - ``scan_en``, ``scan_in[23:0]``
+     - ``scan_out[23:0]``
+     - see Scan
+
+The supplies ``VDD`` and ``VSS`` are pins of the abstract and the GDS only.
+The netlist has no supply ports. Note that the coefficient and
+reconstruction outputs have no ready, so each of their sinks must take
+every beat that the block offers (interface description, Ports).
+
+``make views`` writes every file that you read into ``build/views/``, from
+the final layout, and runs the flow first where that layout is out of date.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 52
 
    * - view
      - file
+     - content
    * - layout
      - ``tqr.gds``
+     - the block with the kit's cells merged, and the two memories as
+       empty cells, because the kit has no layout for them
    * - abstract
      - ``tqr.lef``
-   * - timing, slow corner (SS, 0.63 V, 100 C)
+     - outline, pins, supply straps and the obstruction of M1 to M9
+   * - timing, slow corner
      - ``tqr_ss.lib``
-   * - timing, fast corner (FF)
+     - SS, 0.63 V, 100 C
+   * - timing, fast corner
      - ``tqr_ff.lib``
+     - FF, 0.77 V, 0 C
    * - netlist
      - ``tqr.v``
-   * - parasitics (ASAP7 has one set of extraction rules)
+     - flat, the kit's cells and the ten memory instances
+   * - parasitics
      - ``tqr.spef``
-   * - constraints, as timed on the layout
+     - one set for every corner, since ASAP7 has one set of extraction
+       rules
+   * - constraints
      - ``tqr.sdc``
-   * - constraints the timing models were written from
+     - the functional constraints as timed on the layout
+   * - constraints of the timing models
      - ``tqr_model.sdc``
+     - the same without the port driving cells
    * - pin order
      - ``tqr_pin_order.csv``
+     - edge, layer and centre of every pin
    * - scan chains
      - ``tqr_scan_chains.tsv``
+     - chain, position from ``scan_in``, clock and instance of every scan
+       flop
 
 Each Liberty view is written in a session that loads only its own corner,
-from constraints without the port driving cells, so that the clock-to-output
-arcs of the fast view are the fast ones. The memories inside the block have
-a typical timing view only, so every figure that rests on them carries a
-10% derate and is an estimate.
+from constraints without the port driving cells, so that the fast view
+holds the fast clock-to-output arcs and no arc counts a driver of yours. To
+simulate the netlist you also need the kit's cell models and models of the
+two memories, ``fakeram_256x64`` and ``fakeram7_128x64`` (the testbench's
+are in ``tb/models``).
 
-Placement and supply
---------------------
+Placement
+---------
 
-The block is square and uses metal up to M7 for signals. M8 and M9 carry its
-power mesh, and its supply pins are the M9 straps, ``VDD`` and ``VSS``.
-Connect the chip's M9 mesh or bumps to those straps. The grid inside the
-block is sized for a static drop of about 2% of the supply, which leaves the
-rest of the 3% budget to the levels above it, because the drops add.
+The outline runs from (0, 0) to (145.726, 145.726) um. The block's cells and
+memories lie in its core, from (2.16, 2.16) to (143.532, 143.37) um, so none
+of them comes nearer than 2.16 um to the outline. The pins sit on the
+outline, in groups.
 
-Keep the chip's signal routing off M8 and M9 over the block. The
-pass-through bus enters on the west edge and leaves on the east edge, both
-near the north end, so that two slices can be abutted west to east.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 34 10 12
 
-Clocks and resets
------------------
+   * - edge
+     - span (um)
+     - ports
+     - pins
+     - layers
+   * - north
+     - x = 22.1 to 123.6
+     - ``desc_*``, ``smp_*``
+     - 190
+     - M5, M7
+   * - south, west third
+     - x = 1.2 to 47.1
+     - ``scan_*``, ``cfg_*``, both resets, ``cfg_clk`` at the east end
+     - 127
+     - M5, M7
+   * - south, middle third
+     - x = 48.9 to 96.8
+     - ``coef_*``, with ``core_clk`` at x = 72.848
+     - 76
+     - M5, M7
+   * - south, east third
+     - x = 98.3 to 123.5
+     - ``rec_*``
+     - 91
+     - M5, M7
+   * - west
+     - y = 128.3 to 143.3
+     - ``pt_in_*``
+     - 257
+     - M4, M6
+   * - east
+     - y = 128.3 to 143.3
+     - ``pt_out_*``
+     - 257
+     - M4, M6
 
-``core_clk`` enters at the middle of the south edge and ``cfg_clk`` in the
-west third of that edge. The two clocks are asynchronous. Port budgets count
-from the mean clock arrival at the block's registers, and the Liberty views
-include the clock insertion delay in their arcs, so balance the chip's tree
-to the block's clock pin as its view says.
+Neighboring pins alternate between the two layers of their edge. Each
+``pt_out_*`` pin stands at the height of its ``pt_in_*`` twin, so the bus
+runs straight through slices placed side by side in one row. Abutting two
+slices has not been checked for DRC or timing.
 
-Assert both resets at power-up. Hold ``core_rst_n`` until at least four
-``cfg_clk`` cycles after ``cfg_rst_n`` was asserted, and each reset for at
-least its minimum length (8 cycles of its clock). After that either reset
-can be asserted alone at any time.
+The abstract obstructs M1 to M9 over the whole outline. Your router can
+therefore route no signal over the block, and reaches every pin from
+outside on the pin's own layer. The west and east pins are dense (257 pins
+in 15.1 um, one every 0.059 um), so approach them straight in. Only the Pad
+layer above M9 is free over the block, and it is meant for the bumps that
+feed the supply straps. The block asks no placement halo of its own,
+because its cells already stay 2.16 um inside the outline.
 
-Rules for the sinks
--------------------
+Clocks
+------
 
-The coefficient sink and the reconstruction sink have no ready. Each must
-take one beat in every cycle in which its valid is high. A unit's
-reconstruction beats leave at most one in two cycles, and its coefficient
-beats at most one a cycle.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 32 10 22 22
+
+   * - clock
+     - pin
+     - layer
+     - functional period
+     - active edge
+   * - ``core_clk``
+     - south edge, x = 72.848 um
+     - M7
+     - 943 ps
+     - rising
+   * - ``cfg_clk``
+     - south edge, x = 47.056 um
+     - M7
+     - 4 ns, asynchronous
+     - rising
+
+Every port is sampled or launched on the rising edge of its clock. Declare
+the two clocks asynchronous in your constraints. The block handles every
+crossing between them inside.
+
+The insertion delay below counts from the clock pin to the clock pins of the
+block's registers and memories, midway between early and late arrival. It
+was measured on the final layout and parasitics of ``signoff_02`` with the
+functional constraints, each clock pin driven at the slew that the
+constraints' BUFx4 driver gives there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 12 30 22 16
+
+   * - clock
+     - corner
+     - pin slew
+     - flops (least, mean, largest)
+     - memories
+     - run
+   * - ``core_clk``
+     - SS
+     - 34 ps
+     - 176.2, 185.5, 197.9 ps
+     - 188.6 to 201.0 ps
+     - signoff_02
+   * - ``core_clk``
+     - FF
+     - 18 ps
+     - 106.7, 116.5, 128.9 ps
+     - 119.8 to 128.9 ps
+     - signoff_02
+   * - ``cfg_clk``
+     - SS
+     - 15 ps
+     - 61.8, 65.2, 72.2 ps
+     -
+     - signoff_02
+   * - ``cfg_clk``
+     - FF
+     - 8 ps
+     - 38.5, 40.7, 45.0 ps
+     -
+     - signoff_02
+
+Balance your tree so that the clock reaches the block's clock pins one mean
+insertion delay ahead of your registers that exchange data with the block. The port
+budgets below assume that the block's registers and yours see the same
+edge. The Liberty views hold this delay in the clock pins' clock-tree-path
+tables. The project's own clock tree check (own sign-off checks, Clock tree
+figures) also counts the BUFx4 in front of the pin, so its figures are about
+11 ps (SS) and 5 ps (FF) larger.
+Every port register's clock arrives within 13.1 ps of the mean at SS, as
+sign-off measured in run ``signoff_02``.
+
+Port budgets
+------------
+
+Each budget is the part of a clock period that your side of the pin may use,
+counted from the mean clock arrival at the block's registers. The block owns
+the rest of the period, from which its own 28 ps of setup uncertainty and
+the register setup are taken. Every minimum budget is 0, so the block meets
+hold at its ports by itself when your data changes no earlier than that
+edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 16 16 14
+
+   * - ports
+     - clock
+     - your side
+     - block's side
+     - period
+   * - inputs ``desc_*``, ``smp_*``
+     - ``core_clk``
+     - 380 ps
+     - 563 ps
+     - 943 ps
+   * - outputs ``desc_ready``, ``smp_ready``
+     - ``core_clk``
+     - 380 ps
+     - 563 ps
+     - 943 ps
+   * - outputs ``coef_*``
+     - ``core_clk``
+     - 515 ps
+     - 428 ps
+     - 943 ps
+   * - outputs ``rec_*``
+     - ``core_clk``
+     - 425 ps
+     - 518 ps
+     - 943 ps
+   * - inputs ``pt_in_*``
+     - ``core_clk``
+     - 470 ps
+     - 473 ps
+     - 943 ps
+   * - outputs ``pt_out_*``
+     - ``core_clk``
+     - 470 ps
+     - 473 ps
+     - 943 ps
+   * - inputs ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - ``cfg_clk``
+     - 1,600 ps
+     - 2,400 ps
+     - 4 ns
+   * - outputs ``cfg_ack``, ``cfg_rdata``
+     - ``cfg_clk``
+     - 1,600 ps
+     - 2,400 ps
+     - 4 ns
+   * - ``scan_en``, ``scan_in[23:1]``, ``scan_out[23:1]``
+     - ``core_clk``
+     - 377.2 ps
+     - 565.8 ps
+     - 943 ps
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - ``cfg_clk``
+     - 1,600 ps
+     - 2,400 ps
+     - 4 ns
+   * - every port, scan shift mode
+     - its own clock
+     - 4 ns
+     - 6 ns
+     - 10 ns
+
+The resets have no budget. They are asynchronous at their pins, and the
+block bounds the path from each reset pin to its synchronizer to one core
+period.
+
+Resets
+------
+
+Each reset is active low and asynchronous at its pin. It passes a
+two-stage synchronizer of its own clock, so it takes effect within three
+cycles of that clock and ends within three cycles of its release. Keep both
+clocks running while their reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - reset
+     - minimum length
+     - order
+   * - ``cfg_rst_n``
+     - 8 ``cfg_clk`` cycles
+     - asserted at power-up together with ``core_rst_n``
+   * - ``core_rst_n``
+     - 8 ``core_clk`` cycles
+     - at power-up, held until at least four ``cfg_clk`` cycles after
+       ``cfg_rst_n`` was asserted
+
+After power-up either reset can be asserted alone at any time. What each
+reset clears and keeps is given in the interface description (Resets).
+
+Supply
+------
+
+The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, 26 for each
+net, which run north to south over the whole core. Your grid must meet them
+at their pitch and offset. The power-grid script places them with a pitch of
+5.4 um and an offset of 2.0 um from the core's west edge, and the layout
+gives these positions in block coordinates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 14 14 30
+
+   * - net
+     - strap centres, x (um)
+     - width
+     - pitch
+     - extent, y (um)
+   * - ``VSS``
+     - 4.16 + 5.4 n, n = 0 to 25
+     - 1.6 um
+     - 5.4 um
+     - 2.151 to 143.379
+   * - ``VDD``
+     - 6.86 + 5.4 n, n = 0 to 25
+     - 1.6 um
+     - 5.4 um
+     - 2.151 to 143.379
+
+The two nets alternate every 2.7 um, 1.1 um apart. If you place the block
+with its x axis mirrored (MY or R180), the straps lie at 145.726 um minus
+these positions. Because the abstract obstructs M9 over the outline, your grid
+joins the straps from above, through the Pad layer and its bumps. Where your
+own M9 mesh runs beside the block, keep it on the same pitch and phase.
+
+The static drop may take 3% of the supply on each rail, for the chip and the
+block together, because the drops of the two levels add. The block's drop
+analysis fed each rail at assumed bump positions. It assumes flip-chip bumps
+on a 50 um square grid for each rail, with a ``VDD`` bump over the centre of
+the block and the ``VSS`` grid shifted by 25 um in x and y. Each bump has a
+16 um pad that feeds every strap of its rail within 8 um of the bump centre.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 40 24
+
+   * - rail
+     - bump centres, x and y (um)
+     - straps fed, x (um)
+     - feed points
+   * - ``VDD``
+     - 22.863, 72.863, 122.863
+     - 17.66, 23.06, 28.46, 66.26, 71.66, 77.06, 120.26, 125.66
+     - 24, at the bumps' y
+   * - ``VSS``
+     - -2.137, 47.863, 97.863, 147.863
+     - 4.16, 41.96, 47.36, 52.76, 90.56, 95.96, 101.36
+     - 28, at the bumps' y, or at a strap end for a bump past the outline
+
+``signoff/tqr_sources.toml`` lists every point, and
+``signoff/power_sources.py`` derives them from the final DEF. If your bumps
+lie elsewhere, or fewer of them reach the block, the drop below no longer
+holds, and the analysis must be run again with your positions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 20 20 14 16
+
+   * - rail
+     - block's drop
+     - share of 3%
+     - left to your grid
+     - worst at
+     - run
+   * - ``VDD``
+     - 9.24 mV, 1.32%
+     - 44%
+     - 1.68%
+     - ``u_inv_bank2``
+     - signoff_02
+   * - ``VSS``
+     - 10.75 mV, 1.54%
+     - 51%
+     - 1.46%
+     - ``u_pred_mem``
+     - signoff_02
+
+The drop was analysed at 0.70 V, the kit's typical supply, with the power of
+the sustained workload, 70.7 mW, in which each 128x64 memory counts 2.5 mW
+and each 256x64 memory 4 mW as the specification gives (run ``signoff_02``).
+Your share is the drop from your bumps to the block's straps at the feed
+points.
 
 Scan
 ----
 
-The block holds 24 scan chains. Chain 0 holds every ``cfg_clk`` flop and
-chains 1 to 23 the ``core_clk`` flops, at most 500 flops a chain, so no
-chain crosses a clock domain. Each stage of a chain inverts, because the
-kit's scan flop has only an inverted output. The order, length and
-inversion of each chain are in ``tqr_scan_chains.tsv``. ``scan_en`` must be 0 in functional operation, and both clocks run at
-10 ns in scan shift.
+Every flop of the block is a scan flop of the kit (SDFH), on one of 24
+chains. Chain 0 holds every ``cfg_clk`` flop and chains 1 to 23 the
+``core_clk`` flops, so no chain crosses a clock domain. ``scan_in[i]`` and
+``scan_out[i]`` are the ends of chain ``i``, and ``scan_en`` enables shift
+on every chain.
+
+In scan shift mode you hold ``scan_en`` at 1 and run both clocks at 10 ns
+(100 MHz), in phase, as the shift constraints take them. In functional
+operation ``scan_en`` must be 0, and capture cycles run with it at 0 too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 20 28 20
+
+   * - chains
+     - clock
+     - flops a chain
+     - at ``scan_out``
+     - run
+   * - 0
+     - ``cfg_clk``
+     - 187
+     - inverted
+     - signoff_02
+   * - 1 to 22
+     - ``core_clk``
+     - 305
+     - inverted
+     - signoff_02
+   * - 23
+     - ``core_clk``
+     - 289
+     - inverted
+     - signoff_02
+
+The SDFH has only an inverted output (QN), and each flop's scan input is
+the QN of the flop before it, so every stage inverts. A bit that
+``scan_in[i]`` holds at a rising edge reaches ``scan_out[i]`` after the
+L-th edge, counting that edge as the first, where L is the chain's length.
+It leaves inverted when L is odd, as every chain of this layout is. Inside
+a chain the bit stands inverted in every second flop, which you need when
+you load or read a pattern. ``tqr_scan_chains.tsv`` gives each chain's
+order.
+
+Estimates
+---------
+
+The kit gives the two memories a typical timing view only. The constraints
+use it at both corners with a 10% derate each way, so these figures are
+estimates:
+
+* the timing of every path into or out of a memory, at every corner,
+* the memories' clock arrival in the insertion delay table, since their
+  clock pin load comes from the same view,
+* the block's power and its drop on each rail, which count the memories at
+  the power of the specification.
+
+The port arcs of the Liberty views do not pass through a memory, because
+every output is driven by a flop and every input meets a flop before any
+memory. The flops' insertion delay does not rest on the memories either,
+since each memory clock pin has a buffer of its own.

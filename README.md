@@ -86,7 +86,7 @@ checks.
 
 | folder | content |
 |---|---|
-| `doc/` | specification, interface, arithmetic, floorplan, integration notes, own checks, design review |
+| `doc/` | specification, interface, arithmetic, floorplan, integration notes, release notes, own checks, design review |
 | `model/` | bit-exact reference model and its tests |
 | `rtl/` | SystemVerilog of the slice |
 | `tb/` | top-level testbench and the memory models |
