@@ -296,17 +296,9 @@ module tqr_issue
     logic [6:0]              index_stride;
     logic [6:0]              index_address;
     logic                    index_bank;
-    logic [SLOTS-1:0]        carry;
     logic [SLOTS-1:0][1:0]   field;
-    logic [SLOTS-1:0]        s1_carry;
     logic [SLOTS-1:0][1:0]   s1_field;
-    logic [SLOTS-1:0]        s2_carry;
     logic [SLOTS-1:0][1:0]   s2_field;
-    logic [15:0]             carry_late [32];
-    logic [15:0]             carry_early [4];
-    logic [31:0]             carry_written;
-    logic                    s1_read;
-    logic                    s2_read;
 
     // Read word n of the block of the group's last line in every operand cycle
     assign slot_read = operand_cycle;
@@ -345,70 +337,122 @@ module tqr_issue
       end
     end
 
-    // Find each slot's field, and whether its line lies in the block before, which the previous
-    // group read at this index
+    // Find each slot's field
     for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_decode
-      logic [4:0] line;
-
-      assign line = group.line + 5'(slot);
-      assign field[slot] = line[1:0];
-      assign carry[slot] = (2'(slot) < group.slots) && (line[4:2] != block);
+      assign field[slot] = 2'(group.line + 5'(slot));
     end
 
     always_ff @(posedge clk) begin
-      s1_read <= go && slot_read;
-      s2_read <= s1_valid && s1_read;
-      s1_carry <= carry;
       s1_field <= field;
-      s2_carry <= s1_carry;
       s2_field <= s1_field;
     end
 
-    // Keep fields 3 and 2 of every word read, by index, for the next group
-    for (genvar entry = 0; entry < 32; entry++) begin : g_carry_late
-      logic        entry_clk;
-      logic [15:0] entry_data;
+    // Carry store, for lane counts whose groups cross a block of four lines
+    if (tqr_pkg::BLOCK_CROSSING) begin : g_carry
 
-      tqr_clock_gate u_gate (
-        .clk         (clk),
-        .enable      ((s2_read && s2_index == 5'(entry)) || !rst_n_sync),
-        .test_enable (scan_en),
-        .gated_clk   (entry_clk)
-      );
+      logic             s1_read;
+      logic             s2_read;
+      logic [SLOTS-1:0] carry;
+      logic [SLOTS-1:0] s1_carry;
+      logic [SLOTS-1:0] s2_carry;
+      logic [15:0]      carry_late [32];
+      logic [15:0]      carry_early [4];
+      logic [31:0]      carry_written;
 
-      always_ff @(posedge entry_clk) begin
-        entry_data <= read_word[63:48];
+      // Mark each slot whose line lies in the block before, which the previous group read at this index
+      for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_carry
+        assign carry[slot] = (2'(slot) < group.slots) && (3'((group.line + 5'(slot)) >> 2) != block);
       end
 
-      assign carry_late[entry] = entry_data;
-    end
-
-    for (genvar entry = 0; entry < 4; entry++) begin : g_carry_early
-      logic        entry_clk;
-      logic [15:0] entry_data;
-
-      tqr_clock_gate u_gate (
-        .clk         (clk),
-        .enable      ((s2_read && s2_index == 5'(entry)) || !rst_n_sync),
-        .test_enable (scan_en),
-        .gated_clk   (entry_clk)
-      );
-
-      always_ff @(posedge entry_clk) begin
-        entry_data <= read_word[47:32];
+      always_ff @(posedge clk) begin
+        s1_read <= go && slot_read;
+        s2_read <= s1_valid && s1_read;
+        s1_carry <= carry;
+        s2_carry <= s1_carry;
       end
 
-      assign carry_early[entry] = entry_data;
-    end
+      // Keep fields 3 and 2 of every word read, by index, for the next group
+      for (genvar entry = 0; entry < 32; entry++) begin : g_carry_late
+        logic        entry_clk;
+        logic [15:0] entry_data;
 
-    // Take each slot's operand from the fresh word or from the carry store, read before its write
-    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_operand
-      logic [15:0] fresh;
-      logic [15:0] carried;
+        tqr_clock_gate u_gate (
+          .clk         (clk),
+          .enable      ((s2_read && s2_index == 5'(entry)) || !rst_n_sync),
+          .test_enable (scan_en),
+          .gated_clk   (entry_clk)
+        );
 
-      assign fresh = read_word[16 * s2_field[slot] +: 16];
-      assign carried = s2_field[slot][0] ? carry_late[s2_index] : carry_early[s2_index[1:0]];
-      assign operand_data[16 * slot +: 16] = s2_carry[slot] ? carried : fresh;
+        always_ff @(posedge entry_clk) begin
+          entry_data <= read_word[63:48];
+        end
+
+        assign carry_late[entry] = entry_data;
+      end
+
+      for (genvar entry = 0; entry < 4; entry++) begin : g_carry_early
+        logic        entry_clk;
+        logic [15:0] entry_data;
+
+        tqr_clock_gate u_gate (
+          .clk         (clk),
+          .enable      ((s2_read && s2_index == 5'(entry)) || !rst_n_sync),
+          .test_enable (scan_en),
+          .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+          entry_data <= read_word[47:32];
+        end
+
+        assign carry_early[entry] = entry_data;
+      end
+
+      // Take each slot's operand from the fresh word or from the carry store, read before its write
+      for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_operand
+        logic [15:0] fresh;
+        logic [15:0] carried;
+
+        assign fresh = read_word[16 * s2_field[slot] +: 16];
+        assign carried = s2_field[slot][0] ? carry_late[s2_index] : carry_early[s2_index[1:0]];
+        assign operand_data[16 * slot +: 16] = s2_carry[slot] ? carried : fresh;
+      end
+
+      // Track the entries written in this pass, for the check below
+      always_ff @(posedge clk) begin
+        if (!rst_n_sync || start) begin
+          carry_written <= 32'd0;
+        end else if (s2_read) begin
+          carry_written[s2_index] <= 1'b1;
+        end
+      end
+
+      // Check that the carry store is read only where this pass wrote it, and only in fields 2 and 3
+      always_ff @(posedge clk) begin
+        if (rst_n_sync && s2_operand) begin
+          for (int slot = 0; slot < SLOTS; slot++) begin
+            if (s2_carry[slot]) begin
+              assert (carry_written[s2_index]);
+              assert (s2_field[slot][1]);
+              assert (s2_field[slot][0] || s2_index < 5'd4);
+            end
+          end
+        end
+      end
+
+    end else begin : g_no_carry
+
+      // Every group of 8 lanes lies within one block, so the fresh word serves every slot
+      for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_operand
+        assign operand_data[16 * slot +: 16] = read_word[16 * s2_field[slot] +: 16];
+      end
+
+      // Check that no group crosses a block
+      always_ff @(posedge clk) begin
+        if (rst_n_sync && go && slot_read) begin
+          assert (block == 3'(group.line >> 2));
+        end
+      end
     end
 
     // Levels are never read this way
@@ -417,28 +461,6 @@ module tqr_issue
     assign coef_last = 1'b0;
     assign coef_error = 1'b0;
     assign beats_pending = 1'b0;
-
-    // Track the entries written in this pass, for the check below
-    always_ff @(posedge clk) begin
-      if (!rst_n_sync || start) begin
-        carry_written <= 32'd0;
-      end else if (s2_read) begin
-        carry_written[s2_index] <= 1'b1;
-      end
-    end
-
-    // Check that the carry store is read only where this pass wrote it, and only in fields 2 and 3
-    always_ff @(posedge clk) begin
-      if (rst_n_sync && s2_operand) begin
-        for (int slot = 0; slot < SLOTS; slot++) begin
-          if (s2_carry[slot]) begin
-            assert (carry_written[s2_index]);
-            assert (s2_field[slot][1]);
-            assert (s2_field[slot][0] || s2_index < 5'd4);
-          end
-        end
-      end
-    end
 
   end else begin : g_held
 
@@ -679,20 +701,10 @@ module tqr_issue
       logic        beat_release;
       logic        beat_last;
       logic        s1_beat;
-      logic        s1_beat_wait;
-      logic        s1_beat_release;
       logic        s1_beat_last;
       logic        s2_beat;
-      logic        s2_beat_wait;
-      logic        s2_beat_release;
       logic        s2_beat_last;
       logic        direct;
-      logic        push;
-      logic        pop;
-      logic        released;
-      logic        held;
-      logic        held_clk;
-      logic [64:0] held_beat;
 
       // A group that starts a line at offset 0 and the next line too (8 points, 9 or 10 lanes)
       // reads the two lines in turn. The second line's words wait until the first line's last
@@ -705,56 +717,89 @@ module tqr_issue
 
       always_ff @(posedge clk) begin
         s1_beat <= go && beat;
-        s1_beat_wait <= beat_wait;
-        s1_beat_release <= beat_release;
         s1_beat_last <= beat_last;
         s2_beat <= s1_valid && s1_beat;
-        s2_beat_wait <= s1_beat_wait;
-        s2_beat_release <= s1_beat_release;
         s2_beat_last <= s1_beat_last;
       end
 
-      assign direct = s2_beat && (error || !s2_beat_wait);
-      assign push = s2_beat && !error && s2_beat_wait;
-      assign pop = held && released && !direct;
+      // Beat register, for lane counts whose 8-point groups can start two lines
+      if (tqr_pkg::LINE_PAIRS) begin : g_beat_register
 
-      // Beat register. The second line's next word is read in the cycle after the first line's
-      // last word leaves, so one waiting word is the most there ever is.
-      tqr_clock_gate u_held_gate (
-        .clk         (clk),
-        .enable      (push || !rst_n_sync),
-        .test_enable (scan_en),
-        .gated_clk   (held_clk)
-      );
+        logic        s1_beat_wait;
+        logic        s1_beat_release;
+        logic        s2_beat_wait;
+        logic        s2_beat_release;
+        logic        push;
+        logic        pop;
+        logic        released;
+        logic        held;
+        logic        held_clk;
+        logic [64:0] held_beat;
 
-      always_ff @(posedge held_clk) begin
-        held_beat <= {s2_beat_last, word};
-      end
+        always_ff @(posedge clk) begin
+          s1_beat_wait <= beat_wait;
+          s1_beat_release <= beat_release;
+          s2_beat_wait <= s1_beat_wait;
+          s2_beat_release <= s1_beat_release;
+        end
 
-      always_ff @(posedge clk) begin
-        if (!rst_n_sync) begin
-          held <= 1'b0;
-          released <= 1'b0;
-        end else begin
-          held <= push || (held && !pop);
-          released <= (released || (direct && s2_beat_release)) && (push || (held && !pop));
+        assign direct = s2_beat && (error || !s2_beat_wait);
+        assign push = s2_beat && !error && s2_beat_wait;
+        assign pop = held && released && !direct;
+
+        // The second line's next word is read in the cycle after the first line's last word leaves, so one
+        // waiting word is the most there ever is.
+        tqr_clock_gate u_held_gate (
+          .clk         (clk),
+          .enable      (push || !rst_n_sync),
+          .test_enable (scan_en),
+          .gated_clk   (held_clk)
+        );
+
+        always_ff @(posedge held_clk) begin
+          held_beat <= {s2_beat_last, word};
+        end
+
+        always_ff @(posedge clk) begin
+          if (!rst_n_sync) begin
+            held <= 1'b0;
+            released <= 1'b0;
+          end else begin
+            held <= push || (held && !pop);
+            released <= (released || (direct && s2_beat_release)) && (push || (held && !pop));
+          end
+        end
+
+        assign beats_pending = held;
+        assign coef_valid = direct || pop;
+        assign coef_data = direct ? (error ? 64'd0 : word) : held_beat[63:0];
+        assign coef_last = direct ? s2_beat_last : held_beat[64];
+
+        // Check that a waiting word never meets another and is always released before the next pass
+        always_ff @(posedge clk) begin
+          if (rst_n_sync) begin
+            assert (!(push && held && !pop));
+            assert (!(start && held));
+          end
+        end
+
+      end else begin : g_no_beat_register
+
+        assign direct = s2_beat;
+        assign beats_pending = 1'b0;
+        assign coef_valid = direct;
+        assign coef_data = error ? 64'd0 : word;
+        assign coef_last = s2_beat_last;
+
+        // Check that no beat has to wait, and that none is released
+        always_ff @(posedge clk) begin
+          if (rst_n_sync && go && beat && !error) begin
+            assert (!beat_wait && !beat_release);
+          end
         end
       end
 
-      assign beats_pending = held;
-
-      assign coef_valid = direct || pop;
-      assign coef_data = direct ? (error ? 64'd0 : word) : held_beat[63:0];
-      assign coef_last = direct ? s2_beat_last : held_beat[64];
       assign coef_error = direct && error;
-
-      // Check that a waiting word never meets another and is always released before the next pass
-      always_ff @(posedge clk) begin
-        if (rst_n_sync) begin
-          assert (!(push && held && !pop));
-          assert (!(start && held));
-        end
-      end
     end else begin : g_no_coef
       assign coef_valid = 1'b0;
       assign coef_data = 64'd0;

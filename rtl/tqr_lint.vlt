@@ -45,3 +45,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/tqr_recon.sv" -match "*'pred_rdata'[63:5
 
 // A prediction word keeps each 10-bit sample in a 16-bit field whose upper bits are zero
 lint_off -rule UNUSEDSIGNAL -file "*rtl/tqr_recon.sv" -match "*'pred_wr_data'[63:58,47:42,31:26,15:10]"
+
+// At 8 lanes the issue stage holds no gated storage
+lint_off -rule UNUSEDSIGNAL -file "*rtl/tqr_issue.sv" -match "*'scan_en'*"

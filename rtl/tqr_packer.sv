@@ -16,9 +16,12 @@ module tqr_packer #(
   output logic                     out_last
 );
 
-  // A group joined to the values left before it, and what stays after its first word
-  localparam int JOINED = LANE_COUNT + 3;
-  localparam int KEPT = LANE_COUNT - 1;
+  // Values left between groups come in steps of the largest power of two in LANE_COUNT, up to 4, so none are
+  // left at 8 lanes. A group joined to them, and what stays after its first word, are sized to match.
+  localparam int LEFT_STEP = (LANE_COUNT % 4 == 0) ? 4 : (LANE_COUNT % 2 == 0) ? 2 : 1;
+  localparam int LEFT_MOST = 4 - LEFT_STEP;
+  localparam int JOINED = LANE_COUNT + LEFT_MOST;
+  localparam int KEPT = JOINED - 4;
 
   logic [3:0]  kept_count;
   logic [3:0]  kept_count_next;
@@ -38,7 +41,7 @@ module tqr_packer #(
   always_comb begin
     for (int position = 0; position < JOINED; position++) begin
       joined[position] = '0;
-      for (int offset = 0; offset < 4; offset++) begin
+      for (int offset = 0; offset <= LEFT_MOST; offset += LEFT_STEP) begin
         if (kept_count[1:0] == 2'(offset) && position < offset) begin
           joined[position] = kept[position];
         end else if (kept_count[1:0] == 2'(offset) && position - offset < LANE_COUNT) begin

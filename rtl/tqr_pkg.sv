@@ -24,6 +24,12 @@ package tqr_pkg;
 
   localparam int SLOTS = slot_count(LANES);
 
+  // A group crosses a block of four lines in some pass unless LANES divides 16, which of 6 to 10 only 8 does
+  localparam bit BLOCK_CROSSING = (16 % LANES) != 0;
+
+  // A group of an 8-point pass starts two lines only when it has more than 8 lanes
+  localparam bit LINE_PAIRS = LANES > 8;
+
   // Kernel codes
   localparam logic [1:0] KERNEL_DCT2 = 2'd0;
   localparam logic [1:0] KERNEL_DST7 = 2'd1;
