@@ -15,7 +15,9 @@ export TQR_CHANNEL_WIDTH = 24.0
 export TQR_BAND_HEIGHT = 15.12
 export TQR_MACRO_HALO = 2.16
 export TQR_PORT_REGISTER_REACH = 15.0
-export TQR_UTILIZATION_CEILING = 60
+# The outline is fixed, so the lane count's cells raise the utilization inside it. Nine lanes place at 64% and
+# route clean, and the ceiling of 70% still finds a netlist that has outgrown the outline.
+export TQR_UTILIZATION_CEILING = 70
 export TQR_SCAN_CHAINS = 24
 export TQR_SCAN_CHAIN_LIMIT = 500
 

@@ -1,11 +1,12 @@
 // TQR common definitions
 package tqr_pkg;
 
-  // MAC lanes per engine, the size parameter (6 to 10). A build can set it with TQR_LANES.
+  // MAC lanes per engine, the size parameter (6 to 10). Nine lanes place nearest the planned 50,000 cells of
+  // the counts that meet the 16 x 16 rate. A lane-count study sets TQR_LANES.
 `ifdef TQR_LANES
   localparam int LANES = `TQR_LANES;
 `else
-  localparam int LANES = 8;
+  localparam int LANES = 9;
 `endif
 
   // Lines that a group of a 4-point pass can span, the most of any length
