@@ -5,7 +5,8 @@ The plan of the slice was reviewed before design work by working concrete
 cases through it: area and pin counts against the floorplan, timing budgets
 across boundaries and corners, clock and power plans, and the design's own
 hazards. A second round of cases was worked through the plan and the
-requirements later. Each finding below was fixed in the plan, and each
+requirements later, and a third through the changed plan when the lane
+count became a working parameter (rows 14 to 22). Each finding below was fixed in the plan, and each
 serious one has a test or run that covers it. No requirement was eased.
 
 .. list-table::
@@ -130,3 +131,74 @@ serious one has a test or run that covers it. No requirement was eased.
        ``desc_ready`` stays low until the core holds them. A register reset
        alone also sends the reset values.
      - bench runs ``test=resets`` and ``test=reset_sweep``
+   * - 14
+     - An inverse DCT-VIII lane reads DST-VII column ``N-1-k`` for its
+       output ``k``, whose parity is opposite to ``k``. A lane ROM filled
+       only with the columns of its own outputs gives wrong results at 6, 8
+       and 10 lanes (8 lanes, an 8-point DCT-VIII second pass: lane 3 needs
+       column 4).
+     - serious
+     - The lookup is a function of ``k`` and ``n`` in which the lane's
+       fixed bits of ``k`` are constants, so the reversed column's fixed
+       bits are their complements. No table is filled by lane.
+     - engine bench, DCT-VIII at 4 and 8 points in the inverse engine at
+       6, 8, 9 and 10 lanes
+   * - 15
+     - The rule that a lane computes only outputs equal to its index modulo
+       the power of two in ``LANES`` fails at ``N`` = 4 with 8 lanes: in a
+       4 x 4 pass lane 5 computes ``k`` = 1.
+     - serious
+     - The modulus is the smaller of that power and ``N``.
+     - engine bench, 4-point passes at 8 lanes
+   * - 16
+     - The 4 x 4 latency table held only at 8 lanes. At 6 and 7 lanes each
+       pass has 12 operand cycles, and at 9 and 10 the first group spans
+       three lines, so two words are read ahead and the first pass waits for
+       the whole block in X.
+     - moderate
+     - The table is given for 6 or 7, 8, and 9 or 10 lanes. All stay under
+       the bound of 120.
+     - bench run ``test=latency``, ``FIGURE latency_4x4``, at every lane
+       count (run ``lanes_01``)
+   * - 17
+     - The rates and the queued latencies were stated as constants, but
+       they follow the pass lengths, and six and seven lanes miss the
+       1,024-cycle forward side.
+     - moderate
+     - They are stated from the pass lengths, and ``LANES`` is chosen from
+       8 to 10.
+     - bench runs ``test=workload``, ``test=latency`` and ``test=big``,
+       which print the rate and the queued figures beside the interface's
+   * - 18
+     - The turn into Y costs two cycles for a region 16 wide and 4 tall,
+       not at most one, because only 16 outputs follow the first bank's last
+       line.
+     - moderate
+     - Stated. The bank rules keep the data safe.
+     - bench run ``test=splits``, bit-exact on 16 x 4 regions
+   * - 19
+     - The dequantizer holds two multiplies in two stages, against the
+       timing plan's rule of at most one half multiply a stage.
+     - moderate
+     - Its second stage is a sum, a shift and the constant factor 181/256
+       made of shifts and adds, which the timing plan now names.
+     - sign-off setup at SS on the layout
+   * - 20
+     - The waits at the turns were given for ``h``, but Y splits by ``w``,
+       so a region 4 wide waits up to 8 cycles at the turn into Y.
+     - minor
+     - The turn into A or B depends on ``h`` and the turn into Y on ``w``.
+     - none needed (wording)
+   * - 21
+     - A region 4 wide at 9 or 10 lanes needs more than two prediction
+       words in four cycles.
+     - minor
+     - Reconstruction's reads take the prediction port first, so it never
+       waits.
+     - bench run ``test=splits``
+   * - 22
+     - Sample beats of a 16 x 16 unit were said to take 64 cycles at most.
+       They take at least 64.
+     - minor
+     - Corrected.
+     - none needed (wording)

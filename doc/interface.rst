@@ -368,8 +368,8 @@ reconstruction has read its prediction, no queued or running reuse refers
 to it, and it is no longer the held unit. So the beats of a 32 x 32 new
 unit are taken only after the previous unit and every reuse of it have read
 their prediction. Back-to-back 32 x 32 units therefore run at about one unit
-in 14,600 cycles (256 cycles of beats and about 14,350 cycles of passes, as
-worked out in the specification), not at the 8,192 cycles a side that the
+in 13,100 cycles (256 cycles of beats and about 12,770 cycles of passes, as
+worked out in the specification), not at the 7,296 cycles a side that the
 engines could give. Units of up to 16 x 16 are taken while up to three
 earlier units are still being processed.
 
@@ -392,28 +392,31 @@ between them.
 Rates and latency
 -----------------
 
-A stream of 16 x 16 units leaves one unit every 1,024 cycles, counted
+A stream of 16 x 16 units leaves one unit every 928 cycles, counted
 between the first ``coef_`` beats of consecutive units. A 4 x 4 unit that
 enters an idle slice (no unit queued or in flight) leaves its last ``rec_``
 beat at most 120 cycles after its first sample beat is taken. A unit
 queued behind others waits for them. The specification works out these
-cases from the schedule:
+cases from the schedule, and the bench measures them. The figures below
+are those of the slice's 9 lanes, measured in run ``lanes_01``:
 
 .. list-table::
    :header-rows: 1
 
    * - case
      - cycles
+   * - 4 x 4 unit in an idle slice, first sample beat to last ``rec_`` beat
+     - 83
    * - 4 x 4 unit behind one 16 x 16 unit, first sample beat to last
        ``rec_`` beat
-     - about 1,860
+     - about 1,680
    * - 4 x 4 unit behind one 32 x 32 unit, descriptor to last ``rec_`` beat
        (its beats wait for the slots)
-     - about 14,430
+     - about 13,180
    * - each further 32 x 32 or 16 x 16 unit ahead
-     - about 14,350 or 1,024 more
+     - about 13,100 or 928 more
    * - back-to-back 32 x 32 units
-     - about one unit in 14,600
+     - about one unit in 13,100
 
 Pass-through
 ------------

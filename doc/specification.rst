@@ -473,16 +473,20 @@ behind one 16 x 16 unit whose passes have not started its samples are
 taken at once and it waits for the inverse engine, which finishes the
 16 x 16 unit about ``3.5 * P16`` cycles after that unit's row pass starts.
 The 4 x 4 unit's last ``rec_`` beat then leaves about ``3.5 * P16 + 60``
-cycles after its first beat (about 1,850 at 8 lanes and 1,520 at 10).
+cycles after its first beat.
 Behind one 32 x 32 unit, its samples wait instead: the 32 x 32 unit takes
 all four slots, which are released when its reconstruction has read its
 prediction, about ``3.5 * P32`` cycles after its row pass starts (the first
 pass starts when half of X is full). The 4 x 4 unit then runs in an idle
-slice, but about ``3.5 * P32 + 80`` cycles after its descriptor (about
-14,420 at 8 lanes and 11,620 at 10). Each further 32 x 32 unit ahead of it
-adds about ``3.5 * P32`` cycles, and each further 16 x 16 unit about
-``2 * P16``. The bench measures these cases in its own runs and prints
-them beside the figures above.
+slice, but about ``3.5 * P32 + 360`` cycles after its descriptor, because
+the 32 x 32 unit's own 128 sample beats take at least 256 cycles before its
+row pass starts. Back-to-back 32 x 32 units leave about one in
+``3.5 * P32 + 290`` cycles. Each further 32 x 32 unit ahead of the 4 x 4
+unit adds about that much, and each further 16 x 16 unit about ``2 * P16``.
+The bench measures these cases in its runs ``test=latency`` and
+``test=big`` (run ``lanes_01``): at 9 lanes, 1,681 cycles behind a 16 x 16
+unit (about 1,684 by the formula), 13,178 behind a 32 x 32 unit (about
+13,128), and 13,091 between 32 x 32 units (about 13,058).
 
 Sample memories and slots
 -------------------------

@@ -12,3 +12,8 @@ signoff_02_frozen_rtl,final,27.2,0,7.3,0,0,6159,42043
 eco_01_routed_database,eco,21.2,0,12.6,,0,,
 place_frozen_rtl,place,4.2,0,11.4,,,,
 signoff_03_clean_checkout,final,27.2,0,7.3,0,0,6159,42043
+synth_02_lanes_6,final,29.3,0,0.7,350,0,6932,45380
+synth_02_lanes_7,final,23.8,0,4.9,403,0,7700,49800
+synth_02_lanes_8,final,30.2,0,2.4,360,0,6491,42658
+synth_02_lanes_9,final,25.7,0,0.9,224,0,8550,55560
+synth_02_lanes_10,final,,,,295,0,8699,57050
