@@ -1,16 +1,21 @@
 name,figure,value
-tqr,bench_fwd_cycles_16x16,1024
-tqr,bench_latency_4x4,80
-tqr,cell_area_um2,6158.97
+tqr,bench_cycles_32x32,13091
+tqr,bench_fwd_cycles_16x16,928
+tqr,bench_latency_4x4,83
+tqr,bench_queued_descriptor_latency_4x4_behind_16x16,1756
+tqr,bench_queued_descriptor_latency_4x4_behind_32x32,13178
+tqr,bench_queued_latency_4x4_behind_16x16,1681
+tqr,bench_queued_latency_4x4_behind_32x32,83
+tqr,cell_area_um2,8459.91
 tqr,core_area_um2,19963.1
 tqr,die_area_um2,21236.1
-tqr,excepted_endpoints,224
-tqr,exceptions,8
-tqr,hold_slack_ns,0.007255
+tqr,excepted_endpoints,10332
+tqr,exceptions,7
+tqr,hold_slack_ns,0.000929
 tqr,max_delays_ns,0.943
 tqr,period_ns,0.943
-tqr,power_mw,70.7463
-tqr,setup_slack_ns,0.027198
-tqr,synth_cells,33585
-tqr,timed_endpoints,31232
-tqr,wire_length_um,323182
+tqr,power_mw,74.3811
+tqr,setup_slack_ns,0.025669
+tqr,synth_cells,46084
+tqr,timed_endpoints,52860
+tqr,wire_length_um,363941
