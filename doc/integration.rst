@@ -8,18 +8,21 @@ supplies are M9 straps, and you time it at the chip level from its Liberty
 views. What the block does at its ports is specified in the interface
 description.
 
-The figures on this page come from the layout of run ``signoff_02``, which
-was built from commit ``f9eaccb`` and signed off. Run ``signoff_03`` rebuilt
-that layout from a clean checkout with every recorded figure within 2%, so
-both runs describe the same layout. Figures that depend on the layout carry
-their run in a table column and change with the next layout.
+The figures on this page come from the layout of run ``signoff_04``, which
+gave ``SIGNOFF PASS``. The layout was built from the RTL, constraints and
+flow scripts of commit ``6ace047``, which sets 9 lanes an engine. The run
+judged commit ``099820b``, which differs from ``6ace047`` only in the
+testbench, the documents, the run records and the committed views. Figures
+that depend on the layout carry their run in a table column and change with
+the next layout.
 
 Instantiation
 -------------
 
 Instantiate the module ``tqr``. It has no parameters. The MAC lane count of
 its two matrix engines is fixed when the block is built (``LANES`` in
-``rtl/tqr_pkg.sv``), and the layout of ``signoff_02`` has 8 lanes an engine.
+``rtl/tqr_pkg.sv``), and the layout of ``signoff_04`` has 9 lanes an engine.
+The rates that the interface description gives are those of 9 lanes.
 
 .. list-table::
    :header-rows: 1
@@ -74,6 +77,12 @@ every beat that the block offers (interface description, Ports).
 
 ``make views`` writes every file that you read into ``build/views/``, from
 the final layout, and runs the flow first where that layout is out of date.
+Each text view begins with a header line that names ``make views`` and the
+layout that it was written from. ``make release-views`` then copies the
+abstract, both Liberty views, the constraints and the pin order into
+``views/``, which the repository keeps. The GDS, netlist, parasitics and scan
+chains stay build outputs. The sign-off holds every copy in ``views/`` to the
+view that ``make views`` writes from the signed-off layout.
 
 .. list-table::
    :header-rows: 1
@@ -110,7 +119,8 @@ the final layout, and runs the flow first where that layout is out of date.
      - the same without the port driving cells
    * - pin order
      - ``tqr_pin_order.csv``
-     - edge, layer and centre of every pin
+     - every signal pin with its edge, place along the edge, layer and
+       centre (see Placement)
    * - scan chains
      - ``tqr_scan_chains.tsv``
      - chain, position from ``scan_in``, clock and instance of every scan
@@ -121,7 +131,9 @@ from constraints without the port driving cells, so that the fast view
 holds the fast clock-to-output arcs and no arc counts a driver of yours. To
 simulate the netlist you also need the kit's cell models and models of the
 two memories, ``fakeram_256x64`` and ``fakeram7_128x64`` (the testbench's
-are in ``tb/models``).
+are in ``tb/models``). ``make views`` also writes ``figures.txt``, in which
+``flow/view_figures.py`` compares the views with each other and the pins with
+their planned edges, and lists each port's arcs against its budget.
 
 Placement
 ---------
@@ -171,6 +183,29 @@ outline, in groups.
      - 257
      - M4, M6
 
+``tqr_pin_order.csv`` has one row for each of the 998 signal pins, under a
+header line and a line of column names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - column
+     - content
+   * - ``edge``
+     - ``north``, ``east``, ``south`` or ``west``
+   * - ``order``
+     - place along the edge, from 1 at its west end (north and south) or its
+       south end (east and west)
+   * - ``port``
+     - port bit, as in the netlist (``pt_in_data[17]``)
+   * - ``direction``
+     - ``input`` or ``output``
+   * - ``layer``
+     - metal layer of the pin
+   * - ``x_um``, ``y_um``
+     - centre of the pin in block coordinates, in um
+
 Neighboring pins alternate between the two layers of their edge. Each
 ``pt_out_*`` pin stands at the height of its ``pt_in_*`` twin, so the bus
 runs straight through slices placed side by side in one row. Abutting two
@@ -189,23 +224,26 @@ Clocks
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 32 10 22 22
+   :widths: 12 24 8 18 12 26
 
    * - clock
      - pin
      - layer
      - functional period
      - active edge
+     - pin capacitance, SS and FF
    * - ``core_clk``
      - south edge, x = 72.848 um
      - M7
      - 943 ps
      - rising
+     - 9.74 fF, 9.90 fF
    * - ``cfg_clk``
      - south edge, x = 47.056 um
      - M7
      - 4 ns, asynchronous
      - rising
+     - 8.48 fF, 9.31 fF
 
 Every port is sampled or launched on the rising edge of its clock. Declare
 the two clocks asynchronous in your constraints. The block handles every
@@ -213,9 +251,11 @@ crossing between them inside.
 
 The insertion delay below counts from the clock pin to the clock pins of the
 block's registers and memories, midway between early and late arrival. It
-was measured on the final layout and parasitics of ``signoff_02`` with the
-functional constraints, each clock pin driven at the slew that the
-constraints' BUFx4 driver gives there.
+was measured in an OpenROAD session of its own on the final DEF and
+parasitics of run ``signoff_04``, with the kit's libraries of each corner and
+the functional constraints and their derates. Each clock pin was driven by
+an ideal source at the slew that the constraints' BUFx4 driver gives there.
+The pin capacitance above comes from the Liberty views.
 
 .. list-table::
    :header-rows: 1
@@ -229,38 +269,38 @@ constraints' BUFx4 driver gives there.
      - run
    * - ``core_clk``
      - SS
-     - 34 ps
-     - 176.2, 185.5, 197.9 ps
-     - 188.6 to 201.0 ps
-     - signoff_02
+     - 39 ps
+     - 188.3, 199.0, 207.2 ps
+     - 196.1 to 203.9 ps
+     - signoff_04
    * - ``core_clk``
      - FF
-     - 18 ps
-     - 106.7, 116.5, 128.9 ps
-     - 119.8 to 128.9 ps
-     - signoff_02
+     - 20 ps
+     - 114.6, 123.0, 128.4 ps
+     - 121.3 to 128.0 ps
+     - signoff_04
    * - ``cfg_clk``
      - SS
-     - 15 ps
-     - 61.8, 65.2, 72.2 ps
+     - 35 ps
+     - 59.9, 63.6, 71.7 ps
      -
-     - signoff_02
+     - signoff_04
    * - ``cfg_clk``
      - FF
-     - 8 ps
-     - 38.5, 40.7, 45.0 ps
+     - 19 ps
+     - 37.0, 39.5, 44.9 ps
      -
-     - signoff_02
+     - signoff_04
 
 Balance your tree so that the clock reaches the block's clock pins one mean
-insertion delay ahead of your registers that exchange data with the block. The port
-budgets below assume that the block's registers and yours see the same
-edge. The Liberty views hold this delay in the clock pins' clock-tree-path
+insertion delay ahead of your registers that exchange data with the block.
+The port budgets below assume that the block's registers and yours see the
+same edge. The Liberty views hold this delay in the clock pins' clock-tree-path
 tables. The project's own clock tree check (own sign-off checks, Clock tree
-figures) also counts the BUFx4 in front of the pin, so its figures are about
-11 ps (SS) and 5 ps (FF) larger.
-Every port register's clock arrives within 13.1 ps of the mean at SS, as
-sign-off measured in run ``signoff_02``.
+figures) also counts the BUFx4 in front of the pin, so its figures are 11 to
+14 ps (SS) and about 6 ps (FF) larger.
+Every port register's clock arrives within 9.6 ps of the mean at SS, as
+sign-off measured in run ``signoff_04``.
 
 Port budgets
 ------------
@@ -268,9 +308,7 @@ Port budgets
 Each budget is the part of a clock period that your side of the pin may use,
 counted from the mean clock arrival at the block's registers. The block owns
 the rest of the period, from which its own 28 ps of setup uncertainty and
-the register setup are taken. Every minimum budget is 0, so the block meets
-hold at its ports by itself when your data changes no earlier than that
-edge.
+the register setup are taken. Every minimum budget is 0.
 
 .. list-table::
    :header-rows: 1
@@ -332,7 +370,7 @@ edge.
      - 2,400 ps
      - 4 ns
    * - every port, scan shift mode
-     - its own clock
+     - its own clock, and ``scan_en`` against both
      - 4 ns
      - 6 ns
      - 10 ns
@@ -340,6 +378,14 @@ edge.
 The resets have no budget. They are asynchronous at their pins, and the
 block bounds the path from each reset pin to its synchronizer to one core
 period.
+
+Hold is met at every port, but the block leaves almost no margin of its own
+at the scan inputs. The worst hold slack of run ``signoff_04`` is +0.9 ps at
+FF, from the input ``scan_in[20]`` to the first flop of its chain, against
+the minimum budget of 0 from the mean clock arrival and with the
+constraints' BUFx4 driving the port. You must therefore meet the hold
+constraint of the Liberty view at every input port in your own timing, and
+add any margin that your chip needs on your side of the pin.
 
 Resets
 ------
@@ -442,21 +488,22 @@ holds, and the analysis must be run again with your positions.
      - worst at
      - run
    * - ``VDD``
-     - 9.24 mV, 1.32%
-     - 44%
-     - 1.68%
+     - 9.41 mV, 1.34%
+     - 45%
+     - 1.66%
      - ``u_inv_bank2``
-     - signoff_02
+     - signoff_04
    * - ``VSS``
-     - 10.75 mV, 1.54%
-     - 51%
-     - 1.46%
+     - 10.90 mV, 1.56%
+     - 52%
+     - 1.44%
      - ``u_pred_mem``
-     - signoff_02
+     - signoff_04
 
 The drop was analysed at 0.70 V, the kit's typical supply, with the power of
-the sustained workload, 70.7 mW, in which each 128x64 memory counts 2.5 mW
-and each 256x64 memory 4 mW as the specification gives (run ``signoff_02``).
+the sustained workload, 74.4 mW at TT, in which each 128x64 memory counts
+2.5 mW and each 256x64 memory 4 mW as the specification gives (run
+``signoff_04``).
 Your share is the drop from your bumps to the block's straps at the feed
 points.
 
@@ -470,8 +517,18 @@ chains. Chain 0 holds every ``cfg_clk`` flop and chains 1 to 23 the
 on every chain.
 
 In scan shift mode you hold ``scan_en`` at 1 and run both clocks at 10 ns
-(100 MHz), in phase, as the shift constraints take them. In functional
-operation ``scan_en`` must be 0, and capture cycles run with it at 0 too.
+(100 MHz), in phase, as the shift constraints take them. These constraints
+leave ``scan_en`` free, so its paths to the scan flops and clock gates of
+both clocks are timed, against ``core_clk`` and against ``cfg_clk``, with the
+port budget of the table above. In functional operation ``scan_en`` must be
+0.
+
+Capture cycles run with ``scan_en`` at 0, and each capture must pulse one
+clock at a time, ``core_clk`` or ``cfg_clk``. The constraints do not time hold
+between the two clocks (``constraints/tqr_common.tcl``), so a capture that
+pulses both clocks together can let a flop of one clock take the new value
+of a flop of the other. Shift is not affected, because no chain crosses
+between the clocks.
 
 .. list-table::
    :header-rows: 1
@@ -486,26 +543,28 @@ operation ``scan_en`` must be 0, and capture cycles run with it at 0 too.
      - ``cfg_clk``
      - 187
      - inverted
-     - signoff_02
+     - signoff_04
    * - 1 to 22
      - ``core_clk``
-     - 305
-     - inverted
-     - signoff_02
+     - 428
+     - true
+     - signoff_04
    * - 23
      - ``core_clk``
-     - 289
-     - inverted
-     - signoff_02
+     - 406
+     - true
+     - signoff_04
 
 The SDFH has only an inverted output (QN), and each flop's scan input is
 the QN of the flop before it, so every stage inverts. A bit that
 ``scan_in[i]`` holds at a rising edge reaches ``scan_out[i]`` after the
 L-th edge, counting that edge as the first, where L is the chain's length.
-It leaves inverted when L is odd, as every chain of this layout is. Inside
-a chain the bit stands inverted in every second flop, which you need when
-you load or read a pattern. ``tqr_scan_chains.tsv`` gives each chain's
-order.
+It leaves inverted when L is odd and true when L is even, so chain 0 inverts
+and chains 1 to 23 do not. Inside a chain the bit stands inverted in every
+second flop, which you need when you load or read a pattern.
+``tqr_scan_chains.tsv`` gives each chain's order. The lengths were counted in
+that file of run ``signoff_04``, and the project's scan shift check on the
+final netlist found the same lengths and inversions.
 
 Estimates
 ---------

@@ -6,16 +6,21 @@ Release 1.0
 
 The TQR slice is the transform, quantization and reconstruction stage of one
 rate-distortion stream of the AVS3 encoder, hardened in ASAP7 as the block
-``tqr`` at 943 ps (1.06 GHz), with ten SRAM macros inside. Release 1.0 is
-its first hand-off to chip integration. The integration notes describe how
-you place, connect, clock, power and test the block.
+``tqr`` at 943 ps (1.06 GHz), with ten SRAM macros inside and 9 MAC lanes
+in each matrix engine. Release 1.0 is its first hand-off to chip
+integration. It is built from the main branch's commit that merges the
+9-lane layout, the commit named in the README. The integration notes
+describe how you place, connect, clock, power and test the block.
 
 Contents
 ~~~~~~~~
 
-The release is built by ``make signoff``, which must give ``SIGNOFF PASS``
-with the project's own checks passing, and then by ``make views``, which
-writes these files into ``build/views/`` from the same layout.
+The release is built by ``make signoff`` on that commit, which must give
+``SIGNOFF PASS`` with the project's own checks passing. It writes these
+files into ``build/views/`` from the final layout through ``make views``, and
+``make release-views`` copies the abstract, the timing models, the
+constraints and the pin order into ``views/``. The repository keeps those
+copies, and the sign-off holds them equal to the files that it rebuilds.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +42,8 @@ writes these files into ``build/views/`` from the same layout.
      - functional constraints as timed on the layout, and the same without
        the port driving cells, from which the timing models are written
    * - ``tqr_pin_order.csv``
-     - pin order, with each pin's edge, layer and centre
+     - pin order, one row a pin with its edge, order, port, direction,
+       layer and centre (``edge,order,port,direction,layer,x_um,y_um``)
    * - ``tqr_scan_chains.tsv``
      - scan chains, flop by flop
 
@@ -52,8 +58,9 @@ Figures of the release layout
 
 Every figure of these notes that depends on the layout or on the lane count
 stands in this table. The integration notes give the clock, port, supply and
-scan figures of the same layout, each with its run. Until the release layout
-is signed off, both hold the figures of run ``signoff_02``.
+scan figures of the same layout, each with its run. The layout was built
+from the RTL, constraints and flow scripts of commit ``6ace047`` and signed
+off by run ``signoff_04``.
 
 .. list-table::
    :header-rows: 1
@@ -64,69 +71,77 @@ is signed off, both hold the figures of run ``signoff_02``.
      - limit
      - run
    * - MAC lanes per engine
-     - 8
+     - 9
      - 6 to 10
-     - signoff_02
+     - signoff_04
    * - layout built from commit
-     - ``f9eaccb``
+     - ``6ace047``
      -
-     - signoff_02
+     - signoff_04
    * - sign-off verdict
      - ``SIGNOFF PASS``, nothing pending
      -
-     - signoff_02
-   * - rebuild from a clean checkout
-     - every recorded figure within 2%
-     -
-     - signoff_03
+     - signoff_04
    * - 16 x 16 forward side
-     - 1,024 cycles
+     - 928 cycles
      - 1,024
-     - signoff_02
+     - signoff_04
    * - 4 x 4 closed-loop latency
-     - 80 cycles
+     - 83 cycles
      - 120
-     - signoff_02
+     - signoff_04
    * - setup slack, functional mode, SS
-     - +27.2 ps
+     - +25.7 ps
      - 0
-     - signoff_02
+     - signoff_04
    * - hold slack, both modes, FF
-     - +7.3 ps
+     - +0.9 ps, at ``scan_in[20]``
      - 0
-     - signoff_02
+     - signoff_04
    * - setup slack, scan shift mode, SS
-     - +811 ps
+     - +895 ps
      - 0
-     - signoff_02
+     - signoff_04
    * - clock-pin slew at TT
-     - 36.8 ps
+     - 33.2 ps
      - 60 ps
-     - signoff_02
+     - signoff_04
    * - SLVT share of cells
-     - 9.06%
+     - 14.72%
      - 32%
-     - signoff_02
-   * - placed cells, cell area
-     - 42,043, 6,159 um2
+     - own check, signoff_04
+   * - static drop, ``VDD`` and ``VSS``
+     - 1.34%, 1.56%, estimates
+     - 3%
+     - signoff_04
+   * - workload power at TT
+     - 74.4 mW, an estimate
      -
-     - signoff_02
-   * - placed utilization of the core
-     - 52.8%
-     - 44% to 60%
-     - signoff_02
+     - signoff_04
+   * - synthesized cells
+     - 46,084
+     -
+     - signoff_04
+   * - placed cells, cell area
+     - 55,560, 8,460 um2
+     -
+     - signoff_04
+   * - placed utilization of the core, cells and memories
+     - 63.9%
+     - 44% to 70%
+     - own check, signoff_04
    * - DRC markers beyond a stock block's, router violations
      - 0, 0
      - 0
-     - signoff_02
+     - signoff_04
    * - coverage of lines and branches
-     - 99.7%, 99.5%
+     - 99.8%, 99.6%
      - 90%
-     - signoff_02
+     - signoff_04
    * - mutants found, all and control
-     - 30 of 30, 17 of 20
+     - 29 of 30, 17 of 20
      - 26 of 30, 14 of 20
-     - signoff_02
+     - signoff_04
 
 Known limits
 ~~~~~~~~~~~~
@@ -144,7 +159,13 @@ Known limits
 * The ASAP7 kit has no antenna rules, so the sign-off had no antenna check
   to make. The abstract carries no antenna data either, so the chip's
   checks cannot judge the nets that enter the block.
-* No run has yet compared the views with the layout's own sign-off timing.
+* Hold at the scan input ports has almost no margin. The worst hold slack
+  is +0.9 ps at FF, from ``scan_in[20]`` to the first flop of its chain, so
+  your timing must meet the hold constraint of the Liberty view at these
+  ports (integration notes, Port budgets).
+* Global routing ends with an overflow of 224 tracks, at the west and east
+  ends of the pass-through band, where the 257 pins of each edge enter in
+  15.1 um. Detailed routing clears it and leaves no violation.
 
 Open items
 ~~~~~~~~~~
