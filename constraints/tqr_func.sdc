@@ -73,3 +73,11 @@ set_input_delay {*}$core -max 377.2 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max 377.2 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
+
+# Time the scan inputs' hold 20 ps harder in the flow's own runs than at sign-off. A chain's first flop can sit on a
+# gated branch clocked up to 30 ps after the register that the budget counts from, and sign-off picks that register
+# again on the routed layout, so the flow's hold margin alone left these ports at 1 to 6 ps.
+if {[info exists ::env(SCAN_EN_FREE)]} {
+    set_input_delay {*}$cfg -min -20 [get_ports {scan_in[0]}]
+    set_input_delay {*}$core -min -20 $core_scan_in
+}
