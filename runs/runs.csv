@@ -18,3 +18,5 @@ synth_02_lanes_8,final,30.2,0,2.4,360,0,6491,42658
 synth_02_lanes_9,final,25.7,0,0.9,224,0,8550,55560
 synth_02_lanes_10,final,,,,295,0,8699,57050
 signoff_04_nine_lanes,final,25.7,0,0.9,224,0,8460,55560
+layout_08_scan_input_hold,final,29.4,0,8.2,206,,,
+signoff_05_scan_input_hold,final,29.4,0,8.2,206,0,8478,55655

@@ -6,16 +6,16 @@ tqr,bench_queued_descriptor_latency_4x4_behind_16x16,1756
 tqr,bench_queued_descriptor_latency_4x4_behind_32x32,13178
 tqr,bench_queued_latency_4x4_behind_16x16,1681
 tqr,bench_queued_latency_4x4_behind_32x32,83
-tqr,cell_area_um2,8459.91
+tqr,cell_area_um2,8478.24
 tqr,core_area_um2,19963.1
 tqr,die_area_um2,21236.1
 tqr,excepted_endpoints,10332
 tqr,exceptions,7
-tqr,hold_slack_ns,0.000929
+tqr,hold_slack_ns,0.008246
 tqr,max_delays_ns,0.943
 tqr,period_ns,0.943
-tqr,power_mw,74.3811
-tqr,setup_slack_ns,0.025669
+tqr,power_mw,74.4116
+tqr,setup_slack_ns,0.029411
 tqr,synth_cells,46084
 tqr,timed_endpoints,52860
-tqr,wire_length_um,363941
+tqr,wire_length_um,365450
