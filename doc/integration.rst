@@ -8,20 +8,20 @@ supplies are M9 straps, and you time it at the chip level from its Liberty
 views. What the block does at its ports is specified in the interface
 description.
 
-The figures on this page come from the layout of run ``signoff_04``, which
+The figures on this page come from the layout of run ``signoff_05``, which
 gave ``SIGNOFF PASS``. The layout was built from the RTL, constraints and
-flow scripts of commit ``6ace047``, which sets 9 lanes an engine. The run
-judged commit ``099820b``, which differs from ``6ace047`` only in the
-testbench, the documents, the run records and the committed views. Figures
-that depend on the layout carry their run in a table column and change with
-the next layout.
+flow scripts of commit ``f351abd``, which keeps the 9 lanes an engine of
+commit ``6ace047`` and times the scan inputs' hold harder in the flow (see
+Port budgets). The run judged commit ``3305dce``, which differs from
+``f351abd`` only in the committed views. Figures that depend on the layout
+carry their run in a table column and change with the next layout.
 
 Instantiation
 -------------
 
 Instantiate the module ``tqr``. It has no parameters. The MAC lane count of
 its two matrix engines is fixed when the block is built (``LANES`` in
-``rtl/tqr_pkg.sv``), and the layout of ``signoff_04`` has 9 lanes an engine.
+``rtl/tqr_pkg.sv``), and the layout of ``signoff_05`` has 9 lanes an engine.
 The rates that the interface description gives are those of 9 lanes.
 
 .. list-table::
@@ -237,13 +237,13 @@ Clocks
      - M7
      - 943 ps
      - rising
-     - 9.74 fF, 9.90 fF
+     - 9.09 fF, 9.25 fF
    * - ``cfg_clk``
      - south edge, x = 47.056 um
      - M7
      - 4 ns, asynchronous
      - rising
-     - 8.48 fF, 9.31 fF
+     - 8.56 fF, 9.39 fF
 
 Every port is sampled or launched on the rising edge of its clock. Declare
 the two clocks asynchronous in your constraints. The block handles every
@@ -252,10 +252,11 @@ crossing between them inside.
 The insertion delay below counts from the clock pin to the clock pins of the
 block's registers and memories, midway between early and late arrival. It
 was measured in an OpenROAD session of its own on the final DEF and
-parasitics of run ``signoff_04``, with the kit's libraries of each corner and
+parasitics of run ``signoff_05``, with the kit's libraries of each corner and
 the functional constraints and their derates. Each clock pin was driven by
 an ideal source at the slew that the constraints' BUFx4 driver gives there.
-The pin capacitance above comes from the Liberty views.
+The pin capacitance above comes from the Liberty views of the same layout
+(``figures.txt`` of ``make views``, run ``signoff_05``).
 
 .. list-table::
    :header-rows: 1
@@ -269,38 +270,38 @@ The pin capacitance above comes from the Liberty views.
      - run
    * - ``core_clk``
      - SS
-     - 39 ps
-     - 188.3, 199.0, 207.2 ps
-     - 196.1 to 203.9 ps
-     - signoff_04
+     - 37 ps
+     - 188.0, 199.0, 208.3 ps
+     - 195.9 to 203.6 ps
+     - signoff_05
    * - ``core_clk``
      - FF
-     - 20 ps
-     - 114.6, 123.0, 128.4 ps
-     - 121.3 to 128.0 ps
-     - signoff_04
+     - 19 ps
+     - 114.7, 122.8, 129.4 ps
+     - 121.3 to 127.6 ps
+     - signoff_05
    * - ``cfg_clk``
      - SS
      - 35 ps
-     - 59.9, 63.6, 71.7 ps
+     - 60.0, 63.7, 71.7 ps
      -
-     - signoff_04
+     - signoff_05
    * - ``cfg_clk``
      - FF
      - 19 ps
-     - 37.0, 39.5, 44.9 ps
+     - 36.9, 39.6, 44.9 ps
      -
-     - signoff_04
+     - signoff_05
 
 Balance your tree so that the clock reaches the block's clock pins one mean
 insertion delay ahead of your registers that exchange data with the block.
 The port budgets below assume that the block's registers and yours see the
 same edge. The Liberty views hold this delay in the clock pins' clock-tree-path
 tables. The project's own clock tree check (own sign-off checks, Clock tree
-figures) also counts the BUFx4 in front of the pin, so its figures are 11 to
-14 ps (SS) and about 6 ps (FF) larger.
-Every port register's clock arrives within 9.6 ps of the mean at SS, as
-sign-off measured in run ``signoff_04``.
+figures) also counts the BUFx4 in front of the pin, so its figures for run
+``signoff_05`` are 11 to 13 ps (SS) and about 6 ps (FF) larger.
+Every port register's clock arrives within 9.9 ps of the mean at SS, as
+sign-off measured in run ``signoff_05``.
 
 Port budgets
 ------------
@@ -379,13 +380,17 @@ The resets have no budget. They are asynchronous at their pins, and the
 block bounds the path from each reset pin to its synchronizer to one core
 period.
 
-Hold is met at every port, but the block leaves almost no margin of its own
-at the scan inputs. The worst hold slack of run ``signoff_04`` is +0.9 ps at
-FF, from the input ``scan_in[20]`` to the first flop of its chain, against
-the minimum budget of 0 from the mean clock arrival and with the
-constraints' BUFx4 driving the port. You must therefore meet the hold
-constraint of the Liberty view at every input port in your own timing, and
-add any margin that your chip needs on your side of the pin.
+Hold is met at every port with margin. The worst hold slack of run
+``signoff_05`` is +8.2 ps at FF, on a path from register to register in
+``u_input``. Every input port, the scan inputs included, therefore has at
+least that much against the minimum budget of 0 from the mean clock
+arrival, with the constraints' BUFx4 driving the port. The flow times the
+scan inputs' hold 20 ps harder than sign-off does, because the first flop
+of a chain can sit on a gated clock branch up to 30 ps later than the
+register from which the budget counts. The views carry the sign-off
+budgets. You must still meet the hold constraint of the Liberty view at
+every input port in your own timing, and add any margin that your chip
+needs on your side of the pin.
 
 Resets
 ------
@@ -492,18 +497,18 @@ holds, and the analysis must be run again with your positions.
      - 45%
      - 1.66%
      - ``u_inv_bank2``
-     - signoff_04
+     - signoff_05
    * - ``VSS``
      - 10.90 mV, 1.56%
      - 52%
      - 1.44%
      - ``u_pred_mem``
-     - signoff_04
+     - signoff_05
 
 The drop was analysed at 0.70 V, the kit's typical supply, with the power of
 the sustained workload, 74.4 mW at TT, in which each 128x64 memory counts
 2.5 mW and each 256x64 memory 4 mW as the specification gives (run
-``signoff_04``).
+``signoff_05``).
 Your share is the drop from your bumps to the block's straps at the feed
 points.
 
@@ -543,17 +548,17 @@ between the clocks.
      - ``cfg_clk``
      - 187
      - inverted
-     - signoff_04
+     - signoff_05
    * - 1 to 22
      - ``core_clk``
      - 428
      - true
-     - signoff_04
+     - signoff_05
    * - 23
      - ``core_clk``
      - 406
      - true
-     - signoff_04
+     - signoff_05
 
 The SDFH has only an inverted output (QN), and each flop's scan input is
 the QN of the flop before it, so every stage inverts. A bit that
@@ -563,8 +568,8 @@ It leaves inverted when L is odd and true when L is even, so chain 0 inverts
 and chains 1 to 23 do not. Inside a chain the bit stands inverted in every
 second flop, which you need when you load or read a pattern.
 ``tqr_scan_chains.tsv`` gives each chain's order. The lengths were counted in
-that file of run ``signoff_04``, and the project's scan shift check on the
-final netlist found the same lengths and inversions.
+that file of run ``signoff_05``, and the project's scan shift check on the
+final netlist of the same run found the same lengths and inversions.
 
 Estimates
 ---------

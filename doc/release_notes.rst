@@ -8,18 +8,21 @@ The TQR slice is the transform, quantization and reconstruction stage of one
 rate-distortion stream of the AVS3 encoder, hardened in ASAP7 as the block
 ``tqr`` at 943 ps (1.06 GHz), with ten SRAM macros inside and 9 MAC lanes
 in each matrix engine. Release 1.0 is its first hand-off to chip
-integration. It is built from the main branch's commit that merges the
-9-lane layout, the commit named in the README. The integration notes
-describe how you place, connect, clock, power and test the block.
+integration. It is built from the main branch's commit that the README
+names. The integration notes describe how you place, connect, clock, power
+and test the block.
 
 Contents
 ~~~~~~~~
 
-The release is built by ``make signoff`` on that commit, which must give
-``SIGNOFF PASS`` with the project's own checks passing. It writes these
-files into ``build/views/`` from the final layout through ``make views``, and
-``make release-views`` copies the abstract, the timing models, the
-constraints and the pin order into ``views/``. The repository keeps those
+The release is built by ``make signoff`` on a clean checkout of that
+commit, which must give ``SIGNOFF PASS`` with the project's own checks
+passing, and is then judged by ``signoff run --release``. Its own runs are
+``signoff_06`` for ``make signoff`` and ``release_01`` for the release
+sign-off. ``make signoff`` writes these files into ``build/views/`` from the
+final layout through ``make views``, and ``make release-views`` copies the
+abstract, the timing models, the constraints and the pin order into
+``views/``. The repository keeps those
 copies, and the sign-off holds them equal to the files that it rebuilds.
 
 .. list-table::
@@ -59,8 +62,9 @@ Figures of the release layout
 Every figure of these notes that depends on the layout or on the lane count
 stands in this table. The integration notes give the clock, port, supply and
 scan figures of the same layout, each with its run. The layout was built
-from the RTL, constraints and flow scripts of commit ``6ace047`` and signed
-off by run ``signoff_04``.
+from the RTL, constraints and flow scripts of commit ``f351abd`` and signed
+off by run ``signoff_05``. The release runs rebuild it from the same
+inputs.
 
 .. list-table::
    :header-rows: 1
@@ -73,75 +77,75 @@ off by run ``signoff_04``.
    * - MAC lanes per engine
      - 9
      - 6 to 10
-     - signoff_04
+     - signoff_05
    * - layout built from commit
-     - ``6ace047``
+     - ``f351abd``
      -
-     - signoff_04
+     - signoff_05
    * - sign-off verdict
      - ``SIGNOFF PASS``, nothing pending
      -
-     - signoff_04
+     - signoff_05
    * - 16 x 16 forward side
      - 928 cycles
      - 1,024
-     - signoff_04
+     - signoff_05
    * - 4 x 4 closed-loop latency
      - 83 cycles
      - 120
-     - signoff_04
+     - signoff_05
    * - setup slack, functional mode, SS
-     - +25.7 ps
+     - +29.4 ps
      - 0
-     - signoff_04
+     - signoff_05
    * - hold slack, both modes, FF
-     - +0.9 ps, at ``scan_in[20]``
+     - +8.2 ps, register to register in ``u_input``
      - 0
-     - signoff_04
+     - signoff_05
    * - setup slack, scan shift mode, SS
-     - +895 ps
+     - +896 ps
      - 0
-     - signoff_04
+     - signoff_05
    * - clock-pin slew at TT
-     - 33.2 ps
+     - 32.4 ps
      - 60 ps
-     - signoff_04
+     - signoff_05
    * - SLVT share of cells
-     - 14.72%
+     - 13.42%
      - 32%
-     - own check, signoff_04
+     - own check, signoff_05
    * - static drop, ``VDD`` and ``VSS``
      - 1.34%, 1.56%, estimates
      - 3%
-     - signoff_04
+     - signoff_05
    * - workload power at TT
      - 74.4 mW, an estimate
      -
-     - signoff_04
+     - signoff_05
    * - synthesized cells
      - 46,084
      -
-     - signoff_04
+     - signoff_05
    * - placed cells, cell area
-     - 55,560, 8,460 um2
+     - 55,655, 8,478 um2
      -
-     - signoff_04
+     - signoff_05
    * - placed utilization of the core, cells and memories
-     - 63.9%
+     - 64.0%
      - 44% to 70%
-     - own check, signoff_04
+     - own check, signoff_05
    * - DRC markers beyond a stock block's, router violations
      - 0, 0
      - 0
-     - signoff_04
+     - signoff_05
    * - coverage of lines and branches
      - 99.8%, 99.6%
      - 90%
-     - signoff_04
+     - signoff_05
    * - mutants found, all and control
-     - 29 of 30, 17 of 20
+     - 30 of 30, 18 of 20
      - 26 of 30, 14 of 20
-     - signoff_04
+     - signoff_05
 
 Known limits
 ~~~~~~~~~~~~
@@ -159,13 +163,10 @@ Known limits
 * The ASAP7 kit has no antenna rules, so the sign-off had no antenna check
   to make. The abstract carries no antenna data either, so the chip's
   checks cannot judge the nets that enter the block.
-* Hold at the scan input ports has almost no margin. The worst hold slack
-  is +0.9 ps at FF, from ``scan_in[20]`` to the first flop of its chain, so
-  your timing must meet the hold constraint of the Liberty view at these
-  ports (integration notes, Port budgets).
-* Global routing ends with an overflow of 224 tracks, at the west and east
-  ends of the pass-through band, where the 257 pins of each edge enter in
-  15.1 um. Detailed routing clears it and leaves no violation.
+* Global routing of the layout of run ``signoff_05`` ends with an overflow
+  of 206 tracks, at the west and east ends of the pass-through band, where
+  the 257 pins of each edge enter in 15.1 um. Detailed routing clears it
+  and leaves no violation.
 
 Open items
 ~~~~~~~~~~

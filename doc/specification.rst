@@ -404,7 +404,9 @@ the passes of the three unit sizes whose figures the interface states.
 
 The requirement gives 1,024 cycles for the forward side of a 16 x 16 unit
 at 8 lanes, and the bench's workload figure is held to that limit. Six and
-seven lanes work but miss it, so ``LANES`` is chosen from 8 to 10.
+seven lanes work but miss it, so ``LANES`` is chosen from 8 to 10. The
+slice uses 9, the count of those three that places nearest the planned
+50,000 cells (run ``synth_02``).
 
 In a back-to-back 16 x 16 stream the forward engine starts each column pass
 one forward side after the previous one, because the row pass and the
@@ -466,6 +468,8 @@ in its first group, which lies in the second bank of X, so it waits for the
 whole block and its parity decision. The estimate leaves out two turn
 waits and the quantizer's fourth stage, which together took 5 cycles at 8
 lanes before the change (80 measured in run ``signoff_02``, against 75).
+At the slice's 9 lanes the closed-loop run measures 83 cycles (run
+``lanes_01``).
 
 A 4 x 4 unit queued behind other work waits for it. With ``P16`` and
 ``P32`` the pass lengths of a 16 x 16 and a 32 x 32 unit (Throughput),

@@ -20,3 +20,5 @@ synth_02_lanes_10,final,,,,295,0,8699,57050
 signoff_04_nine_lanes,final,25.7,0,0.9,224,0,8460,55560
 layout_08_scan_input_hold,final,29.4,0,8.2,206,,,
 signoff_05_scan_input_hold,final,29.4,0,8.2,206,0,8478,55655
+signoff_06_clean_checkout,final,29.4,0,8.2,206,0,8478,55655
+release_01,final,29.4,0,8.2,206,0,8478,55655

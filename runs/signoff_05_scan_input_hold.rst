@@ -25,3 +25,39 @@ on VSS, the workload power at 74.4 mW, and the mutation check now catches
 30 of 30 and 18 of 20, with the workload run's per-spacing check. The
 placed design has 55,655 cells. ``core_clk`` reaches its flops at
 211.5 ps mean with 20.3 ps of skew at SS, and 128.4 ps with 14.8 ps at FF.
+
+The bank read, operand select and lane paths that the wider operand
+selection could lengthen were read from the same layout at SS with the
+sign-off's parasitics, in a session of their own (worst setup slack of
+each group of endpoints):
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - worst slack at SS
+     - worst path
+   * - bank read to the forward operand register
+     - +364.6 ps
+     - ``u_fwd_bank0`` to ``u_network.fwd_op_data[30]``
+   * - bank read to the dequantizer's operands
+     - +303.0 ps
+     - ``u_inv_bank0`` to ``u_network.dequant_in_level[0]``
+   * - slot selection into a lane's operand register
+     - +265.5 ps
+     - ``u_network.fwd_op_offset[1]`` to a forward lane's ``operand_q``
+   * - kernel lookup
+     - +29.4 ps
+     - ``u_dequant.out_side[18]`` to an inverse lane's ``coefficient_q``
+   * - accumulate
+     - +35.4 ps
+     - an inverse lane's ``load_q`` to its ``accumulator_q``
+   * - multiply
+     - +36.8 ps
+     - an inverse lane's ``coefficient_q`` to its ``product_q``
+
+The bank read keeps a wide margin: after the memory's output only the
+field selection and the choice of fresh word, hold register or carry store
+stand before the operand register, and each lane takes its slot in its own
+first stage. The inverse lanes' kernel lookup, whose DST-VII entries
+at 9 lanes are formed from their phase, sets the clock.
