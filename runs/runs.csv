@@ -22,3 +22,4 @@ layout_08_scan_input_hold,final,29.4,0,8.2,206,,,
 signoff_05_scan_input_hold,final,29.4,0,8.2,206,0,8478,55655
 signoff_06_clean_checkout,final,29.4,0,8.2,206,0,8478,55655
 release_01,final,29.4,0,8.2,206,0,8478,55655
+views_01,views,,,,,,,
