@@ -23,3 +23,4 @@ signoff_05_scan_input_hold,final,29.4,0,8.2,206,0,8478,55655
 signoff_06_clean_checkout,final,29.4,0,8.2,206,0,8478,55655
 release_01,final,29.4,0,8.2,206,0,8478,55655
 views_01,views,,,,,,,
+shift_both,timing,27.2,0,7.3,,,6159,42043

@@ -19,7 +19,8 @@ From a clean checkout of that commit, `make signoff` rebuilt the layout
 and the views and gave `SIGNOFF PASS` with every own check passing (run
 `signoff_06`), and `signoff run signoff/tqr.toml --release` gave
 `SIGNOFF PASS` with nothing open (run `release_01`). The release notes are
-in doc/release_notes.rst and the integration notes in doc/integration.rst.
+in doc/release_notes.rst, the integration notes in doc/integration.rst, and
+the check of the views in runs/views_01.rst.
 Figures that rest on the memories are estimates, because the kit gives them
 a typical timing view only.
 
