@@ -5,12 +5,14 @@ SLOW_CELL_LIBS := $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,
 FAST_CELL_LIBS := $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*)))
 MEMORY_LIBS := $(ASAP7)/lib/NLDM/fakeram_256x64.lib $(ASAP7)/lib/NLDM/fakeram7_128x64.lib
 
-# synthesis, stopping at any constraint that matches nothing
-define run-synthesis
-mkdir -p build/synth
-gatesyn --no-guess tools/synth.tcl build/synth $(RTL_FILES) > build/synth/synth.log 2>&1 || { tail -20 build/synth/synth.log; exit 1; }
-grep -E "^Note: \[FLOW-040\]|^cells|^registers|^area|^worst slack|^standard cells" build/synth/synth.log
+# synthesis, stopping at any constraint that matches nothing: output folder and RTL files
+define run-synthesis-of
+mkdir -p $(1)
+gatesyn --no-guess tools/synth.tcl $(1) $(2) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+grep -E "^Note: \[FLOW-040\]|^cells|^registers|^area|^worst slack|^standard cells" $(1)/synth.log
 endef
+
+run-synthesis = $(call run-synthesis-of,build/synth,$(RTL_FILES))
 
 # lint by the synthesis reader's rules for hand-written RTL, with the kit cells' models trusted
 define run-lint-rules
