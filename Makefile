@@ -30,6 +30,9 @@ $(FINAL).def $(FINAL).v $(FINAL).spef: $(FINAL).gds ;
 # own sign-off checks
 include signoff/checks/checks.mk
 
+# error-flag ECO of release 1.1
+include eco/eco.mk
+
 # layout scripts and settings, the hand-off script aside
 LAYOUT_SCRIPTS := $(filter-out flow/views.tcl flow/picture.tcl,$(wildcard flow/*.tcl flow/*.mk))
 LAYOUT_INPUTS := build/synth/$(TOP).v constraints/tqr_func.sdc constraints/tqr_common.tcl flow/config.mk $(LAYOUT_SCRIPTS)
