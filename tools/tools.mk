@@ -28,11 +28,12 @@ define export-layout
 DATABASE=$(1) DEF=$(2) NETLIST=$(3) $(ROUTER) -exit -no_init tools/export_layout.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
 endef
 
-# Write hand-off views from the final database, one corner a session: step, corner and libraries
+# Write hand-off views from a final database, one corner a session: step, corner, libraries, folder and the
+# database's path without its extension
 define write-views
-VIEW_STEP=$(1) VIEW_CORNER=$(2) VIEW_LIBS="$(3)" VIEW_DIR=$(VIEWS) VIEW_DATABASE=$(FINAL).odb VIEW_SPEF=$(FINAL).spef \
-    $(ROUTER) -exit -no_init flow/views.tcl > $(VIEWS)/$(1)$(2).log 2>&1 || { tail -20 $(VIEWS)/$(1)$(2).log; exit 1; }
-grep "^views:" $(VIEWS)/$(1)$(2).log
+VIEW_STEP=$(1) VIEW_CORNER=$(2) VIEW_LIBS="$(3)" VIEW_DIR=$(4) VIEW_DATABASE=$(5).odb VIEW_SPEF=$(5).spef \
+    $(ROUTER) -exit -no_init flow/views.tcl > $(4)/$(1)$(2).log 2>&1 || { tail -20 $(4)/$(1)$(2).log; exit 1; }
+grep "^views:" $(4)/$(1)$(2).log
 endef
 
 # Prove the last flow netlist equal to the RTL. The checker refuses paths through links and inputs in its working
