@@ -69,7 +69,7 @@ diff -ru a/rtl/tqr_regs.sv b/rtl/tqr_regs.sv
    logic        error_flag;
    logic        transfer_pending;
    logic        transfer_start;
-@@ -163,23 +171,53 @@
+@@ -163,23 +171,55 @@
    assign error_count = gray_to_binary(error_count_gray);
    assign unit_count = gray_to_binary(unit_count_gray);
  
@@ -87,8 +87,10 @@ diff -ru a/rtl/tqr_regs.sv b/rtl/tqr_regs.sv
 +    .q   (error_flag)
 +  );
 +
-+  // Send a clear once the last one has ended on both sides, and never in reset
-+  assign clear_start = cfg_rst_n_sync & ~clear_req & ~clear_ack & (flag_clear | clear_waiting);
++  // Send a clear once the last one has ended on both sides, never in reset and never while the core's settings are
++  // invalid. A core reset makes them invalid and clears the flag, so a clear that waits across it is dropped, since
++  // its count no longer matches the core's.
++  assign clear_start = cfg_rst_n_sync & ~settings_invalid & ~clear_req & ~clear_ack & (flag_clear | clear_waiting);
 +
 +  // Keep a clear that meets a handshake in flight waiting, with the count that its write saw
 +  always_ff @(posedge cfg_clk) begin
@@ -96,7 +98,7 @@ diff -ru a/rtl/tqr_regs.sv b/rtl/tqr_regs.sv
 +      clear_waiting <= 1'b0;
 +      clear_req <= 1'b0;
 +    end else begin
-+      clear_waiting <= (flag_clear | clear_waiting) & ~clear_start;
++      clear_waiting <= (flag_clear | clear_waiting) & ~clear_start & ~settings_invalid;
 +      clear_req <= clear_start | (clear_req & ~clear_ack);
 +    end
 +  end
@@ -157,7 +159,7 @@ diff -ru a/rtl/tqr_regs_core.sv b/rtl/tqr_regs_core.sv
  
    // Synchronize the request
    tqr_sync u_request_sync (
-@@ -93,4 +100,32 @@
+@@ -93,4 +100,33 @@
      end
    end
  
@@ -168,8 +170,9 @@ diff -ru a/rtl/tqr_regs_core.sv b/rtl/tqr_regs_core.sv
 +    .q   (clear_request)
 +  );
 +
-+  // Act once per clear request, and hold the acknowledge until the request falls
-+  assign clear_take = clear_request & ~clear_ack;
++  // Act once per clear request, and hold the acknowledge until the request falls. A request that meets invalid
++  // settings was sent before a core reset was seen, so it is acknowledged without effect.
++  assign clear_take = clear_request & ~clear_ack & ~settings_invalid;
 +
 +  // Clear the flag only when no rejection was counted since the count that the clear carries. A rejection in the
 +  // same cycle wins, so that a clear never hides one that software has not seen.
