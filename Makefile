@@ -51,7 +51,7 @@ flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
        -o $(call variant_results,$(1))/1_2_yosys.v -o $(call variant_results,$(1))/1_2_yosys.sdc
 
 .PHONY: ci model cases engine-cases lint bench bench-engine synth floorplan place equivalence early check-floorplan \
-        gds signoff eco power-sources views release-views picture clean clean-flow
+        gds signoff eco power-sources views views-base release-views picture clean clean-flow
 
 # Run what CI runs, in this order, timing each step and stopping at the first that fails
 CI_STEPS := model lint bench bench-engine synth xcheck-rtl xcheck-synth own-checks-bad place equivalence early check-floorplan
@@ -168,13 +168,16 @@ check-floorplan: $(PLACED).def
 # everything to GDS, then the whole sign-off
 gds: $(FINAL).gds
 
-# Build the hand-off views, which sign-off holds the committed ones to, then run the whole sign-off and the project's
-# own checks of what it leaves out, and fail if either fails
+# Build the hand-off views of both releases, which sign-off holds the committed ones to, then run the whole sign-off
+# and the project's own checks of what it leaves out on release 1.0 and then on release 1.1, and fail if any fails
 signoff: views
-	@echo "== sign-off"
+	@echo "== sign-off of release 1.0"
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(JOBS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	echo "== sign-off of release 1.1"; \
+	signoff run signoff/$(TOP)_eco1.toml -j $(JOBS) || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
 # The flow's last stage writes the final DEF and netlist beside the GDS
@@ -189,30 +192,39 @@ eco: $(FINAL).gds
 	@echo "== timing ECO on the routed database"
 	$(call flow,base) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
 
-# hand-off views: GDS, abstract, timing models at SS and FF, netlist, parasitics, constraints and pin order
+# hand-off views: GDS, abstract, timing models at SS and FF, netlist, parasitics, constraints and pin order.
+# Release 1.0's go to build/views and release 1.1's to build/eco/views.
 VIEWS := build/views
 
-views: $(FINAL).gds
-	@echo "== hand-off views"
-	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
-	cp $(FINAL).gds $(VIEWS)/$(TOP).gds
-	cp $(FINAL).v $(VIEWS)/$(TOP).v
-	cp $(FINAL).spef $(VIEWS)/$(TOP).spef
-	cp $(call variant_results,base)/$(TOP)_scan_chains.tsv $(VIEWS)/$(TOP)_scan_chains.tsv
-	$(call write-views,constraints,,$(SLOW_CELL_LIBS) $(MEMORY_LIBS))
-	$(call write-views,model,ss,$(SLOW_CELL_LIBS) $(MEMORY_LIBS))
-	$(call write-views,model,ff,$(FAST_CELL_LIBS) $(MEMORY_LIBS))
-	python3 flow/view_figures.py $(VIEWS) > $(VIEWS)/figures.txt || { cat $(VIEWS)/figures.txt; exit 1; }
-	ls $(VIEWS)
+# Write the views of one layout: folder, final database without its extension, and scan chain record
+define write-all-views
+rm -rf $(1) && mkdir -p $(1)
+cp $(2).gds $(1)/$(TOP).gds
+cp $(2).v $(1)/$(TOP).v
+cp $(2).spef $(1)/$(TOP).spef
+cp $(3) $(1)/$(TOP)_scan_chains.tsv
+$(call write-views,constraints,,$(SLOW_CELL_LIBS) $(MEMORY_LIBS),$(1),$(2))
+$(call write-views,model,ss,$(SLOW_CELL_LIBS) $(MEMORY_LIBS),$(1),$(2))
+$(call write-views,model,ff,$(FAST_CELL_LIBS) $(MEMORY_LIBS),$(1),$(2))
+python3 flow/view_figures.py $(1) > $(1)/figures.txt || { cat $(1)/figures.txt; exit 1; }
+ls $(1)
+endef
 
-# Copy the views that the repository keeps into views/, from the layout that is handed off. GDS, netlist and
-# parasitics stay build outputs.
+views: views-base eco-views
+
+views-base: $(FINAL).gds
+	@echo "== hand-off views of release 1.0"
+	$(call write-all-views,$(VIEWS),$(FINAL),$(call variant_results,base)/$(TOP)_scan_chains.tsv)
+
+# Copy the views that the repository keeps into views/ for release 1.0 and views/1.1/ for release 1.1. GDS,
+# netlist and parasitics stay build outputs.
 COMMITTED_VIEWS := $(TOP).lef $(TOP)_ss.lib $(TOP)_ff.lib $(TOP).sdc $(TOP)_pin_order.csv
 
 release-views: views
-	mkdir -p views
+	mkdir -p views/1.1
 	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
-	@echo "release-views: copied $(COMMITTED_VIEWS) into views/"
+	cp $(addprefix $(ECO_VIEWS)/,$(COMMITTED_VIEWS)) views/1.1/
+	@echo "release-views: copied $(COMMITTED_VIEWS) into views/ and views/1.1/"
 
 # layout picture of the README, drawn by OpenROAD from the final DEF
 picture: $(FINAL).def
@@ -227,4 +239,4 @@ clean-flow:
 	rm -rf $(FLOW_WORK)
 
 clean:
-	rm -rf build/synth build/flow build/equivalence build/signoff build/views build/checks
+	rm -rf build/synth build/flow build/equivalence build/signoff build/views build/checks build/eco

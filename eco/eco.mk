@@ -7,7 +7,7 @@ ECO_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_SYNTH := $(ECO_WORK)/synth/$(TOP).v
 
-.PHONY: eco-src eco-synth eco-bench eco-bench-ci
+.PHONY: eco-src eco-synth eco-bench eco-bench-ci eco-layout eco-views eco-own-checks
 
 # Copy the RTL and bench of release 1.0 and apply the patches to the copy, which a source list of its own names
 eco-src: $(ECO_DESIGN)
@@ -38,3 +38,46 @@ eco-bench: $(ECO_DESIGN)
 eco-bench-ci: $(ECO_DESIGN)
 	@echo "== bench of release 1.1"
 	signoff run signoff/$(TOP)_eco1.toml -j $(JOBS) --only lock,design,bench --out build/signoff/eco1_bench
+
+# Plan the change from the two synthesized netlists and the routed one. Only the register file's two modules
+# changed, so a difference that random patterns find anywhere else stops the plan.
+ECO_VARIANT := eco1
+ECO_RESULTS = $(call variant_results,$(ECO_VARIANT))
+ECO_FINAL = $(ECO_RESULTS)/6_final
+ECO_PLAN := $(ECO_WORK)/plan.tcl
+
+$(ECO_PLAN): build/synth/$(TOP).v $(ECO_SYNTH) $(FINAL).gds eco/cones.py
+	@echo "== ECO plan"
+	python3 eco/cones.py build/synth/$(TOP).v $(ECO_SYNTH) $(FINAL).v $@ --scope u_regs. --scope u_regs_core. \
+	    > $(ECO_WORK)/plan.log || { cat $(ECO_WORK)/plan.log; exit 1; }
+	grep -v "changed endpoint" $(ECO_WORK)/plan.log
+
+# Apply the plan to a copy of the routed database of release 1.0, then write the final views as the flow does
+eco-layout: $(ECO_FINAL).gds
+
+$(ECO_FINAL).def $(ECO_FINAL).v $(ECO_FINAL).spef: $(ECO_FINAL).gds ;
+
+$(ECO_FINAL).gds: $(ECO_PLAN) $(FINAL).gds eco/apply.tcl
+	@echo "== functional ECO on the routed database"
+	rm -rf $(FLOW_WORK)/{results,logs,objects,reports}/asap7/$(TOP)/$(ECO_VARIANT)
+	mkdir -p $(ECO_RESULTS)
+	cp $(FINAL).odb $(ECO_RESULTS)/6_eco_start.odb
+	cp $(FINAL).sdc $(ECO_RESULTS)/6_eco_start.sdc
+	cp $(call variant_results,base)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	ECO_PLAN=$(abspath $(ECO_PLAN)) ECO_CHAINS=$(call variant_results,base)/$(TOP)_scan_chains.tsv \
+	    ECO_START_SPEF=$(FINAL).spef $(call flow,$(ECO_VARIANT)) run RUN_SCRIPT=$(CURDIR)/eco/apply.tcl \
+	    RUN_LOG_NAME_STEM=6_eco > /dev/null
+	grep "^eco: \(before\|summary\|chain 0 \|[0-9]* \)" $(FLOW_WORK)/logs/asap7/$(TOP)/$(ECO_VARIANT)/6_eco.log
+	$(call flow,$(ECO_VARIANT)) do-6_final.sdc do-6_report do-gds
+
+# Views of release 1.1, from the ECO's final database and chain record
+ECO_VIEWS := $(ECO_WORK)/views
+
+eco-views: $(ECO_FINAL).gds
+	@echo "== hand-off views of release 1.1"
+	$(call write-all-views,$(ECO_VIEWS),$(ECO_FINAL),$(ECO_RESULTS)/$(TOP)_scan_chains.tsv)
+
+# Own checks of release 1.1: its RTL, its synthesized netlist and the ECO's layout, with a work folder of its own
+eco-own-checks: $(ECO_FINAL).gds $(ECO_SYNTH)
+	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT=$(ECO_FINAL) CHECK_DESIGN=$(ECO_DESIGN) \
+	    CHECK_SYNTH=$(ECO_SYNTH) CHECK_WORK=$(ECO_WORK)/checks

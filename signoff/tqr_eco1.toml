@@ -22,3 +22,11 @@ reason = "error-flag clear: request to the core, acknowledge and the flag back, 
 scheme = "qualified"
 from = ["u_regs.clear_point"]
 reason = "clear value, held stable while the clear request is high and read by the core only while the synchronized request is high and its acknowledge still low"
+
+# The ECO starts from the final layout of release 1.0 and keeps its ports, pins, outline, placement, clock tree and
+# the supply mesh on M8 and M9
+[frozen]
+start = "build/flow/results/asap7/tqr/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["M8", "V7", "V8", "M9"]
+reason = "release 1.1 is a functional ECO of the register file on the routed database of release 1.0"

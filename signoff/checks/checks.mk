@@ -2,10 +2,14 @@
 
 CHECK_SIMULATOR := tools/check_sim.sh
 CHECK_CASES := tests/cases/checks
-CHECK_WORK := build/checks
-FINAL_NETLIST := $(FINAL).v
-FINAL_DEF := $(FINAL).def
-FINAL_SPEF := $(FINAL).spef
+# The layout, RTL and synthesized netlist under check, which release 1.1 sets to its own
+CHECK_WORK ?= build/checks
+CHECK_LAYOUT ?= $(FINAL)
+CHECK_DESIGN ?= design.json
+CHECK_SYNTH ?= build/synth/$(TOP).v
+FINAL_NETLIST := $(CHECK_LAYOUT).v
+FINAL_DEF := $(CHECK_LAYOUT).def
+FINAL_SPEF := $(CHECK_LAYOUT).spef
 
 .PHONY: own-checks own-checks-bad xcheck-rtl xcheck-synth xcheck-final xcheck-bad scan-shift scan-shift-tiny \
         scan-shift-bad vt-share vt-share-bad clock-tree clock-tree-bad floorplan-final floorplan-final-bad
@@ -31,15 +35,17 @@ own-checks-bad: xcheck-bad scan-shift-tiny scan-shift-bad vt-share-bad
 # four-state reset check
 xcheck-rtl:
 	@echo "== four-state reset check on the RTL"
-	python3 tests/xcheck/run_xcheck.py --simulator $(CHECK_SIMULATOR)
+	python3 tests/xcheck/run_xcheck.py --simulator $(CHECK_SIMULATOR) --design $(CHECK_DESIGN) \
+	    --out $(CHECK_WORK)/xcheck_rtl
 
-xcheck-synth: build/synth/$(TOP).v
+xcheck-synth: $(CHECK_SYNTH)
 	@echo "== four-state reset check on the synthesized netlist"
-	python3 tests/xcheck/run_xcheck.py --simulator $(CHECK_SIMULATOR) --netlist $<
+	python3 tests/xcheck/run_xcheck.py --simulator $(CHECK_SIMULATOR) --netlist $< --out $(CHECK_WORK)/xcheck_synth
 
 xcheck-final: $(FINAL_DEF)
 	@echo "== four-state reset check on the final netlist"
-	python3 tests/xcheck/run_xcheck.py --simulator $(CHECK_SIMULATOR) --netlist $(FINAL_NETLIST)
+	python3 tests/xcheck/run_xcheck.py --simulator $(CHECK_SIMULATOR) --netlist $(FINAL_NETLIST) \
+	    --out $(CHECK_WORK)/xcheck_final
 
 # Drop the reset of the unit counter, which then stays unknown and shows on cfg_rdata
 xcheck-bad:
@@ -50,7 +56,7 @@ xcheck-bad:
 # scan shift simulation
 scan-shift: $(FINAL_DEF)
 	@echo "== scan shift through every chain of the final netlist"
-	python3 tests/scan/scan_shift.py $(FINAL_NETLIST) --simulator $(CHECK_SIMULATOR)
+	python3 tests/scan/scan_shift.py $(FINAL_NETLIST) --simulator $(CHECK_SIMULATOR) --out $(CHECK_WORK)/scan
 
 scan-shift-tiny:
 	@echo "== scan shift through the small hand-made netlist"
@@ -74,7 +80,7 @@ vt-share-bad:
 # clock tree at every corner and mode
 clock-tree: $(FINAL_DEF)
 	@echo "== clock tree of the final layout"
-	python3 signoff/checks/clock_tree.py $(FINAL_DEF) $(FINAL_SPEF)
+	python3 signoff/checks/clock_tree.py $(FINAL_DEF) $(FINAL_SPEF) --out $(CHECK_WORK)/clock_tree
 
 clock-tree-bad: $(FINAL_DEF)
 	@echo "== clock tree of the final layout against a clock slew limit that it can't meet"
