@@ -5,8 +5,7 @@ The slice has two clock domains. Every port except the register port and
 ``cfg_clk`` itself is sampled or launched on the rising edge of
 ``core_clk``. The register port runs on ``cfg_clk``. The arithmetic that
 turns samples into coefficients and reconstructed samples is given in the
-arithmetic description (``arithmetic.rst``), and the internal schedule in
-the specification (``specification.rst``).
+arithmetic description, and the internal schedule in the specification.
 
 Ports
 -----
@@ -438,10 +437,14 @@ A request starts when ``cfg_req`` rises and holds ``cfg_write``,
 ``cfg_ack``, and may raise it again one cycle later. A read returns the
 register in ``cfg_rdata`` during the ``cfg_ack`` cycle. A write takes
 effect at the same edge, and ``cfg_rdata`` stays zero in a write's
-``cfg_ack`` cycle. From the third ``cfg_clk`` edge after ``cfg_rst_n`` is
+``cfg_ack`` cycle. From the fourth ``cfg_clk`` edge after ``cfg_rst_n`` is
 asserted until three cycles after it is released, ``cfg_ack`` stays low and
 a request waits. Addresses that no register uses read as zero and ignore
 writes, and are acknowledged as usual. ``cfg_addr[1:0]`` is ignored.
+
+The register file described here is revision 2, which release 1.1
+delivers. Its differences from revision 1 of release 1.0 are listed at the
+end of this section.
 
 .. list-table::
    :header-rows: 1
@@ -455,7 +458,7 @@ writes, and are acknowledged as usual. ``cfg_addr[1:0]`` is ignored.
    * - 0x00
      - ``ID``
      - RO
-     - 0x54515201
+     - 0x54515202
      - slice identification and revision
    * - 0x04
      - ``CONTROL``
@@ -476,14 +479,15 @@ writes, and are acknowledged as usual. ``cfg_addr[1:0]`` is ignored.
      - see below
      - bit 0 ``SETTINGS_BUSY``: a settings transfer to the core is under
        way. Bit 1 ``CORE_READY``: the core holds the current settings.
-       Bit 2 ``ERR_FLAG``, as below
+       Bit 2 ``ERR_FLAG``, the same value as bit 0 of ``ERR_FLAG``
    * - 0x10
      - ``ERR_FLAG``
      - RW1C
-     - 0
-     - bit 0 is set while ``ERR_COUNT`` differs from its value at the last
-       clear; writing 1 to bit 0 clears it. A register reset takes the
-       clear point to 0
+     - 0 after a core reset, kept by a register reset
+     - bit 0 is set when a descriptor is rejected and stays set until it is
+       cleared. Writing 1 to bit 0 clears it for the rejections that
+       ``ERR_COUNT`` showed at the write (see *Error flag*). Writing 0 has
+       no effect. Other bits read 0
    * - 0x14
      - ``ERR_COUNT``
      - RO
@@ -496,19 +500,164 @@ writes, and are acknowledged as usual. ``cfg_addr[1:0]`` is ignored.
      - bits 15:0 units whose last ``rec_`` beat has left since the last
        core reset, rejected units included, wrapping
 
-``STATUS`` reads 0x00000001 right after a register reset, because the
-reset values are then being sent to the core, and 0x00000002 once the core
-holds them. ``ERR_FLAG`` compares two values that live in different
-domains, so a reset of either domain alone can leave it set: after a core
-reset the count returns to 0 while the clear point keeps its value, and
-after a register reset the clear point returns to 0 while the count keeps
-its value. Write 1 to ``ERR_FLAG`` after a reset to start from a clear
-flag.
+After a register reset, ``STATUS`` reads 0x00000001, or 0x00000005 when
+the error flag is set, while the reset values are being sent to the core.
+Once the core holds them it reads 0x00000002, or 0x00000006 with the flag
+set.
 
 ``ERR_COUNT`` and ``UNIT_COUNT`` are counted in the core domain and reach
 the register file through Gray-coded synchronizers, so a read reflects the
-core count of about three ``cfg_clk`` cycles earlier. ``ERR_FLAG`` follows
-the synchronized count.
+core count of about three ``cfg_clk`` cycles earlier. A core reset sets
+both counts to 0, which can change several bits of a Gray code at once.
+Note that a read of either count acknowledged at the third or fourth
+``cfg_clk`` edge after ``core_rst_n`` is asserted may therefore return a
+value that the core never held, and a write of 1 to ``ERR_FLAG`` at that
+edge carries that value. A read from the fifth edge returns 0 until the
+core counts again. Such a clear has no effect, for the reasons given
+under *Error flag*.
+
+Error flag
+~~~~~~~~~~
+
+The error flag is a register in the core domain. It is set in the core
+cycle in which a rejected descriptor is counted, in the same cycle as
+``ERR_COUNT`` counts it, and it is cleared by a clear or by a core reset.
+``ERR_FLAG`` bit 0 and ``STATUS`` bit 2 read it through a two-stage
+synchronizer, so, like the counts, a read reflects the core of about three
+``cfg_clk`` cycles earlier.
+
+Writing 1 to ``ERR_FLAG`` starts a clear. The clear carries the count that
+``ERR_COUNT`` shows at the write, which is the value that a read
+acknowledged in the same cycle would return. The register file sends this
+count to the core with a clear request, over a request and acknowledge
+handshake with two-stage synchronizers in both directions. The core acts
+once for each request. It clears the flag only if its own error count
+still equals the count of the clear and no rejection is counted in that
+cycle, so a rejection that is not in the count of the clear keeps the flag
+set. A rejection counted in the last two ``cfg_clk`` cycles before the
+write's ``cfg_ack`` (8 or 9 ``core_clk`` cycles) is never in that count,
+one counted in the ``cfg_clk`` cycle before those (4 or 5 ``core_clk``
+cycles) may be, and one counted earlier always is.
+
+To handle rejections without losing one:
+
+1. Write 1 to ``ERR_FLAG``.
+2. Read ``ERR_COUNT``, and handle the rejections up to that count.
+3. Read ``ERR_FLAG`` at least 11 ``cfg_clk`` cycles after the write's
+   ``cfg_ack`` (the bound below). If it reads 1, more descriptors were
+   rejected after the count that the clear carried, so start again at
+   step 1.
+
+Do not read ``ERR_COUNT`` only before the write. A rejection counted
+between that read and the write is in the count of the clear, so the clear
+removes it from the flag although you have not seen it.
+
+One clear handshake is in flight at a time. The register file can raise the
+next clear request at most 8 ``cfg_clk`` cycles after the previous one
+rose, not counting the time in which a core reset is in effect. A write of 1
+that comes while a handshake is in flight waits, and its clear is sent as
+soon as that handshake ends, with its own count or with the count of a
+later write of 1 that is also waiting. A write of 1 acknowledged in the
+cycle in which a waiting clear starts joins that clear, which then carries
+the new write's count and takes the times of the first case below. Apart
+from the reset cases below, no write of 1 is lost.
+
+A clear's delay is counted in ``cfg_clk`` edges after the write's
+``cfg_ack``, up to a later read's ``cfg_ack``. When no rejection is
+counted after the count that the clear carries, a read of ``ERR_FLAG`` or
+``STATUS`` returns the flag clear within these bounds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - the write of 1
+     - the core acts within
+     - a read returns 0 from
+   * - meets no handshake in flight
+     - 4 ``core_clk`` cycles
+     - the fourth ``cfg_clk`` edge (16 ns)
+   * - meets a handshake in flight
+     - 7 ``cfg_clk`` + 4 ``core_clk`` cycles
+     - the eleventh ``cfg_clk`` edge (44 ns)
+
+A read inside the bound may still return 1. The bounds come from the
+handshake, and they hold because four ``core_clk`` cycles (3.77 ns) are
+shorter than one ``cfg_clk`` cycle. The clear request rises at the write's
+acknowledge edge. The core's synchronizer passes it within 3 ``core_clk``
+cycles, and the core acts and raises its acknowledge at the next edge,
+before the next ``cfg_clk`` edge. The flag's synchronizer passes the new
+value at the second or third ``cfg_clk`` edge after the write's, and a read
+acknowledged at the fourth edge returns it. In the same way the register
+file sees the core's acknowledge at the second or third edge after its
+request rose and drops the request at the next edge. The core drops its
+acknowledge before the following edge, and the register file sees it low
+at the second or third edge after the request fell and raises the next
+request at the edge after that, at most 8 edges after the previous
+request. A waiting write waits at most for a handshake that started one
+``cfg_clk`` cycle before its acknowledge, so its clear starts by the
+seventh edge after that acknowledge and then takes the times of the first
+case.
+
+The flag after each reset is given below. The reset times are counted in
+``cfg_clk`` edges after the assertion of ``core_rst_n``, up to the read's
+``cfg_ack``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - reset
+     - ``ERR_FLAG``
+     - ``STATUS``
+   * - ``core_rst_n`` alone
+     - reads 0 from the fifth ``cfg_clk`` edge after the assertion until
+       the next rejection
+     - bit 2 as ``ERR_FLAG``. Bit 1 reads 0 from the fifth ``cfg_clk``
+       edge after the assertion until the core holds the settings again,
+       and bit 0 is 1 while they are sent. It then reads 0x00000002
+   * - ``cfg_rst_n`` alone
+     - keeps its value, except that a waiting clear is dropped (see
+       below)
+     - 0x00000001, or 0x00000005 with the flag set, while the reset values
+       are being sent, then 0x00000002 or 0x00000006
+   * - both
+     - reads 0 from the fifth ``cfg_clk`` edge after ``core_rst_n`` is
+       asserted
+     - 0x00000001 while the reset values are being sent, or 0x00000005
+       while bit 2 still shows the flag from before the core reset, then
+       0x00000002. The flag already reads 0 at the first access after the
+       register reset if ``core_rst_n`` was asserted no later than
+       ``cfg_rst_n``
+
+A register reset drops a clear that is waiting, and keeps the value of a
+clear that has been sent. A clear whose request has risen therefore always
+reaches the core, because its request stays high for at least one
+``cfg_clk`` cycle, longer than the four ``core_clk`` cycles in which the
+core takes it and acts. It takes effect unless a core reset or the
+hold-off below intervenes. A write of 1 that met a handshake in flight is
+lost if the register reset takes effect (at the third or fourth
+``cfg_clk`` edge after ``cfg_rst_n`` is asserted) before its clear starts,
+which can be up to 7 ``cfg_clk`` cycles after its ``cfg_ack``. Such a
+write may or may not take effect, so write 1 to ``ERR_FLAG`` again if it
+reads 1 after the reset.
+
+A core reset clears the flag, so you need no clear after one. Two rules
+keep a clear that carries a count from before the reset from clearing a
+rejection counted after it. The register file starts no clear, and drops a
+waiting one, while it sees the core's settings invalid, which they are from
+the core reset until the core holds the settings again. The core
+acknowledges without effect every clear request that reaches it while its
+settings are invalid, or in the 31 ``core_clk`` cycles after it leaves its
+reset (at the second or third ``core_clk`` edge after ``core_rst_n`` is
+released). A clear that the register file started before it saw the reset
+reaches the core within about 20 ``core_clk`` cycles of the assertion of
+``core_rst_n``, and the hold-off lasts until at least 39 cycles after it.
+This assumes that ``cfg_clk`` is no slower than its 4 ns. A write of 1
+whose clear falls in these windows has no effect, which loses no
+rejection. The flag is 0 after the reset unless a descriptor has been
+rejected since the core took the settings again, and such a rejection
+keeps it set, so step 3 above reads 1 and you start again.
 
 Settings transfer
 ~~~~~~~~~~~~~~~~~
@@ -524,6 +673,57 @@ until the core holds the value, and a unit accepted after that point uses the
 new value. A transfer takes at most 6 ``cfg_clk`` cycles plus 4
 ``core_clk`` cycles.
 
+Note that when a core reset and a register reset overlap, the core can take
+the settings that the register file held before its reset. It captures a
+request that is still high when its own reset ends, either the transfer in
+flight or one that the register file started on seeing the core's settings
+invalid before the register reset took effect. Units accepted until the
+reset values reach the core then run with those settings, although
+``CONTROL`` and ``DEADZONE`` read their reset values, and ``ERR_FLAG`` and
+``STATUS`` can show rejections that the reset values would not cause.
+After both resets, issue the settings writes again, and rely on them once
+``STATUS.CORE_READY`` reads 1.
+
+Changes from revision 1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 delivers revision 1 of the register file. In revision 1 the
+error flag is the comparison of the synchronized ``ERR_COUNT`` with a clear
+point that the register file keeps, so a reset of either domain alone can
+leave the flag set with no descriptor rejected since. Revision 2 keeps the
+flag in the core domain instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - item
+     - revision 1 (release 1.0)
+     - revision 2 (release 1.1)
+   * - ``ID``
+     - 0x54515201
+     - 0x54515202
+   * - ``ERR_FLAG`` is set by
+     - ``ERR_COUNT`` differing from the clear point
+     - a rejected descriptor, only
+   * - ``ERR_FLAG`` is cleared by
+     - writing 1, which takes the clear point to ``ERR_COUNT``
+     - writing 1, for the rejections that ``ERR_COUNT`` showed at the
+       write and within the bound above, or a core reset
+   * - ``ERR_FLAG`` after a core reset alone
+     - set whenever the clear point was not 0
+     - 0
+   * - ``ERR_FLAG`` after a register reset alone
+     - set whenever ``ERR_COUNT`` is not 0
+     - kept, except that a waiting clear is dropped
+   * - ``STATUS`` after a register reset, while the reset values are
+       being sent
+     - 0x00000001
+     - 0x00000001, or 0x00000005 with the flag set
+   * - ``ERR_COUNT``, ``UNIT_COUNT``, settings transfer
+     - as specified
+     - unchanged
+
 Resets
 ------
 
@@ -537,35 +737,42 @@ Resets
    * - ``core_rst_n``
      - 8 ``core_clk`` cycles
      - descriptor queue, held unit, sample memory ownership, both engines,
-       all buffers' state, output valids, the core's settings copy,
-       ``ERR_COUNT``, ``UNIT_COUNT``
+       all buffers' state, output valids, the core's settings copy, the
+       error flag, ``ERR_COUNT``, ``UNIT_COUNT``
      - register file contents, pass-through path, memory contents (which are
        not read again before being written)
    * - ``cfg_rst_n``
      - 8 ``cfg_clk`` cycles
-     - every register to its reset value, the register port
-     - everything in the core domain; the core then receives the reset
-       values of ``CONTROL`` and ``DEADZONE`` by a settings transfer
-       between units
+     - every register except ``ERR_FLAG`` to its reset value, the
+       register port, a clear that is waiting to be sent
+     - everything in the core domain, the error flag included. The core
+       then receives the reset values of ``CONTROL`` and ``DEADZONE`` by a
+       settings transfer between units
 
 Each reset is asserted asynchronously at its port and reaches its flops
-through a two-stage synchronizer of its own clock, so it takes effect
-within three cycles of its clock and ends within three cycles of release.
+through a two-stage synchronizer of its own clock, so its flops are first
+reset at the third or fourth edge of that clock after the assertion, and
+run again from the third or fourth edge after the release.
 Both resets may be asserted in any order and may overlap. At power-up
 both must be asserted, and ``core_rst_n`` must stay asserted until at least
 four ``cfg_clk`` cycles after ``cfg_rst_n`` was asserted, so that the
 register file is in reset before the core first looks at the settings
-transfer. Otherwise the core can take an unreset settings copy. While
-``core_rst_n`` is asserted, ``desc_ready``, ``smp_ready``, ``coef_valid``
-and ``rec_valid`` are low and beats offered on ``desc_*`` and ``smp_*``
-are not taken. After the core reset ends, ``smp_ready`` can rise once a
+transfer. Otherwise the core can take an unreset settings copy. From the
+fourth ``core_clk`` edge after ``core_rst_n`` is asserted until the core
+reset ends, ``desc_ready``, ``smp_ready``, ``coef_valid`` and
+``rec_valid`` are low and beats offered on ``desc_*`` and ``smp_*`` are
+not taken. A descriptor or beat taken in the cycles before is lost, as a
+unit in flight is. After the core reset ends, ``smp_ready`` can rise once a
 descriptor has been accepted, and ``desc_ready`` rises once the core holds
 the settings. A unit in flight at a core reset is lost, with no output,
 and the encoder sends it again. A register request that is waiting at a
 register reset is not acknowledged and must be issued again after the
-reset ends. A core reset alone does not change register contents, and a
-register reset alone leaves units in flight untouched, and they finish
-with the settings that they were accepted with.
+reset ends. A core reset alone does not change the contents of the
+register file, although ``ERR_FLAG``, ``ERR_COUNT``, ``UNIT_COUNT`` and
+``STATUS``, which show the core's state, follow it. A register reset alone
+leaves units in flight untouched, and they finish with the settings that
+they were accepted with. The error flag after each reset is given under
+*Error flag*.
 
 Scan
 ----

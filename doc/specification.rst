@@ -9,10 +9,10 @@ reconstruction. Each unit leaves as quantized levels for entropy coding and
 as reconstructed samples for the intra neighbor buffer and the loop filter.
 The slice is one hardened block, ``tqr``, in ASAP7, closed at 943 ps.
 
-The ports, registers and resets are given in the interface description
-(``interface.rst``), and the transform, quantization and reconstruction
-arithmetic in the arithmetic description (``arithmetic.rst``). This page
-gives the structure, the schedule and the physical plan.
+The ports, registers and resets are given in the interface description,
+and the transform, quantization and reconstruction arithmetic in the
+arithmetic description. This page gives the structure, the schedule and
+the physical plan.
 
 Data flow
 ---------
@@ -78,8 +78,10 @@ Units
    * - ``u_passthru``
      - Two register stages for the reference-sample bus.
    * - ``u_regs``, ``u_regs_core``
-     - The register file on ``cfg_clk`` and its core-domain side: the
-       settings copy and the status counters.
+     - The register file on ``cfg_clk`` (revision 2) and its core-domain
+       side: the settings copy, the status counters and the error flag,
+       which a rejection sets and a clear request from the register file
+       clears.
 
 Buffers and word layouts
 ------------------------
@@ -543,30 +545,107 @@ reset. Each raw reset passes a two-stage synchronizer of its own domain
 (``tqr_sync``), whose output is the synchronous reset of every flop in that
 domain, because ASAP7 has no scan flop with an asynchronous reset. Every
 clock gate (``tqr_clock_gate``, the kit's ICG cell with its test enable on
-``scan_en``) is enabled while its domain's synchronized reset is asserted,
-so that the reset reaches the flops behind it.
+``scan_en``) in front of registers with a reset value is enabled while its
+domain's synchronized reset is asserted, so that the reset reaches the
+flops behind it. The pass-through stages have no reset, and their gates
+follow their valids alone. The register file's transfer copy of the
+settings and its clear value have no reset either, and sit behind gates
+that reset keeps shut, so that a register reset cannot change a value that
+the core may still read.
 
-The register file reaches the core through the settings transfer of the
-interface description. Its request and data go from ``cfg_clk`` to
-``core_clk``, its acknowledge and the core's invalid flag back, each bit
-through a two-stage synchronizer, and the data is held stable while the
-request is high. The two status counters cross as Gray codes.
+The register file and the core exchange the signals below. Each
+single-bit signal passes a two-stage synchronizer (``tqr_sync``) of the
+receiving clock. Data words are held stable while their request is high,
+and the core reads them only while its synchronized request is high.
 
-The transfer is a four-phase handshake, and either reset can fall in any of
-its phases. A core reset before the core has seen the request only delays
-the capture until the reset ends. A core reset after the capture leaves the
-core's copy invalid, and the register file, which reads the invalid flag,
-sends the settings again. A register reset drops the request but leaves the
-transfer copy unchanged, so the core captures the old copy or nothing, and
-the register file sends the reset values once the acknowledge is low. This
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - signal
+     - direction
+     - crossing
+   * - settings request
+     - to the core
+     - two-stage synchronizer
+   * - settings data, 19 bits
+     - to the core
+     - qualified by the settings request
+   * - settings acknowledge
+     - to the register file
+     - two-stage synchronizer
+   * - settings invalid flag
+     - to the register file
+     - two-stage synchronizer
+   * - error count and unit count, 16 bits each
+     - to the register file
+     - Gray code from flops, two-stage synchronizer on every bit
+   * - clear request
+     - to the core
+     - two-stage synchronizer
+   * - clear value, 16 bits
+     - to the core
+     - qualified by the clear request
+   * - clear acknowledge
+     - to the register file
+     - two-stage synchronizer
+   * - error flag (``error_pending``)
+     - to the register file
+     - two-stage synchronizer
+
+The settings transfer is the one of the interface description. It is a
+four-phase handshake, and either reset can fall in any of its phases. A
+core reset before the core has seen the request only delays the capture
+until the reset ends. A core reset after the capture leaves the core's copy
+invalid, and the register file, which reads the invalid flag, sends the
+settings again. A register reset drops the request but leaves the transfer
+copy unchanged, so the core captures the old copy or nothing, and the
+register file sends the reset values once the acknowledge is low. This
 holds because a register reset lasts longer than the three core cycles in
 which an aborted request can still be captured.
+
+The error flag is the core's ``error_pending`` register, which a rejection
+sets in the cycle in which it is counted. ``ERR_FLAG`` and ``STATUS`` bit 2
+read it through its synchronizer. A write of 1 to ``ERR_FLAG`` clears it by
+a second four-phase handshake of the same form. When neither the clear
+request nor the synchronized clear acknowledge is high, the write raises
+the request and loads the synchronized error count into the clear value.
+The clear value is 16 flops without reset behind a clock gate that opens
+only when a clear starts. A write that meets a handshake in flight sets a
+waiting flag and keeps its count in a second register, and the clear
+starts with that count, or a later write's, as soon as the handshake ends.
+A write acknowledged in the cycle in which a waiting clear starts loads its
+own count into the clear value, which is the newer one, and sets no
+waiting flag. The request falls when the synchronized acknowledge is high.
+The core acts once for each request, in the cycle in
+which the synchronized request is high and its acknowledge is still low.
+It clears ``error_pending`` if its own error count equals the clear value
+and no rejection is counted in that cycle, and a rejection always sets it.
+The acknowledge follows the synchronized request. The bounds on a clear's
+delay are worked out in the interface description.
+
+Either reset can also fall in any phase of a clear. A core reset clears
+``error_pending``, the error count and the clear acknowledge, sets the
+settings invalid flag, and loads a 5-bit hold-off counter with 31, which
+counts down once the reset ends. The core acknowledges a clear request
+without effect while the invalid flag is set or the counter is not 0, and
+the register file drops a waiting clear and starts none while it sees the
+flag. A clear that the register file started before it saw the flag
+reaches the core within about 20 core cycles of the assertion of
+``core_rst_n`` at a 4 ns ``cfg_clk``, and the hold-off ends no earlier
+than 39 core cycles after it, so such a clear, whose count is from before
+the reset, never clears a rejection counted after it. A register reset
+drops the clear request and the waiting flag and keeps the clear value.
+A request that has risen is high for at least one ``cfg_clk`` cycle,
+which is longer than the four core cycles in which the core's synchronizer
+takes it and the core acts, so the core acts on it with its value unless
+a core reset or the hold-off intervenes. Only a waiting clear is lost.
 
 Clock gates stand in front of each engine, the quantizer, the dequantizer,
 the reconstruction stage, each pass-through data stage, and the register
 groups. Each unit computes its own enables from its local valid and state
 flops, one cycle ahead of the registers that they load, and holds them high
-during reset.
+during reset where the registers have a reset value.
 
 Full scan uses the kit's SDFH flops, swapped in after the floorplan and
 stitched by location after the first global placement. Chain 0 holds the
@@ -577,7 +656,7 @@ Floorplan, clock and power
 --------------------------
 
 The floorplan, the pin plan, the power grid and their derived sizes are
-given in the floorplan description (``floorplan.rst``). In short, the core is
+given in the floorplan description. In short, the core is
 square at 46% utilization of cells and memories, the forward banks stand
 west and the inverse banks east of a 24 um channel that holds
 ``u_network``, the residual memory sits in the north-west corner and the
