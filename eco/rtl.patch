@@ -149,17 +149,18 @@ diff -ru a/rtl/tqr_regs_core.sv b/rtl/tqr_regs_core.sv
  );
  
    logic        request;
-@@ -24,6 +28,9 @@
+@@ -24,6 +28,10 @@
    logic [15:0] error_count_next;
    logic [15:0] unit_count;
    logic [15:0] unit_count_next;
 +  logic        clear_request;
 +  logic        clear_take;
 +  logic        clear_match;
++  logic [4:0]  clear_holdoff;
  
    // Synchronize the request
    tqr_sync u_request_sync (
-@@ -93,4 +100,33 @@
+@@ -93,4 +101,43 @@
      end
    end
  
@@ -170,9 +171,19 @@ diff -ru a/rtl/tqr_regs_core.sv b/rtl/tqr_regs_core.sv
 +    .q   (clear_request)
 +  );
 +
++  // Ignore clears for 31 cycles after a core reset. A clear that the register file sent before it saw the reset
++  // carries a count from before it, and reaches the core within about 20 cycles of the reset's assertion.
++  always_ff @(posedge core_clk) begin
++    if (!core_rst_n_sync) begin
++      clear_holdoff <= '1;
++    end else if (clear_holdoff != '0) begin
++      clear_holdoff <= clear_holdoff - 5'd1;
++    end
++  end
++
 +  // Act once per clear request, and hold the acknowledge until the request falls. A request that meets invalid
-+  // settings was sent before a core reset was seen, so it is acknowledged without effect.
-+  assign clear_take = clear_request & ~clear_ack & ~settings_invalid;
++  // settings or the hold-off is acknowledged without effect.
++  assign clear_take = clear_request & ~clear_ack & ~settings_invalid & (clear_holdoff == '0);
 +
 +  // Clear the flag only when no rejection was counted since the count that the clear carries. A rejection in the
 +  // same cycle wins, so that a clear never hides one that software has not seen.
