@@ -99,7 +99,6 @@ proc source_net {reference} {
 }
 
 # Create the copied gates and the new registers, which become scan flops
-set scan_enable [[$block findBTerm scan_en] getNet]
 set added {}
 set new_registers {}
 foreach entry $eco_cells {
@@ -110,7 +109,6 @@ foreach entry $eco_cells {
     }
     set master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
     set inst [odb::dbInst_create $block $master [escaped $name]]
-    [$inst findITerm SE] connect $scan_enable
     lappend new_registers $inst
   } else {
     set inst [odb::dbInst_create $block [$db findMaster $cell] "eco1_$name"]
@@ -126,18 +124,20 @@ foreach entry $eco_cells {
 }
 puts "eco: [llength $added] cells added, [llength $new_registers] of them registers"
 
-# Move the changed endpoints to their new cones
+# Move the changed endpoints to their new cones, keeping the nets that they leave
+set left {}
 foreach entry $eco_rewired {
   lassign $entry kind name pin reference
   if {$kind eq "port"} {
-    set bterm [$block findBTerm $name]
-    $bterm disconnect
-    $bterm connect [source_net $reference]
+    set terminal [$block findBTerm $name]
   } else {
-    set iterm [$instance($name) findITerm $pin]
-    $iterm disconnect
-    $iterm connect [source_net $reference]
+    set terminal [$instance($name) findITerm $pin]
   }
+  if {[$terminal getNet] ne "NULL"} {
+    lappend left [$terminal getNet]
+  }
+  $terminal disconnect
+  $terminal connect [source_net $reference]
 }
 puts "eco: [llength $eco_rewired] endpoints rewired"
 
@@ -155,7 +155,8 @@ foreach name $eco_removed_registers {
   odb::dbInst_destroy $inst
 }
 
-# Sweep gates whose outputs no longer reach a load, until none is left
+# Sweep the gates that drove only the nets left behind, and those behind them, until none is left. Cells that were
+# without load before the change stay as they are.
 proc is_dead {inst} {
   set master [[$inst getMaster] getName]
   if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP|DFF|SDF|ICG)} $master]} {
@@ -184,25 +185,38 @@ proc is_dead {inst} {
 }
 
 set removed {}
-set sweeping 1
-while {$sweeping} {
-  set sweeping 0
-  foreach inst [$block getInsts] {
-    if {[is_dead $inst]} {
-      lappend removed "[$inst getName] [[$inst getMaster] getName]"
-      set nets {}
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-          lappend nets [$iterm getNet]
-        }
+set destroyed {}
+while {[llength $left] > 0} {
+  set net [lindex $left 0]
+  set left [lrange $left 1 end]
+  if {[lsearch -exact $destroyed $net] >= 0} {
+    continue
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    }
+  }
+  foreach inst $drivers {
+    if {![is_dead $inst]} {
+      continue
+    }
+    lappend removed "[$inst getName] [[$inst getMaster] getName]"
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        lappend nets [$iterm getNet]
       }
-      odb::dbInst_destroy $inst
-      foreach net $nets {
-        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-          odb::dbNet_destroy $net
-        }
+    }
+    odb::dbInst_destroy $inst
+    foreach other $nets {
+      if {[llength [$other getITerms]] == 0 && [llength [$other getBTerms]] == 0} {
+        lappend destroyed $other
+        odb::dbNet_destroy $other
+      } else {
+        lappend left $other
       }
-      set sweeping 1
     }
   }
 }
@@ -220,7 +234,7 @@ for {set round 0} {$round < 4} {incr round} {
     set sum_y 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $net eq $scan_enable} {
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
         continue
       }
       foreach other [$net getITerms] {
@@ -267,7 +281,8 @@ foreach inst $held {
 }
 check_placement -verbose
 
-# Clock each new register from the leaf net of its nearest peer on the same clock
+# Clock each new register from the leaf net of its nearest peer on the same clock, and take the scan enable from
+# the same peer's branch of the enable's buffer tree
 proc distance {first second} {
   lassign [$first getLocation] x1 y1
   lassign [$second getLocation] x2 y2
@@ -284,6 +299,7 @@ foreach entry $eco_clock_peers {
     }
   }
   [$inst findITerm CLK] connect [[$nearest findITerm CLK] getNet]
+  [$inst findITerm SE] connect [[$nearest findITerm SE] getNet]
   set peer_of($inst) $nearest
 }
 
@@ -302,43 +318,86 @@ while {[gets $record line] >= 0} {
 }
 close $record
 
-# Insert each new register ahead of the nearest flop of its clock's chains, so that no chain ends on a new
-# synchronizer's first stage
+# Insert the new registers of each clock as one run of its chains, ahead of the flop nearest to their centre, so
+# that each clock touches one link of the old chains and no chain ends on a new synchronizer's first stage
+proc output_net {inst} {
+  global block
+  set net [[$inst findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block [$block makeNewNetName]]
+    [$inst findITerm QN] connect $net
+  }
+  return $net
+}
+
 foreach inst $new_registers {
-  set peer $peer_of($inst)
-  set clock ""
   dict for {chain members} [array get chains] {
-    if {[lsearch -exact $members $peer] >= 0} {
-      set clock [dict get $chain_clock $chain]
+    if {[lsearch -exact $members $peer_of($inst)] >= 0} {
+      lappend group([dict get $chain_clock $chain]) $inst
     }
   }
+}
+foreach clock [lsort [array names group]] {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $group($clock) {
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set centre_x [expr {$sum_x / [llength $group($clock)]}]
+  set centre_y [expr {$sum_y / [llength $group($clock)]}]
+
+  # Take the nearest flop of the clock's chains to the centre
   set best_chain ""
   set best_index -1
+  set best_distance 0
   dict for {chain members} [array get chains] {
     if {[dict get $chain_clock $chain] ne $clock} {
       continue
     }
     set index 0
     foreach member $members {
-      if {$best_index < 0 || [distance $inst $member] < [distance $inst [lindex $chains($best_chain) $best_index]]} {
+      lassign [$member getLocation] x y
+      set gap [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+      if {$best_index < 0 || $gap < $best_distance} {
         set best_chain $chain
         set best_index $index
+        set best_distance $gap
       }
       incr index
     }
   }
   set next [lindex $chains($best_chain) $best_index]
+
+  # Order the run back from that flop, each time to the nearest new register left
+  set run {}
+  set left $group($clock)
+  set current $next
+  while {[llength $left] > 0} {
+    set nearest [lindex $left 0]
+    foreach inst $left {
+      if {[distance $current $inst] < [distance $current $nearest]} {
+        set nearest $inst
+      }
+    }
+    set run [linsert $run 0 $nearest]
+    set left [lsearch -all -inline -not -exact $left $nearest]
+    set current $nearest
+  }
+
+  # Link the run between the flop's old scan input and the flop
   set next_input [$next findITerm SI]
   set link [$next_input getNet]
   $next_input disconnect
-  [$inst findITerm SI] connect $link
-  set output [[$inst findITerm QN] getNet]
-  if {$output eq "NULL"} {
-    set output [odb::dbNet_create $block [$block makeNewNetName]]
-    [$inst findITerm QN] connect $output
+  foreach inst $run {
+    [$inst findITerm SI] connect $link
+    set link [output_net $inst]
   }
-  $next_input connect $output
-  set chains($best_chain) [linsert $chains($best_chain) $best_index $inst]
+  $next_input connect $link
+  set chains($best_chain) [concat [lrange $chains($best_chain) 0 [expr {$best_index - 1}]] $run \
+    [lrange $chains($best_chain) $best_index end]]
+  puts "eco: [llength $run] new $clock registers ahead of [$next getName] in chain $best_chain"
 }
 
 # Write the chain record of the ECO

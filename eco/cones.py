@@ -318,6 +318,53 @@ def main():
         elif new.kind(name) != "register":
             rewired.append({"instance": name, "pin": pin, "source": sources[key]})
 
+    # Estimate what the change touches in the routed database: the gates that go dead behind the rewired pins, and
+    # every routed net that gains or loses a pin
+    loads = {}
+    for name, (cell, pins) in routed.instances.items():
+        for pin, net in pins.items():
+            if routed.direction(cell, pin, directions) == "input":
+                loads.setdefault(net, set()).add((name, pin))
+    for port, direction in routed.ports.items():
+        if direction == "output":
+            loads.setdefault(port, set()).add(("port", port))
+    touched = set()
+    pending = []
+    for entry in rewired:
+        if "instance" in entry:
+            net = routed.instances[entry["instance"]][1][entry["pin"]]
+            loads[net].discard((entry["instance"], entry["pin"]))
+            touched.add(net)
+            pending.append(net)
+    dead = set()
+    while pending:
+        net = pending.pop()
+        source = routed.driver.get(net)
+        if source is None or source[0] == "port" or routed.kind(source[0]) != "gate" or source[0] in dead:
+            continue
+        cell, pins = routed.instances[source[0]]
+        outputs = [n for p, n in pins.items() if routed.direction(cell, p, directions) == "output"]
+        if any(loads.get(n) for n in outputs):
+            continue
+        dead.add(source[0])
+        touched.update(outputs)
+        for pin, input_net in pins.items():
+            if routed.direction(cell, pin, directions) == "input":
+                loads[input_net].discard((source[0], pin))
+                touched.add(input_net)
+                pending.append(input_net)
+    for cell in cells:
+        for parts in cell["pins"].values():
+            if parts[0] == "pin":
+                touched.add(routed.instances[parts[1]][1][parts[2]])
+            elif parts[0] == "port":
+                touched.add(parts[1])
+    new_nets = {parts[1] for cell in cells for parts in cell["pins"].values() if parts[0] == "net"}
+    hookups = 2 * len(added) + 2
+    print(f"eco: estimate {len(cells)} cells added, {len(dead)} removed, {len(new_nets)} new nets, "
+          f"{len(touched)} routed nets touched or removed, and at most {hookups} clock, scan enable and scan "
+          f"chain nets", flush=True)
+
     # Write the plan as Tcl lists, for the router's script
     def source(parts):
         return tcl(*[word(part) for part in parts])
