@@ -54,7 +54,7 @@ flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
         gds signoff eco power-sources views views-base release-views picture clean clean-flow
 
 # Run what CI runs, in this order, timing each step and stopping at the first that fails
-CI_STEPS := model lint bench bench-engine synth xcheck-rtl xcheck-synth own-checks-bad place equivalence early check-floorplan
+CI_STEPS := model lint bench eco-bench-ci bench-engine synth xcheck-rtl xcheck-synth own-checks-bad place equivalence early check-floorplan
 
 ci:
 	@passed=0; \

@@ -168,6 +168,16 @@ Known limits
   the 257 pins of each edge enter in 15.1 um. Detailed routing clears it
   and leaves no violation.
 
+* The synthesis lint warns that the three sine-table reads of the DST-VII
+  lookup in ``tqr_kernel_rom`` can index past the end of their tables (5, 9
+  and 17 entries). The folded index stays inside each table for every phase
+  that a legal transform size gives, and the engine testbench checks every
+  DST-VII output bit-exact against the reference model at 4, 8 and 16
+  points. Outside those phases the RTL simulation gives x and the netlist
+  any value, and the equivalence check takes such values as free. The
+  warning was left because the RTL was frozen, and release 1.1 changes only
+  the register file.
+
 Open items
 ~~~~~~~~~~
 
