@@ -6,8 +6,14 @@ cases through it: area and pin counts against the floorplan, timing budgets
 across boundaries and corners, clock and power plans, and the design's own
 hazards. A second round of cases was worked through the plan and the
 requirements later, and a third through the changed plan when the lane
-count became a working parameter (rows 14 to 22). Each finding below was fixed in the plan, and each
-serious one has a test or run that covers it. No requirement was eased.
+count became a working parameter (rows 14 to 22). Revision 2 of the
+register file, which release 1.1 brings as an ECO, was reviewed twice: its
+plan first (rows 23 to 27), then the changed interface and specification by
+a reviewer given only those and the requirements, who worked each reset,
+rejection and second write through every cycle of a clear (rows 29 to 35).
+Row 28 came from working the same cases while the interface was written.
+Each finding below was fixed in the plan or stated, and each serious one
+has a test or run that covers it. No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -202,3 +208,112 @@ serious one has a test or run that covers it. No requirement was eased.
      - minor
      - Corrected.
      - none needed (wording)
+   * - 23
+     - ``ERR_FLAG`` set at count n. A rejection one core cycle after a
+       write's acknowledge, followed by the clear, left the flag 0 with
+       the count at n+1, so the clear hid a rejection made after the
+       write.
+     - serious
+     - The clear carries the synchronized count of the write, held stable
+       while the request is high, and the core clears only on an equal
+       count with no rejection in that cycle. A write during a handshake
+       waits with its own count.
+     - bench run ``test=regs``: a rejection in each core cycle around the
+       write, and a second write in each cycle of a handshake
+   * - 24
+     - The ECO drops the 16 clear-point flops as dead, which cuts scan
+       chain 0.
+     - serious
+     - The 16 flops hold the clear value. New flops join their clock's
+       chain, and no chain ends on a synchronizer's first stage.
+     - own scan shift check on the layout of release 1.1, every chain
+       (run ``eco_02``)
+   * - 25
+     - Three synchronized signals cross, plus the clear value, not
+       two.
+     - minor
+     - Four crossings are listed.
+     - sign-off crossings check on the netlist of release 1.1
+   * - 26
+     - The revision table said a register reset keeps the flag, while the
+       text let a clear cut short by it go either way.
+     - minor
+     - The table carries the exception.
+     - bench run ``test=resets``: a register reset in each cycle of a clear
+   * - 27
+     - ``STATUS`` can read 0x00000005 after a register reset, against
+       0x00000001 in the interface.
+     - minor
+     - The interface gives both values.
+     - bench run ``test=resets``: the first access after each reset reads
+       ``ID``, ``STATUS`` and ``ERR_FLAG``
+   * - 28
+     - A clear that waits across a core reset keeps the count from before
+       it. When as many rejections follow the reset before the clear is
+       sent, the clear removes them from the flag unseen.
+     - serious
+     - The register file drops a waiting clear, and starts none, while it
+       sees the core's settings invalid, and the core ignores clears while
+       they are invalid.
+     - bench run ``test=resets``: a core reset in each cycle of a clear
+   * - 29
+     - Software that reads ``ERR_COUNT``, handles the rejections and then
+       writes 1 clears a rejection counted between the read and the
+       write.
+     - serious
+     - The clear stays as specified. The interface's procedure writes 1
+       first, then reads ``ERR_COUNT``, then checks the flag after the
+       bound.
+     - none needed (documents)
+   * - 30
+     - A minimum core reset while a settings transfer is in flight lets
+       the core take that transfer right after the reset, so a clear sent
+       before the register file saw the reset reaches valid settings and
+       matches a count made after the reset.
+     - serious
+     - The core ignores clears for 31 ``core_clk`` cycles after its reset,
+       longer than such a clear takes to arrive at a 4 ns ``cfg_clk``.
+     - bench run ``test=resets``: a write of 1 just before a minimum core
+       reset with a transfer in flight
+   * - 31
+     - After a core reset the Gray-coded counts can be sampled in a
+       state that the core never held, since a reset changes several bits
+       at once.
+     - moderate
+     - Revision 2 leaves the counts unchanged. The interface states the
+       ``cfg_clk`` edges in which a read can return such a value.
+     - none needed (documents)
+   * - 32
+     - Both resets overlapping a settings transfer can leave the core
+       running with settings that the register file no longer holds.
+     - moderate
+     - Revision 2 leaves the transfer unchanged. The interface tells you to
+       write the settings again after both resets.
+     - none needed (documents)
+   * - 33
+     - The delay table promised 0 for any write with no later rejection,
+       but a rejection counted just before the write is not yet in its
+       count.
+     - moderate
+     - The table's condition is the count that the clear carries, and the
+       interface gives the window before the acknowledge.
+     - bench run ``test=regs``: a rejection in each core cycle before the
+       write
+   * - 34
+     - The reset results were stated against internal events, the reset
+       timing was one edge short, and any acknowledged clear was allowed to
+       be lost at a register reset.
+     - minor
+     - Each window is given in port edges, and only a waiting clear can be
+       lost.
+     - bench run ``test=resets``
+   * - 35
+     - The clear bounds were loose, the count of a write that meets a
+       starting clear was not given, and the clock-gate rule contradicted
+       the clear value's gate.
+     - minor
+     - Tight bounds, the new write's count, and gates with a reset value
+       open in reset while the transfer copy and the clear value stay
+       shut.
+     - bench runs ``test=regs`` and ``test=resets``, held to the
+       bounds

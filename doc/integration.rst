@@ -16,6 +16,47 @@ Port budgets). The run judged commit ``3305dce``, which differs from
 ``f351abd`` only in the committed views. Figures that depend on the layout
 carry their run in a table column and change with the next layout.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with revision 2 of the register file, built by
+a functional ECO on the routed database of release 1.0 (ECO description).
+Its ports, pins, pin order, outline, supply straps and clock tree are those
+of release 1.0, so you place, connect, clock and power it in the same way,
+and every figure of this page holds for it unless this section says
+otherwise. Its views are in ``views/1.1/`` and ``build/eco/views/``, written
+by ``make views`` from the ECO's final database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - release 1.0
+     - release 1.1
+   * - ``ID``
+     - 0x54515201
+     - 0x54515202
+   * - ``ERR_FLAG``
+     - revision 1, the count against a clear point
+     - revision 2, a core-domain flag (interface description, Error flag)
+   * - scan chain 0 (``cfg_clk``)
+     - 187 flops, inverted
+     - 209 flops, inverted
+   * - scan chain 6 (``core_clk``)
+     - 428 flops, true
+     - 437 flops, inverted
+   * - other chains
+     - 428 flops (1 to 22), 406 (23), true
+     - unchanged
+   * - setup slack at SS, hold slack at FF
+     - +29.4 ps, +8.2 ps (``signoff_05``)
+     - +29.4 ps, +5.9 ps (``signoff_07``)
+
+Write your register software for revision 2 from the interface description.
+Its error-flag procedure writes 1 to ``ERR_FLAG`` before it reads
+``ERR_COUNT``, which revision 1 did not need.
+
 Instantiation
 -------------
 
@@ -396,8 +437,9 @@ Resets
 ------
 
 Each reset is active low and asynchronous at its pin. It passes a
-two-stage synchronizer of its own clock, so it takes effect within three
-cycles of that clock and ends within three cycles of its release. Keep both
+two-stage synchronizer of its own clock, so it takes effect at the third or
+fourth edge of that clock after its assertion and ends at the third or
+fourth edge after its release. Keep both
 clocks running while their reset is asserted.
 
 .. list-table::
@@ -570,6 +612,13 @@ second flop, which you need when you load or read a pattern.
 ``tqr_scan_chains.tsv`` gives each chain's order. The lengths were counted in
 that file of run ``signoff_05``, and the project's scan shift check on the
 final netlist of the same run found the same lengths and inversions.
+
+In release 1.1 the 22 new ``cfg_clk`` flops of the register file join chain
+0, which then holds 209 flops and still inverts, and the 9 new
+``core_clk`` flops join chain 6, which then holds 437 flops and inverts.
+The other chains keep their lengths. The ECO wrote the chain file of
+release 1.1 again, and the scan shift check on its final netlist found
+these lengths and inversions (run ``signoff_07``).
 
 Estimates
 ---------

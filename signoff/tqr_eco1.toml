@@ -69,3 +69,24 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 375
+
+# Hand-off views of release 1.1, which make release-views copies into views/1.1/ and make signoff builds afresh
+[[rebuilt]]
+committed = "views/1.1/tqr.lef"
+built = "build/eco/views/tqr.lef"
+
+[[rebuilt]]
+committed = "views/1.1/tqr_ss.lib"
+built = "build/eco/views/tqr_ss.lib"
+
+[[rebuilt]]
+committed = "views/1.1/tqr_ff.lib"
+built = "build/eco/views/tqr_ff.lib"
+
+[[rebuilt]]
+committed = "views/1.1/tqr.sdc"
+built = "build/eco/views/tqr.sdc"
+
+[[rebuilt]]
+committed = "views/1.1/tqr_pin_order.csv"
+built = "build/eco/views/tqr_pin_order.csv"
