@@ -1,6 +1,83 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 changes the register file to revision 2, in which the error
+flag is a core-domain register that only a rejected descriptor sets, and
+that a core reset or a write of 1 clears. In release 1.0 a reset of either
+domain alone could leave ``ERR_FLAG`` set with no descriptor rejected since.
+``ID`` reads 0x54515202. The interface description gives revision 2 and
+its differences from revision 1, and the integration notes give what else
+changes for you: the ``ID``, the error-flag procedure and two scan chains.
+Ports, pins, pin order, outline, supplies, timing budgets and every other
+register are those of release 1.0.
+
+The release is built from the commit that the README names. Its layout is
+a functional ECO on the routed database of release 1.0 (ECO description),
+so ``make signoff`` on a clean checkout rebuilds and signs off release 1.0
+first, then applies the ECO and signs off release 1.1
+(``signoff/tqr_eco1.toml``), each with the project's own checks. Release
+1.1 has no spare cells to draw on, so the ECO adds and removes cells in the
+base layers. Its views are written by ``make views`` into
+``build/eco/views/`` and kept in ``views/1.1/``, with the same file names
+as those of release 1.0.
+
+Figures of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 30 16 18
+
+   * - figure
+     - value
+     - limit
+     - run
+   * - sign-off verdict
+     - ``SIGNOFF PASS``, nothing pending
+     -
+     - signoff_07
+   * - cells added, removed, resized, moved
+     - 147, 51, 0, 0
+     - 160, 65, 0, 0
+     - eco_02, signoff_07
+   * - nets rerouted
+     - 322
+     - 375
+     - eco_02, signoff_07
+   * - setup slack, functional mode, SS
+     - +29.4 ps
+     - 0
+     - signoff_07
+   * - hold slack, both modes, FF
+     - +3.5 ps, a scan link between two new flops
+     - 0
+     - signoff_07
+   * - scan chains 0 and 6
+     - 209 and 437 flops, both inverted
+     -
+     - signoff_07
+   * - 16 x 16 forward side, 4 x 4 latency
+     - 928 cycles, 83 cycles
+     - 1,024, 120
+     - signoff_07
+
+Known limits of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The known limits of release 1.0 below hold for release 1.1 too.
+* A write of 1 to ``ERR_FLAG`` has no effect while the core's settings are
+  invalid after a core reset and for 31 ``core_clk`` cycles after the core
+  leaves its reset. The flag then stays set, and the interface's procedure
+  writes 1 again. The hold-off assumes a ``cfg_clk`` of 4 ns or faster.
+* ``ERR_COUNT`` and ``UNIT_COUNT`` can read a value that the core never
+  held in the two ``cfg_clk`` cycles in which a core reset reaches the
+  register file, and both resets overlapping a settings transfer can leave
+  the core with the settings from before the register reset, as in release
+  1.0. The interface description gives both.
+
 Release 1.0
 -----------
 
