@@ -24,3 +24,5 @@ signoff_06_clean_checkout,final,29.4,0,8.2,206,0,8478,55655
 release_01,final,29.4,0,8.2,206,0,8478,55655
 views_01,views,,,,,,,
 shift_both,timing,27.2,0,7.3,,,6159,42043
+eco_02_error_flag,eco,29.4,0,3.5,0,0,8495,55751
+signoff_07_release_1_1,final,29.4,0,3.5,,0,8495,55751

@@ -12,59 +12,89 @@ buffer. The slice is hardened as one block, `tqr`, in ASAP7 at 943 ps
 
 ![Layout of the tqr block: residual memory north-west, forward banks west and inverse banks east of the central channel, prediction memory south-east, pass-through band along the north edge](doc/images/tqr_layout.png)
 
+## Release 1.1
+
+Release 1.1 is built from commit `RELEASE_COMMIT`. It changes the register
+file to revision 2, in which `ERR_FLAG` is a core-domain flag that only a
+rejected descriptor sets and that a core reset or a write of 1 clears, so a
+reset of one domain alone no longer leaves it set (doc/interface.rst,
+Error flag). `ID` reads 0x54515202. The change is a functional ECO on the
+routed database of release 1.0 (doc/eco.rst): 147 cells added, 51 removed,
+none moved or resized, 322 nets rerouted, with ports, pins, pin order,
+outline, the clock tree and the supply mesh kept (runs/eco_02_error_flag.rst).
+Release 1.0 has no spare cells, so this is a base-layer ECO.
+
+From a clean checkout, `make signoff` rebuilds and signs off release 1.0,
+then applies the ECO and signs off release 1.1, each with every own check
+passing (run `CLEAN_RUN`), and `signoff run signoff/tqr_eco1.toml --release`
+gave `SIGNOFF PASS` with nothing open (run `RELEASE_RUN`). The views of
+release 1.1 are in views/1.1/, beside those of release 1.0 in views/. The
+release notes are in doc/release_notes.rst and the integration notes in
+doc/integration.rst.
+
 ## Release 1.0
 
-Release 1.0 is built from commit `d47e13d`, with 9 MAC lanes an engine.
-From a clean checkout of that commit, `make signoff` rebuilt the layout
-and the views and gave `SIGNOFF PASS` with every own check passing (run
-`signoff_06`), and `signoff run signoff/tqr.toml --release` gave
-`SIGNOFF PASS` with nothing open (run `release_01`). The release notes are
-in doc/release_notes.rst, the integration notes in doc/integration.rst, and
-the check of the views in runs/views_01.rst.
+Release 1.0 is built from commit `d47e13d`, with 9 MAC lanes an engine, and
+the same `make signoff` still rebuilds and signs it off first. Its RTL,
+testbench and scripts are unchanged by release 1.1, whose changes are
+patches and scripts in eco/. From a clean checkout of that commit, `make
+signoff` gave `SIGNOFF PASS` with every own check passing (run
+`signoff_06`), and `signoff run signoff/tqr.toml --release` gave `SIGNOFF
+PASS` with nothing open (run `release_01`).
 Figures that rest on the memories are estimates, because the kit gives them
 a typical timing view only.
 
 ## Targets and results
 
-The figures come from run `signoff_05` (runs/signoff_05_scan_input_hold.rst),
-whose layout the release runs rebuilt from the same inputs.
+Release 1.1's figures come from run `signoff_07`
+(runs/signoff_07_release_1_1.rst), whose layout the release runs rebuilt
+from the same inputs, and release 1.0's from run `signoff_05`
+(runs/signoff_05_scan_input_hold.rst). Both are signed off against the same
+limits.
 
-| target | required | measured | run |
+| target | required | release 1.1 (signoff_07) | release 1.0 (signoff_05) |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps | 943 ps | setup slack +29.4 ps | signoff_05 |
-| hold at FF (and SS, TT), 8 ps | met | +8.2 ps at FF | signoff_05 |
-| scan shift mode, 10 ns, scan enable free | met | setup +896 ps, hold +8.2 ps | signoff_05 |
-| config clock, asynchronous | 4 ns | crossings bounded at 943 ps, met | signoff_05 |
-| 16x16 forward side | 1,024 cycles | 928 cycles | bench `test=workload` |
-| 4x4 closed-loop latency | 120 cycles | 83 cycles | bench `test=latency` |
-| pass-through | 2 cycles, no logic | 2 cycles | bench `test=passthru` |
-| SLVT share of cells | 32% at most | 13.4% | own check, signoff_05 |
-| static IR drop per rail | 3% at most | VDD 1.34%, VSS 1.56% | signoff_05 |
-| port registers' clock arrival | 47 ps of the mean | 9.9 ps at SS | signoff_05 |
-| core clock insertion delay and skew | reported | 211.5 ps mean, 20.3 ps skew at SS | own check, signoff_05 |
-| memory clock pins against the flops' mean | 30 ps | -3.1 to +4.7 ps at SS | own check, signoff_05 |
-| clock-pin slew at TT | 60 ps | 32.4 ps | signoff_05 |
-| outline | square, 46% at first, fixed at RTL freeze | 145.726 um die, 64.0% placed | signoff_05 |
-| signal layers | M1 to M7 | M2 to M7 used | signoff_05 |
-| placed cells | about 50,000 | 55,655 (46,084 synthesized) | signoff_05 |
-| DRC, LVS, routing | clean | 0 markers beyond a stock block's, 0 router violations | signoff_05 |
-| coverage, mutants | 90%, 85% and 70% | 99.8% lines, 99.6% branches; 30 of 30 and 18 of 20 | signoff_05 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps | 943 ps | setup slack +29.4 ps | +29.4 ps |
+| hold at FF (and SS, TT), 8 ps | met | +3.5 ps at FF | +8.2 ps |
+| scan shift mode, 10 ns, scan enable free | met | setup +896 ps, hold +3.5 ps | +896 ps, +8.2 ps |
+| config clock, asynchronous | 4 ns | crossings bounded at 943 ps, met | met |
+| 16x16 forward side | 1,024 cycles | 928 cycles | 928 cycles |
+| 4x4 closed-loop latency | 120 cycles | 83 cycles | 83 cycles |
+| pass-through | 2 cycles, no logic | 2 cycles | 2 cycles |
+| SLVT share of cells | 32% at most | 13.4% | 13.4% |
+| static IR drop per rail | 3% at most | VDD 1.34%, VSS 1.56% | 1.34%, 1.56% |
+| port registers' clock arrival | 47 ps of the mean | 9.9 ps at SS | 9.9 ps |
+| core clock insertion delay and skew | reported | 211.5 ps mean, 19.4 ps skew at SS | 211.5 ps, 20.3 ps |
+| clock-pin slew at TT | 60 ps | 32.4 ps | 32.4 ps |
+| outline | square, fixed at RTL freeze | 145.726 um die, unchanged | 145.726 um die, 64.0% placed |
+| placed cells | about 50,000 | 55,751 (46,541 synthesized) | 55,655 (46,084) |
+| DRC, LVS, routing | clean | 0 markers beyond a stock block's, 0 router violations | the same |
+| coverage, mutants | 90%, 85% and 70% | 99.8% lines, 99.6% branches; 30 of 30 and 18 of 20 | 99.8%, 99.6%; 30 of 30, 18 of 20 |
+| ECO: cells added, removed, resized, moved | 160, 65, 0, 0 at most | 147, 51, 0, 0 | |
+| ECO: nets rerouted | 375 at most | 322 | |
 
-Some lines of the sign-off report:
+The ECO's own targets come from its plan's estimate (doc/eco.rst). Some
+lines of the sign-off report of release 1.1:
 
 ```
-PASS  slack        36 of 36 items passed
-PASS  ir           2 of 2 items passed, 1001 s
-PASS  drc          3 of 3 items passed, 1279 s
-PASS  mutants      2 of 2 items passed, 1382 s
-figures: bench_fwd_cycles_16x16=928 bench_latency_4x4=83 synth_cells=46084 die_area_um2=21236 core_area_um2=19963 cell_area_um2=8478.2 power_mw=74.412 setup_slack_ns=0.029411 hold_slack_ns=0.008246
-SIGNOFF PASS tqr: 29 passed; not applicable: frozen, antenna, levels, faults, record
+PASS  frozen       11 of 11 items passed, 132 s
+PASS  slack        36 of 36 items passed, 378 s
+PASS  crossings    11 of 11 items passed, 410 s
+PASS  equiv        6 of 6 items passed, 420 s
+PASS  bench        16 of 16 items passed, 1183 s
+PASS  drc          3 of 3 items passed, 1532 s
+PASS  mutants      2 of 2 items passed, 1694 s
+PASS  goals        9 of 9 items passed, 0 s
+SIGNOFF PASS tqr_eco1: 30 passed; not applicable: antenna, levels, faults, record
 ```
 
-Nothing is open. What was noticed and left is listed in the release notes:
-the global route leaves an overflow of 206 tracks at the pass-through pin
-entries, which detailed routing clears with no violation, and the drop
-analysis feeds each rail at assumed bump positions.
+Nothing is open. The hold slack of release 1.1 is thinner than that of
+release 1.0, on a scan link between two new flops on different clock
+leaves. What was noticed and left is listed in the release notes: the
+global route of release 1.0 leaves an overflow of 206 tracks at the
+pass-through pin entries, which detailed routing clears with no violation
+(the ECO's incremental route had none), and the drop analysis feeds each
+rail at assumed bump positions.
 
 ## RTL freeze
 
@@ -84,25 +114,29 @@ simulation and equivalence tools of tools/README.rst, OpenROAD-flow-scripts
 with its ASAP7 platform, OpenROAD, Verilator and Python 3 with pytest.
 
 The test command is `make ci`. It runs the model tests, lint, the bench with
-coverage and mutants, the engine bench at 6, 8, 9 and 10 lanes, synthesis, the four-state reset check, the own checks
-on their bad inputs, the flow through detailed placement, the equivalence
-check of the placed netlist, the early sign-off run and the floorplan
-checks.
+coverage and mutants, the bench of release 1.1 on its patched sources, the
+engine bench at 6, 8, 9 and 10 lanes, synthesis, the four-state reset
+check, the own checks on their bad inputs, the flow through detailed
+placement, the equivalence check of the placed netlist, the early sign-off
+run and the floorplan checks.
 
 | target | what it does |
 |---|---|
 | `make synth` | synthesizes the RTL into `build/synth/tqr.v` |
 | `make place` | runs the floorplan and placement |
 | `make gds` | runs the flow to the final GDS |
-| `make signoff` | builds the GDS, runs the whole sign-off and the own checks |
-| `make views` | writes the hand-off views into `build/views` |
-| `make release-views` | copies the views that the repository keeps into `views/` |
+| `make signoff` | builds both releases, runs the whole sign-off and the own checks of each |
+| `make eco-layout` | applies release 1.1's ECO to the routed database of release 1.0 |
+| `make eco-bench` | runs release 1.1's bench, coverage and mutants |
+| `make views` | writes the hand-off views into `build/views` (1.0) and `build/eco/views` (1.1) |
+| `make release-views` | copies the views that the repository keeps into `views/` and `views/1.1/` |
 | `make picture` | draws the layout picture above |
 
 | folder | content |
 |---|---|
 | `doc/` | specification, interface, arithmetic, floorplan, integration notes, release notes, own checks, design review |
-| `views/` | hand-off views of release 1.0, made by `make views` |
+| `views/` | hand-off views of release 1.0, and of release 1.1 in `views/1.1/`, made by `make views` |
+| `eco/` | release 1.1: RTL and bench patches, the ECO plan and the router script |
 | `model/` | bit-exact reference model and its tests |
 | `rtl/` | SystemVerilog of the slice |
 | `tb/` | top-level testbench, engine testbench and the memory models |
