@@ -227,13 +227,14 @@ has a test or run that covers it. No requirement was eased.
      - The 16 flops hold the clear value. New flops join their clock's
        chain, and no chain ends on a synchronizer's first stage.
      - own scan shift check on the layout of release 1.1, every chain
-       (run ``eco_02``)
+       (run ``signoff_07``)
    * - 25
      - Three synchronized signals cross, plus the clear value, not
        two.
      - minor
      - Four crossings are listed.
-     - sign-off crossings check on the netlist of release 1.1
+     - sign-off crossings check on the netlist of release 1.1 (run
+       ``signoff_07``)
    * - 26
      - The revision table said a register reset keeps the flag, while the
        text let a clear cut short by it go either way.
