@@ -73,27 +73,31 @@ pins alone. The estimate was then made by the plan, and the stage inserts
 each clock's new registers as one run.
 
 Timing before and after, from sign-off (release 1.0 from run
-``signoff_05``, release 1.1 from run ``signoff_07``):
+``release_01``, release 1.1 from run ``signoff_07``):
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 44
+   :widths: 30 30 40
 
    * - check
      - release 1.0
      - release 1.1
    * - setup, functional, SS
-     - +29.4 ps
-     - +29.4 ps, the same kernel lookup path
-   * - hold, functional and shift, FF
-     - +8.2 ps
-     - +3.5 ps, the scan link from ``error_pending`` to ``clear_holdoff[2]``
+     - +29.4 ps, kernel lookup path
+     - +29.4 ps, the same path
+   * - setup, functional, FF
+     - +335.9 ps, ``pt_in_data[62]``
+     - +336.2 ps, the same path
    * - hold, functional, SS
-     - 
-     - +23.9 ps, a scan link inside ``u_error_sync``
+     - +27.4 ps, a scan link in ``u_network``
+     - +23.9 ps, a scan link in ``u_regs.u_error_sync``
+   * - hold, functional and shift, FF
+     - +8.2 ps, ``u_input`` prediction queue
+     - +3.5 ps, the scan link from ``error_pending`` to
+       ``clear_holdoff[2]``
    * - setup, shift, SS
-     - +896 ps
-     - +896 ps
+     - +895.7 ps
+     - +896.1 ps
 
 The thinnest hold is on the scan input of a new flop, fed by the new flop
 ahead of it in chain 6, which hangs on another clock leaf. The stage
