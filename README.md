@@ -14,7 +14,7 @@ buffer. The slice is hardened as one block, `tqr`, in ASAP7 at 943 ps
 
 ## Release 1.1
 
-Release 1.1 is built from commit `RELEASE_COMMIT`. It changes the register
+Release 1.1 is built from commit `99c4f0f`. It changes the register
 file to revision 2, in which `ERR_FLAG` is a core-domain flag that only a
 rejected descriptor sets and that a core reset or a write of 1 clears, so a
 reset of one domain alone no longer leaves it set (doc/interface.rst,
@@ -26,8 +26,8 @@ Release 1.0 has no spare cells, so this is a base-layer ECO.
 
 From a clean checkout, `make signoff` rebuilds and signs off release 1.0,
 then applies the ECO and signs off release 1.1, each with every own check
-passing (run `CLEAN_RUN`), and `signoff run signoff/tqr_eco1.toml --release`
-gave `SIGNOFF PASS` with nothing open (run `RELEASE_RUN`). The views of
+passing (run `signoff_08`), and `signoff run signoff/tqr_eco1.toml --release`
+gave `SIGNOFF PASS` with nothing open (run `release_02`). The views of
 release 1.1 are in views/1.1/, beside those of release 1.0 in views/. The
 release notes are in doc/release_notes.rst and the integration notes in
 doc/integration.rst.
@@ -36,8 +36,10 @@ doc/integration.rst.
 
 Release 1.0 is built from commit `d47e13d`, with 9 MAC lanes an engine, and
 the same `make signoff` still rebuilds and signs it off first. Its RTL,
-testbench and scripts are unchanged by release 1.1, whose changes are
-patches and scripts in eco/. From a clean checkout of that commit, `make
+testbench, constraints and layout scripts are unchanged by release 1.1,
+whose changes are patches and scripts in eco/, and the clean-checkout run
+of release 1.1 rebuilt its final layout byte for byte (run `signoff_08`).
+From a clean checkout of that commit, `make
 signoff` gave `SIGNOFF PASS` with every own check passing (run
 `signoff_06`), and `signoff run signoff/tqr.toml --release` gave `SIGNOFF
 PASS` with nothing open (run `release_01`).
