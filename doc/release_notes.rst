@@ -18,7 +18,10 @@ The release is built from the commit that the README names. Its layout is
 a functional ECO on the routed database of release 1.0 (ECO description),
 so ``make signoff`` on a clean checkout rebuilds and signs off release 1.0
 first, then applies the ECO and signs off release 1.1
-(``signoff/tqr_eco1.toml``), each with the project's own checks. Release
+(``signoff/tqr_eco1.toml``), each with the project's own checks, and
+``signoff run --release`` then judges release 1.1. Its own runs are
+``signoff_08`` for ``make signoff`` and ``release_02`` for the release
+sign-off. Release
 1.1 has no spare cells to draw on, so the ECO adds and removes cells in the
 base layers. Its views are written by ``make views`` into
 ``build/eco/views/`` and kept in ``views/1.1/``, with the same file names
