@@ -22,7 +22,7 @@ first, then applies the ECO and signs off release 1.1
 ``signoff run --release`` then judges release 1.1. Its own runs are
 ``signoff_08`` for ``make signoff`` and ``release_02`` for the release
 sign-off. Release
-1.1 has no spare cells to draw on, so the ECO adds and removes cells in the
+1.0 holds no spare cells to draw on, so the ECO adds and removes cells in the
 base layers. Its views are written by ``make views`` into
 ``build/eco/views/`` and kept in ``views/1.1/``, with the same file names
 as those of release 1.0.
