@@ -30,9 +30,6 @@ $(FINAL).def $(FINAL).v $(FINAL).spef: $(FINAL).gds ;
 # own sign-off checks
 include signoff/checks/checks.mk
 
-# error-flag ECO of release 1.1
-include eco/eco.mk
-
 # layout scripts and settings, the hand-off script aside
 LAYOUT_SCRIPTS := $(filter-out flow/views.tcl flow/picture.tcl,$(wildcard flow/*.tcl flow/*.mk))
 LAYOUT_INPUTS := build/synth/$(TOP).v constraints/tqr_func.sdc constraints/tqr_common.tcl flow/config.mk $(LAYOUT_SCRIPTS)
@@ -51,10 +48,10 @@ flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
        -o $(call variant_results,$(1))/1_2_yosys.v -o $(call variant_results,$(1))/1_2_yosys.sdc
 
 .PHONY: ci model cases engine-cases lint bench bench-engine synth floorplan place equivalence early check-floorplan \
-        gds signoff eco power-sources views views-base release-views picture clean clean-flow
+        gds signoff eco power-sources views release-views release-1.0 release-1.1 picture clean clean-flow
 
 # Run what CI runs, in this order, timing each step and stopping at the first that fails
-CI_STEPS := model lint bench eco-bench-ci bench-engine synth xcheck-rtl xcheck-synth own-checks-bad place equivalence early check-floorplan
+CI_STEPS := model lint bench bench-engine synth xcheck-rtl xcheck-synth own-checks-bad place equivalence early check-floorplan
 
 ci:
 	@passed=0; \
@@ -168,17 +165,25 @@ check-floorplan: $(PLACED).def
 # everything to GDS, then the whole sign-off
 gds: $(FINAL).gds
 
-# Build the hand-off views of both releases, which sign-off holds the committed ones to, then run the whole sign-off
-# and the project's own checks of what it leaves out on release 1.0 and then on release 1.1, and fail if any fails
+# Build the hand-off views, which sign-off holds the committed ones to, then run the whole sign-off and the project's
+# own checks of what it leaves out, and fail if either fails
 signoff: views
-	@echo "== sign-off of release 1.0"
+	@echo "== sign-off"
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(JOBS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	echo "== sign-off of release 1.1"; \
-	signoff run signoff/$(TOP)_eco1.toml -j $(JOBS) || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
+
+# Rebuild and sign off an earlier release in a worktree of its commit under build/releases
+RELEASE_COMMIT_1.0 := d47e13d
+RELEASE_COMMIT_1.1 := 99c4f0f
+
+release-1.0 release-1.1: release-%:
+	@echo "== release $* from commit $(RELEASE_COMMIT_$*)"
+	git worktree remove --force build/releases/$* 2>/dev/null || rm -rf build/releases/$*
+	git worktree prune
+	git worktree add --detach build/releases/$* $(RELEASE_COMMIT_$*)
+	$(MAKE) -C build/releases/$* signoff
 
 # The flow's last stage writes the final DEF and netlist beside the GDS
 $(FINAL).gds: $(LAYOUT_INPUTS)
@@ -192,8 +197,7 @@ eco: $(FINAL).gds
 	@echo "== timing ECO on the routed database"
 	$(call flow,base) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
 
-# hand-off views: GDS, abstract, timing models at SS and FF, netlist, parasitics, constraints and pin order.
-# Release 1.0's go to build/views and release 1.1's to build/eco/views.
+# hand-off views: GDS, abstract, timing models at SS and FF, netlist, parasitics, constraints and pin order
 VIEWS := build/views
 
 # Write the views of one layout: folder, final database without its extension, and scan chain record
@@ -210,21 +214,16 @@ python3 flow/view_figures.py $(1) > $(1)/figures.txt || { cat $(1)/figures.txt; 
 ls $(1)
 endef
 
-views: views-base eco-views
-
-views-base: $(FINAL).gds
-	@echo "== hand-off views of release 1.0"
+views: $(FINAL).gds
+	@echo "== hand-off views"
 	$(call write-all-views,$(VIEWS),$(FINAL),$(call variant_results,base)/$(TOP)_scan_chains.tsv)
 
-# Copy the views that the repository keeps into views/ for release 1.0 and views/1.1/ for release 1.1. GDS,
-# netlist and parasitics stay build outputs.
+# Copy the views that the repository keeps into views/. GDS, netlist and parasitics stay build outputs.
 COMMITTED_VIEWS := $(TOP).lef $(TOP)_ss.lib $(TOP)_ff.lib $(TOP).sdc $(TOP)_pin_order.csv
 
 release-views: views
-	mkdir -p views/1.1
 	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
-	cp $(addprefix $(ECO_VIEWS)/,$(COMMITTED_VIEWS)) views/1.1/
-	@echo "release-views: copied $(COMMITTED_VIEWS) into views/ and views/1.1/"
+	@echo "release-views: copied $(COMMITTED_VIEWS) into views/"
 
 # layout picture of the README, drawn by OpenROAD from the final DEF
 picture: $(FINAL).def
@@ -239,4 +238,4 @@ clean-flow:
 	rm -rf $(FLOW_WORK)
 
 clean:
-	rm -rf build/synth build/flow build/equivalence build/signoff build/views build/checks build/eco
+	rm -rf build/synth build/flow build/equivalence build/signoff build/views build/checks

@@ -10,9 +10,12 @@ tree and the supply mesh on M8 and M9 stay as they are. Release 1.0 holds
 no spare cells, so the ECO adds and removes cells in the base layers and is
 not a metal-only change.
 
-The RTL, testbench and scripts of release 1.0 are left as they are, and
-``make signoff`` still rebuilds and signs off release 1.0 first. The change
-lives in ``eco/``:
+Revision 2 has since been folded into ``rtl/`` and ``tb/``, and release 1.2
+implements it afresh, so the ECO stage and its files are no longer on main.
+They are kept at commit ``99c4f0f``, where ``make signoff`` rebuilds release
+1.0 and then applies the ECO; ``make release-1.1`` runs that in a worktree
+of the commit. At that commit, the RTL, testbench and scripts of release 1.0
+were left as they were, and the change lived in ``eco/``:
 
 .. list-table::
    :header-rows: 1

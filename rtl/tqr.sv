@@ -79,6 +79,10 @@ module tqr
   logic        unit_event;
   logic [15:0] error_count_gray;
   logic [15:0] unit_count_gray;
+  logic        clear_req;
+  logic [15:0] clear_value;
+  logic        clear_ack;
+  logic        error_pending;
 
   // Descriptor ring and sample queue
   logic [3:0]  ring_free;
@@ -247,7 +251,11 @@ module tqr
     .settings_ack_async     (settings_ack),
     .settings_invalid_async (settings_invalid),
     .error_count_gray_async (error_count_gray),
-    .unit_count_gray_async  (unit_count_gray)
+    .unit_count_gray_async  (unit_count_gray),
+    .clear_req              (clear_req),
+    .clear_value            (clear_value),
+    .clear_ack_async        (clear_ack),
+    .error_pending_async    (error_pending)
   );
 
   tqr_regs_core u_regs_core (
@@ -265,7 +273,11 @@ module tqr
     .error_event         (error_event),
     .unit_event          (unit_event),
     .error_count_gray    (error_count_gray),
-    .unit_count_gray     (unit_count_gray)
+    .unit_count_gray     (unit_count_gray),
+    .clear_req_async     (clear_req),
+    .clear_value_async   (clear_value),
+    .clear_ack           (clear_ack),
+    .error_pending       (error_pending)
   );
 
   // Input stage

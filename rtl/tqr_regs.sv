@@ -14,10 +14,14 @@ module tqr_regs (
   input  logic        settings_ack_async,
   input  logic        settings_invalid_async,
   input  logic [15:0] error_count_gray_async,
-  input  logic [15:0] unit_count_gray_async
+  input  logic [15:0] unit_count_gray_async,
+  output logic        clear_req,
+  output logic [15:0] clear_value,
+  input  logic        clear_ack_async,
+  input  logic        error_pending_async
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5451_5201;
+  localparam logic [31:0] ID_VALUE = 32'h5451_5202;
 
   localparam logic [5:0] ID_WORD = 6'h00;
   localparam logic [5:0] CONTROL_WORD = 6'h01;
@@ -54,6 +58,10 @@ module tqr_regs (
   logic [15:0] unit_count;
   logic        clear_clk;
   logic [15:0] clear_point;
+  logic        clear_ack;
+  logic        clear_start;
+  logic        clear_waiting;
+  logic [15:0] waiting_count;
   logic        error_flag;
   logic        transfer_pending;
   logic        transfer_start;
@@ -163,23 +171,55 @@ module tqr_regs (
   assign error_count = gray_to_binary(error_count_gray);
   assign unit_count = gray_to_binary(unit_count_gray);
 
-  // Error flag clear point
+  // Synchronize the clear acknowledge and the core's error flag
+  tqr_sync u_clear_ack_sync (
+    .clk (cfg_clk),
+    .d   (clear_ack_async),
+    .q   (clear_ack)
+  );
+
+  tqr_sync u_error_pending_sync (
+    .clk (cfg_clk),
+    .d   (error_pending_async),
+    .q   (error_flag)
+  );
+
+  // Send a clear once the last one has ended on both sides, never in reset and never while the core's settings are
+  // invalid. A core reset makes them invalid and clears the flag, so a clear that waits across it is dropped, since
+  // its count no longer matches the core's.
+  assign clear_start = cfg_rst_n_sync & ~settings_invalid & ~clear_req & ~clear_ack & (flag_clear | clear_waiting);
+
+  // Keep a clear that meets a handshake in flight waiting, with the count that its write saw
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_rst_n_sync) begin
+      clear_waiting <= 1'b0;
+      clear_req <= 1'b0;
+    end else begin
+      clear_waiting <= (flag_clear | clear_waiting) & ~clear_start & ~settings_invalid;
+      clear_req <= clear_start | (clear_req & ~clear_ack);
+    end
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    if (flag_clear & ~clear_start) begin
+      waiting_count <= error_count;
+    end
+  end
+
+  // Clear value, which the core compares with its own count. It has no reset and its gate stays shut in reset,
+  // so that a register reset cannot change it while the core may still act on the request.
   tqr_clock_gate u_clear_gate (
     .clk         (cfg_clk),
-    .enable      (flag_clear | ~cfg_rst_n_sync),
+    .enable      (clear_start),
     .test_enable (scan_en),
     .gated_clk   (clear_clk)
   );
 
   always_ff @(posedge clear_clk) begin
-    if (!cfg_rst_n_sync) begin
-      clear_point <= '0;
-    end else begin
-      clear_point <= error_count;
-    end
+    clear_point <= flag_clear ? error_count : waiting_count;
   end
 
-  assign error_flag = error_count != clear_point;
+  assign clear_value = clear_point;
 
   // Start a transfer once the last one has ended on both sides, and never in reset
   assign transfer_start = cfg_rst_n_sync & ~settings_req & ~settings_ack & (transfer_pending | settings_invalid);

@@ -14,7 +14,11 @@ module tqr_regs_core (
   input  logic        error_event,
   input  logic        unit_event,
   output logic [15:0] error_count_gray,
-  output logic [15:0] unit_count_gray
+  output logic [15:0] unit_count_gray,
+  input  logic        clear_req_async,
+  input  logic [15:0] clear_value_async,
+  output logic        clear_ack,
+  output logic        error_pending
 );
 
   logic        request;
@@ -24,6 +28,10 @@ module tqr_regs_core (
   logic [15:0] error_count_next;
   logic [15:0] unit_count;
   logic [15:0] unit_count_next;
+  logic        clear_request;
+  logic        clear_take;
+  logic        clear_match;
+  logic [4:0]  clear_holdoff;
 
   // Synchronize the request
   tqr_sync u_request_sync (
@@ -90,6 +98,45 @@ module tqr_regs_core (
     end else if (unit_event) begin
       unit_count <= unit_count_next;
       unit_count_gray <= unit_count_next ^ (unit_count_next >> 1);
+    end
+  end
+
+  // Synchronize the clear request
+  tqr_sync u_clear_sync (
+    .clk (core_clk),
+    .d   (clear_req_async),
+    .q   (clear_request)
+  );
+
+  // Ignore clears for 31 cycles after a core reset. A clear that the register file sent before it saw the reset
+  // carries a count from before it, and reaches the core within about 20 cycles of the reset's assertion.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n_sync) begin
+      clear_holdoff <= '1;
+    end else if (clear_holdoff != '0) begin
+      clear_holdoff <= clear_holdoff - 5'd1;
+    end
+  end
+
+  // Act once per clear request, and hold the acknowledge until the request falls. A request that meets invalid
+  // settings or the hold-off is acknowledged without effect.
+  assign clear_take = clear_request & ~clear_ack & ~settings_invalid & (clear_holdoff == '0);
+
+  // Clear the flag only when no rejection was counted since the count that the clear carries. A rejection in the
+  // same cycle wins, so that a clear never hides one that software has not seen.
+  assign clear_match = error_count == clear_value_async;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n_sync) begin
+      clear_ack <= 1'b0;
+      error_pending <= 1'b0;
+    end else begin
+      clear_ack <= clear_request;
+      if (error_event) begin
+        error_pending <= 1'b1;
+      end else if (clear_take & clear_match) begin
+        error_pending <= 1'b0;
+      end
     end
   end
 

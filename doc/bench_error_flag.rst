@@ -1,12 +1,11 @@
-Release 1.1 testbench
-=====================
+Error-flag testbench
+====================
 
 Release 1.1 changes the register file to revision 2, in which ``ID`` reads
 0x54515202 and ``ERR_FLAG`` shows a core register that a rejected
-descriptor sets and that a core reset or a write of 1 clears. The top
-testbench of release 1.0 stays as it is, and ``make eco-src`` applies the
-bench patch in ``eco/`` to the copy of the sources that release 1.1 builds
-from. The patched bench checks revision 2 as the interface description
+descriptor sets and that a core reset or a write of 1 clears. Release 1.1 applied these
+checks as a patch to the bench of release 1.0, and they are now part of
+``tb/``. The bench checks revision 2 as the interface description
 gives it (*Register port*, *Error flag* and *Resets*), with the same runs
 and plusargs as before.
 
@@ -175,7 +174,7 @@ distance from a write's ``cfg_ack`` after which every read of ``ERR_FLAG``
 returned 0, over the clears with no rejection, and
 ``FIGURE waiting_clear_delay_cfg_cycles``, the same for a write of 1 that
 met a handshake, counted from that write. ``+test=resets`` prints the
-first figure too. In ``make eco-bench`` both figures are 5, from 130 and 32
+first figure too. In release 1.1's bench run (run ``eco_02``) both figures are 5, from 130 and 32
 reads in ``+test=regs`` and from 216 reads in ``+test=resets``. No read
 returned 1, and 5 is the shortest distance at which the port allows a read
 after a write, so each delay is 5 cycles or less, against the interface's
@@ -184,8 +183,8 @@ bounds of the fourth and the eleventh edge.
 Results
 -------
 
-These results come from ``make eco-bench``, whose reports are in
-``build/signoff/eco1_bench``.
+These results come from release 1.1's bench run on the patched sources
+(run ``eco_02``). ``make bench`` now runs the same bench on ``rtl/``.
 
 .. list-table::
    :header-rows: 1

@@ -12,37 +12,25 @@ buffer. The slice is hardened as one block, `tqr`, in ASAP7 at 943 ps
 
 ![Layout of the tqr block: residual memory north-west, forward banks west and inverse banks east of the central channel, prediction memory south-east, pass-through band along the north edge](doc/images/tqr_layout.png)
 
-## Release 1.1
+## Releases
 
-Release 1.1 is built from commit `99c4f0f`. It changes the register
-file to revision 2, in which `ERR_FLAG` is a core-domain flag that only a
-rejected descriptor sets and that a core reset or a write of 1 clears, so a
-reset of one domain alone no longer leaves it set (doc/interface.rst,
-Error flag). `ID` reads 0x54515202. The change is a functional ECO on the
-routed database of release 1.0 (doc/eco.rst): 147 cells added, 51 removed,
-none moved or resized, 322 nets rerouted, with ports, pins, pin order,
-outline, the clock tree and the supply mesh kept (runs/eco_02_error_flag.rst).
-Release 1.0 has no spare cells, so this is a base-layer ECO.
+Main holds revision 2 of the register file (doc/interface.rst), which
+release 1.1 brought in as an ECO, and builds release 1.2, a new
+implementation of it at the same clock, outline and pins.
 
-From a clean checkout, `make signoff` rebuilds and signs off release 1.0,
-then applies the ECO and signs off release 1.1, each with every own check
-passing (run `signoff_08`), and `signoff run signoff/tqr_eco1.toml --release`
-gave `SIGNOFF PASS` with nothing open (run `release_02`). The views of
-release 1.1 are in views/1.1/, beside those of release 1.0 in views/. The
-release notes are in doc/release_notes.rst and the integration notes in
-doc/integration.rst.
+| release | commit | what it is | rebuilt by |
+|---|---|---|---|
+| 1.1 | `99c4f0f` | revision 2 of the register file as a functional ECO on the routed database of release 1.0 (doc/eco.rst) | `make release-1.1` |
+| 1.0 | `d47e13d` | first release, 9 MAC lanes an engine | `make release-1.0` |
 
-## Release 1.0
-
-Release 1.0 is built from commit `d47e13d`, with 9 MAC lanes an engine, and
-the same `make signoff` still rebuilds and signs it off first. Its RTL,
-testbench, constraints and layout scripts are unchanged by release 1.1,
-whose changes are patches and scripts in eco/, and the clean-checkout run
-of release 1.1 rebuilt its final layout byte for byte (run `signoff_08`).
-From a clean checkout of that commit, `make
-signoff` gave `SIGNOFF PASS` with every own check passing (run
-`signoff_06`), and `signoff run signoff/tqr.toml --release` gave `SIGNOFF
-PASS` with nothing open (run `release_01`).
+`make release-1.0` and `make release-1.1` check out the release's commit in
+a worktree under `build/releases/` and run its `make signoff` there. At
+commit `99c4f0f` that rebuilds and signs off release 1.0 and then release
+1.1, each with every own check passing (run `signoff_08`, 63 minutes), and
+`signoff run signoff/tqr_eco1.toml --release` gave `SIGNOFF PASS` with
+nothing open (run `release_02`). At commit `d47e13d`, `make signoff` gave
+`SIGNOFF PASS` with every own check passing (run `signoff_06`), and the
+release run gave `SIGNOFF PASS` with nothing open (run `release_01`).
 Figures that rest on the memories are estimates, because the kit gives them
 a typical timing view only.
 
@@ -116,7 +104,7 @@ simulation and equivalence tools of tools/README.rst, OpenROAD-flow-scripts
 with its ASAP7 platform, OpenROAD, Verilator and Python 3 with pytest.
 
 The test command is `make ci`. It runs the model tests, lint, the bench with
-coverage and mutants, the bench of release 1.1 on its patched sources, the
+coverage and mutants, the
 engine bench at 6, 8, 9 and 10 lanes, synthesis, the four-state reset
 check, the own checks on their bad inputs, the flow through detailed
 placement, the equivalence check of the placed netlist, the early sign-off
@@ -127,18 +115,16 @@ run and the floorplan checks.
 | `make synth` | synthesizes the RTL into `build/synth/tqr.v` |
 | `make place` | runs the floorplan and placement |
 | `make gds` | runs the flow to the final GDS |
-| `make signoff` | builds both releases, runs the whole sign-off and the own checks of each |
-| `make eco-layout` | applies release 1.1's ECO to the routed database of release 1.0 |
-| `make eco-bench` | runs release 1.1's bench, coverage and mutants |
-| `make views` | writes the hand-off views into `build/views` (1.0) and `build/eco/views` (1.1) |
-| `make release-views` | copies the views that the repository keeps into `views/` and `views/1.1/` |
+| `make signoff` | builds the layout and views, runs the whole sign-off and the own checks |
+| `make release-1.0`, `make release-1.1` | rebuild and sign off an earlier release in a worktree of its commit |
+| `make views` | writes the hand-off views into `build/views` |
+| `make release-views` | copies the views that the repository keeps into `views/` |
 | `make picture` | draws the layout picture above |
 
 | folder | content |
 |---|---|
 | `doc/` | specification, interface, arithmetic, floorplan, integration notes, release notes, own checks, design review |
-| `views/` | hand-off views of release 1.0, and of release 1.1 in `views/1.1/`, made by `make views` |
-| `eco/` | release 1.1: RTL and bench patches, the ECO plan and the router script |
+| `views/` | hand-off views, made by `make views` |
 | `model/` | bit-exact reference model and its tests |
 | `rtl/` | SystemVerilog of the slice |
 | `tb/` | top-level testbench, engine testbench and the memory models |
