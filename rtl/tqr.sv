@@ -604,95 +604,105 @@ module tqr
 
   // Sample memories
   tqr_sram_256x64 u_resid_mem (
-    .clk   (core_clk),
-    .ce    (resid_ce),
-    .we    (resid_we),
-    .addr  (resid_addr),
-    .wdata (resid_wdata),
-    .rdata (resid_rdata)
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .ce          (resid_ce),
+    .we          (resid_we),
+    .addr        (resid_addr),
+    .wdata       (resid_wdata),
+    .rdata       (resid_rdata)
   );
 
   tqr_sram_256x64 u_pred_mem (
-    .clk   (core_clk),
-    .ce    (pred_ce),
-    .we    (pred_we),
-    .addr  (pred_addr),
-    .wdata (pred_wdata),
-    .rdata (pred_rdata)
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .ce          (pred_ce),
+    .we          (pred_we),
+    .addr        (pred_addr),
+    .wdata       (pred_wdata),
+    .rdata       (pred_rdata)
   );
 
   // Forward transpose banks
   tqr_sram_128x64 u_fwd_bank0 (
-    .clk   (core_clk),
-    .ce    (fwd_bank_ce[0]),
-    .we    (fwd_bank_we[0]),
-    .addr  (fwd_bank_addr[0]),
-    .wdata (fwd_bank_wdata[0]),
-    .rdata (fwd_bank_rdata[0])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .ce          (fwd_bank_ce[0]),
+    .we          (fwd_bank_we[0]),
+    .addr        (fwd_bank_addr[0]),
+    .wdata       (fwd_bank_wdata[0]),
+    .rdata       (fwd_bank_rdata[0])
   );
 
   tqr_sram_128x64 u_fwd_bank1 (
-    .clk   (core_clk),
-    .ce    (fwd_bank_ce[1]),
-    .we    (fwd_bank_we[1]),
-    .addr  (fwd_bank_addr[1]),
-    .wdata (fwd_bank_wdata[1]),
-    .rdata (fwd_bank_rdata[1])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .ce          (fwd_bank_ce[1]),
+    .we          (fwd_bank_we[1]),
+    .addr        (fwd_bank_addr[1]),
+    .wdata       (fwd_bank_wdata[1]),
+    .rdata       (fwd_bank_rdata[1])
   );
 
   tqr_sram_128x64 u_fwd_bank2 (
-    .clk   (core_clk),
-    .ce    (fwd_bank_ce[2]),
-    .we    (fwd_bank_we[2]),
-    .addr  (fwd_bank_addr[2]),
-    .wdata (fwd_bank_wdata[2]),
-    .rdata (fwd_bank_rdata[2])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .ce          (fwd_bank_ce[2]),
+    .we          (fwd_bank_we[2]),
+    .addr        (fwd_bank_addr[2]),
+    .wdata       (fwd_bank_wdata[2]),
+    .rdata       (fwd_bank_rdata[2])
   );
 
   tqr_sram_128x64 u_fwd_bank3 (
-    .clk   (core_clk),
-    .ce    (fwd_bank_ce[3]),
-    .we    (fwd_bank_we[3]),
-    .addr  (fwd_bank_addr[3]),
-    .wdata (fwd_bank_wdata[3]),
-    .rdata (fwd_bank_rdata[3])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .ce          (fwd_bank_ce[3]),
+    .we          (fwd_bank_we[3]),
+    .addr        (fwd_bank_addr[3]),
+    .wdata       (fwd_bank_wdata[3]),
+    .rdata       (fwd_bank_rdata[3])
   );
 
   // Inverse transpose banks
   tqr_sram_128x64 u_inv_bank0 (
-    .clk   (core_clk),
-    .ce    (inv_bank_ce[0]),
-    .we    (inv_bank_we[0]),
-    .addr  (inv_bank_addr[0]),
-    .wdata (inv_bank_wdata[0]),
-    .rdata (inv_bank_rdata[0])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .ce          (inv_bank_ce[0]),
+    .we          (inv_bank_we[0]),
+    .addr        (inv_bank_addr[0]),
+    .wdata       (inv_bank_wdata[0]),
+    .rdata       (inv_bank_rdata[0])
   );
 
   tqr_sram_128x64 u_inv_bank1 (
-    .clk   (core_clk),
-    .ce    (inv_bank_ce[1]),
-    .we    (inv_bank_we[1]),
-    .addr  (inv_bank_addr[1]),
-    .wdata (inv_bank_wdata[1]),
-    .rdata (inv_bank_rdata[1])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .ce          (inv_bank_ce[1]),
+    .we          (inv_bank_we[1]),
+    .addr        (inv_bank_addr[1]),
+    .wdata       (inv_bank_wdata[1]),
+    .rdata       (inv_bank_rdata[1])
   );
 
   tqr_sram_128x64 u_inv_bank2 (
-    .clk   (core_clk),
-    .ce    (inv_bank_ce[2]),
-    .we    (inv_bank_we[2]),
-    .addr  (inv_bank_addr[2]),
-    .wdata (inv_bank_wdata[2]),
-    .rdata (inv_bank_rdata[2])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .ce          (inv_bank_ce[2]),
+    .we          (inv_bank_we[2]),
+    .addr        (inv_bank_addr[2]),
+    .wdata       (inv_bank_wdata[2]),
+    .rdata       (inv_bank_rdata[2])
   );
 
   tqr_sram_128x64 u_inv_bank3 (
-    .clk   (core_clk),
-    .ce    (inv_bank_ce[3]),
-    .we    (inv_bank_we[3]),
-    .addr  (inv_bank_addr[3]),
-    .wdata (inv_bank_wdata[3]),
-    .rdata (inv_bank_rdata[3])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .ce          (inv_bank_ce[3]),
+    .we          (inv_bank_we[3]),
+    .addr        (inv_bank_addr[3]),
+    .wdata       (inv_bank_wdata[3]),
+    .rdata       (inv_bank_rdata[3])
   );
 
 endmodule

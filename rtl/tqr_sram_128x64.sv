@@ -1,6 +1,7 @@
 // 128 x 64 memory wrapper
 module tqr_sram_128x64 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        ce,
   input  logic        we,
   input  logic [6:0]  addr,
@@ -8,8 +9,18 @@ module tqr_sram_128x64 (
   output logic [63:0] rdata
 );
 
+  logic gated_clk;
+
+  // Clock the macro only in the cycles that access it
+  tqr_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (test_enable),
+    .gated_clk   (gated_clk)
+  );
+
   fakeram7_128x64 u_macro (
-    .clk     (clk),
+    .clk     (gated_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),
