@@ -29,3 +29,4 @@ signoff_07_release_1_1,final,29.4,0,3.5,,0,8495,55751
 views_02,views,,,,,,,
 signoff_08_clean_checkout,final,29.4,0,3.5,,0,8495,55751
 release_02,final,29.4,0,3.5,,0,8495,55751
+power_01,power,,,,,,8495,55751

@@ -1,0 +1,88 @@
+Power
+=====
+
+Sign-off measures power on the final netlist and its extracted parasitics
+at the typical corner, with the activity of the bench run
+``+test=workload`` at the signed-off period of 943 ps. The memories have a
+typical timing view only, so every figure that includes them is an
+estimate. Their power is the specification's figure (2.5 mW for each
+128x64 macro and 4 mW for each 256x64 macro, 28 mW in all), which does not
+change with activity, plus what the kit's model charges: 1.345 pJ on each
+edge of the clock pin, whether ``ce`` is asserted or not, and 0.129 mW of
+leakage. A real macro gates its own internals on ``ce``, so it would save
+less from a gated clock than the kit's model shows.
+
+Logic power is the total less the macro power. It is the figure that the
+logic levers below are judged by.
+
+Release 1.1
+-----------
+
+Run ``power_01`` measured release 1.1 at 74.44 mW, of which 57.87 mW is
+macro power and 16.57 mW logic power. Its breakdown by unit, clock gate,
+memory and clock tree is in ``runs/power_01``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - measured in ``power_01``
+   * - memory clock pins
+     - 28.5 mW of internal power in the kit's model, with ``ce`` asserted
+       in 11.4 to 39.0% of cycles (1.63 macro-cycles a cycle)
+   * - flops behind no gate
+     - 2,057 flops, 2.6 mW, changing in 0 to 3% of their cycles in the
+       sequencer, the network, reconstruction and the core registers
+   * - gates that open in 91.4% of cycles
+     - 10 gates, 3.2 mW of flop power, whose flops change in 9 to 43% of
+       their cycles
+   * - clock tree
+     - 621 buffers, 6 levels, 18.5 mm of wire, 3.56 mW (21.5% of logic power)
+   * - logic leakage
+     - 0.157 mW, 0.094 mW of it in the SLVT cells (13.4% of the cells)
+
+Levers and estimates
+--------------------
+
+The estimates below were written from ``power_01`` before the runs that
+implement each lever. The measured savings are in the run records named in
+the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 15 15
+
+   * - lever
+     - estimate and how it was made
+     - estimate
+     - measured
+   * - 1, memory clock gates
+     - The model's 28.5 mW falls to the share of cycles with ``ce``
+       asserted (16.3%), 4.7 mW. Each gate draws about as much as the
+       clock buffer that it replaces.
+     - 23.9 mW total, no logic saving
+     - power_02
+   * - 2, gating efficiency
+     - About 90% of the flop power of the sequencer, network,
+       reconstruction and core-register flops that hold their value
+       (2.2 of 2.5 mW), and half of the 3.2 mW behind the gates that open
+       in 91.4% of cycles, if their enables follow the data as closely as
+       the changes show, less the new gates.
+     - 2.5 to 3.5 mW logic
+     - power_03
+   * - 3, clock tree
+     - Gates placed near their flops and fewer buffers at the same slew
+       and skew limits, about a tenth of the tree's 3.56 mW. The gates of
+       lever 2 also take tree buffers behind them out of most cycles.
+     - 0.3 to 0.5 mW logic
+     - power_04
+   * - 4, Vt and size recovery
+     - The SLVT cells leak 0.094 mW, about eight times as much as the same
+       cells in LVT, and a third of them could swap at the slack that the
+       layout leaves.
+     - 0.03 mW leakage, and the SLVT share held under 13.4%
+     - power_04
+
+Lever 1 alone brings the total to about 50.5 mW, under the target of
+56.0 mW, but does not touch the logic power, whose target of 14.91 mW
+(90% of release 1.1's) levers 2 to 4 have to meet with 1.66 mW.
