@@ -31,19 +31,18 @@ proc register_leaves {root} {
   return $leaves
 }
 
-# Give each memory clock pin a buffer of its own, fed from the net above the nearest register leaf.
-# A memory clock pin loads 25 fF, as much as 40 flops, so hung on a leaf that the tree sized for its flops it
-# slowed their clock edge past the slew limit and arrived late itself. With its own buffer one level below
-# the same net, the memory sees as many stages as the flops of that leaf.
+# Hang each memory's clock gate on the net above the nearest register leaf, in place of a leaf buffer. A memory
+# clock pin loads 25 fF, as much as 40 flops, so the gate is sized up to drive it with the edge of a leaf buffer,
+# and the memory then sees as many stages as the flops of that leaf.
 set block [ord::get_db_block]
-set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end]]
-if {$buffer_master eq "NULL"} {
-  error "cts: no clock buffer [lindex $::env(CTS_BUF_LIST) end] in the libraries"
+set gate_master [[ord::get_db] findMaster $::env(TQR_MEMORY_CLOCK_GATE)]
+if {$gate_master eq "NULL"} {
+  error "cts: no clock gate $::env(TQR_MEMORY_CLOCK_GATE) in the libraries"
 }
-foreach entry $::memory_clock_pins {
-  lassign $entry name root_name
-  set inst [$block findInst $name]
-  set pin [$inst findITerm clk]
+foreach entry $::memory_clock_gates {
+  lassign $entry gate_name name root_name
+  set gate [$block findInst $gate_name]
+  set pin [[$block findInst $name] findITerm clk]
   lassign [$pin getAvgXY] found pin_x pin_y
 
   # Find the leaf buffer nearest to the pin
@@ -76,26 +75,16 @@ foreach entry $::memory_clock_pins {
     error "cts: [$nearest getName] has no input net"
   }
 
-  # Place the buffer at the pin, where legalization moves it out of the memory's halo
-  set label [string map {. _} $name]
-  set buffer [odb::dbInst_create $block $buffer_master clkbuf_$label]
-  set net [odb::dbNet_create $block clknet_$label]
-  $net setSigType CLOCK
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm connect $parent
-    } elseif {[$iterm isOutputSignal]} {
-      $iterm connect $net
-    }
-  }
-  $pin connect $net
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  puts [format "cts: %s clocked by %s from %s, beside leaf %s %.1f um away" $name [$buffer getName] \
+  # Size the gate, hang it on that net and place it at the pin, where legalization moves it out of the halo
+  $gate swapMaster $gate_master
+  [$gate findITerm CLK] connect $parent
+  $gate setLocation $pin_x $pin_y
+  $gate setPlacementStatus PLACED
+  puts [format "cts: %s clocked by %s from %s, beside leaf %s %.1f um away" $name $gate_name \
     [$parent getName] [$nearest getName] [expr {$nearest_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
-# Legalize the new buffers
+# Legalize the gates
 detailed_placement
 
 # Time the ports from the built tree, then repair setup and hold

@@ -87,6 +87,8 @@ def read_clock_wire(path):
 def unit_of(name, cell):
     if cell.startswith("fakeram"):
         return "memories"
+    if re.match(r"^u_\w+\.u_clock_gate\.", name):
+        return "memory clock gates"
     if name.startswith("spare_"):
         return "spare cells"
     if name.startswith("u_"):

@@ -46,6 +46,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Build the tree of SLVT buffers, which shortens the insertion delay and so the part of it that the 5% derate takes
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 
+# Each memory clock gate drives a 25 fF pin. The strongest gate has about the delay and edge of the tree's BUFx12,
+# where the RTL's x2 gate would give 107 ps of transition at TT against the 60 ps limit.
+export TQR_MEMORY_CLOCK_GATE = ICGx8DC_ASAP7_75t_SL
+
 # in ps, the kit's time unit
 export HOLD_SLACK_MARGIN = 10
 

@@ -30,3 +30,4 @@ views_02,views,,,,,,,
 signoff_08_clean_checkout,final,29.4,0,3.5,,0,8495,55751
 release_02,final,29.4,0,3.5,,0,8495,55751
 power_01,power,,,,,,8495,55751
+power_02,power,15.9,0,8.3,,,,
