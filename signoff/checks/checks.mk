@@ -69,9 +69,12 @@ scan-shift-bad:
 	    --simulator $(CHECK_SIMULATOR) --out $(CHECK_WORK)/scan_bad,scan-shift-bad,chain 1 wrong)
 
 # threshold voltage share
+# Release 1.2 keeps the SLVT share at or under release 1.1's 13.40% (run signoff_08), within the 32% budget
+SLVT_SHARE_LIMIT := 13.40
+
 vt-share: $(FINAL_DEF)
 	@echo "== SLVT share of the final layout"
-	python3 signoff/checks/vt_share.py $(FINAL_DEF)
+	python3 signoff/checks/vt_share.py $(FINAL_DEF) --limit $(SLVT_SHARE_LIMIT)
 
 vt-share-bad:
 	@echo "== SLVT share of a layout with too many SLVT cells"
