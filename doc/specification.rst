@@ -647,6 +647,19 @@ groups. Each unit computes its own enables from its local valid and state
 flops, one cycle ahead of the registers that they load, and holds them high
 during reset where the registers have a reset value.
 
+Each memory wrapper clocks its macro through a clock gate of its own,
+whose enable is the macro's ``ce`` and whose test enable is ``scan_en``.
+The macro sees a clock edge exactly in the cycles in which it is accessed,
+and in scan shift on every edge. The macro keeps ``rd_out`` while ``ce`` is
+low, so the read data that follow an access stay valid until the next
+access whether the clock reaches the macro or not, and nothing at the ports
+changes. The memories have no reset, so the gate needs no reset term, and
+the first access after either reset is clocked like any other. The gate's
+latch is open while the clock is low, so ``ce`` must settle before the
+rising edge, as it must at the macro's own pin. A real macro gates its
+own internals on ``ce``, so the power that the gate saves there is smaller
+than the kit's model shows (see the power description).
+
 Full scan uses the kit's SDFH flops, swapped in after the floorplan and
 stitched by location after the first global placement. Chain 0 holds the
 ``cfg_clk`` flops and chains 1 to 23 the ``core_clk`` flops, so no chain
@@ -664,8 +677,9 @@ prediction memory in the south-east corner, and the pass-through runs in a
 15 um band along the north edge.
 
 The core clock enters at the middle of the south edge and its root wire
-runs up the channel. The memories' clock pins hang on the register tree,
-so that they are balanced with the registers, and the port registers are
+runs up the channel. Each memory's clock gate hangs on the register tree
+in place of a leaf buffer, so that the macros are balanced with the
+registers, and the port registers are
 placed at their pins.
 
 Timing plan
