@@ -328,6 +328,7 @@ module tqr
   tqr_seq u_seq (
     .clk             (core_clk),
     .rst_n_sync      (core_rst_n_sync),
+    .scan_en         (scan_en),
     .desc_push       (desc_push),
     .desc_data       (desc_data),
     .ring_free       (ring_free),

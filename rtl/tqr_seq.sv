@@ -4,6 +4,7 @@ module tqr_seq
 (
   input  logic       clk,
   input  logic       rst_n_sync,
+  input  logic       scan_en,
 
   // Descriptors
   input  logic       desc_push,
@@ -118,6 +119,9 @@ module tqr_seq
   logic [1:0] allocate_slot;
   logic [3:0] allocate_mask;
   logic       push_bypass;
+  logic [RING-1:0] allocate_to;
+  logic       slot_write;
+  logic       slot_clk;
 
   // Forward sequencing
   logic       fwd_phase;
@@ -143,6 +147,11 @@ module tqr_seq
   logic [7:0] bank_claim;
 
   // Reconstruction hand-off
+  logic       entry_pushed;
+  logic       slot_allocated;
+  logic       recon_moved;
+  logic       inv_unit_clk;
+  logic       unit_clk;
   logic [2:0] recon_index;
   logic       recon_pending;
   logic       recon_ok;
@@ -318,12 +327,8 @@ module tqr_seq
 
       // Propagate a new allocation to its unit and to the reuses waiting for it
       for (int index = 0; index < RING; index++) begin
-        if (allocate && (index == int'(sample_index) ||
-                         (entry_valid[index] && entry[index].reuse && !entry[index].error &&
-                          !entry_based[index] && entry_source[index] == sample_index))) begin
+        if (allocate_to[index]) begin
           entry_based[index] <= 1'b1;
-          entry_slot[index] <= allocate_slot;
-          entry_mask[index] <= allocate_mask;
         end
       end
 
@@ -352,18 +357,72 @@ module tqr_seq
         entry_row_started[tail[2:0]] <= 1'b0;
         entry_first_started[tail[2:0]] <= 1'b0;
         entry_based[tail[2:0]] <= desc_data.reuse && push_legal && (held_based || push_bypass);
-        entry_source[tail[2:0]] <= held_index;
-        entry_slot[tail[2:0]] <= held_based ? held_slot : allocate_slot;
-        entry_mask[tail[2:0]] <= held_based ? held_mask : allocate_mask;
       end
 
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (desc_push) begin
-      entry[tail[2:0]] <= push_entry;
+  // Find the entries that a new allocation reaches: its unit and the reuses waiting for it
+  always_comb begin
+    for (int index = 0; index < RING; index++) begin
+      allocate_to[index] = allocate && (index == int'(sample_index) ||
+                                        (entry_valid[index] && entry[index].reuse && !entry[index].error &&
+                                         !entry_based[index] && entry_source[index] == sample_index));
     end
+  end
+
+  // Clock the slots of the ring only in cycles that can push or allocate
+  assign slot_write = desc_push || (!smp_unit_valid && sample_pending);
+
+  tqr_clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (slot_write || !rst_n_sync),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    if (rst_n_sync) begin
+      for (int index = 0; index < RING; index++) begin
+        if (allocate_to[index]) begin
+          entry_slot[index] <= allocate_slot;
+          entry_mask[index] <= allocate_mask;
+        end
+      end
+      if (desc_push) begin
+        entry_slot[tail[2:0]] <= held_based ? held_slot : allocate_slot;
+        entry_mask[tail[2:0]] <= held_based ? held_mask : allocate_mask;
+      end
+    end
+  end
+
+  // Clock each entry only in the cycle that pushes a descriptor into it
+  for (genvar index = 0; index < RING; index++) begin : g_entry
+    logic       push_here;
+    logic       entry_clk;
+    entry_t     entry_data;
+    logic [2:0] source_data;
+
+    assign push_here = desc_push && tail[2:0] == 3'(index);
+
+    tqr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push_here || !rst_n_sync),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (push_here) begin
+        entry_data <= push_entry;
+      end
+      if (rst_n_sync && push_here) begin
+        source_data <= held_index;
+      end
+    end
+
+    assign entry[index] = entry_data;
+    assign entry_source[index] = source_data;
   end
 
   always_ff @(posedge clk) begin
@@ -487,7 +546,23 @@ module tqr_seq
     end
   end
 
+  // Note the cycles after a push, an allocation, a reset or a move of the reconstruction pointer,
+  // the only cycles in which the ring's selected entries can differ from their copies
   always_ff @(posedge clk) begin
+    entry_pushed <= desc_push || !rst_n_sync;
+    slot_allocated <= rst_n_sync && allocate;
+    recon_moved <= rst_n_sync && unit_valid && unit_ready;
+  end
+
+  // Copy the inverse side's entry only after its pointer or the ring has moved
+  tqr_clock_gate u_inv_unit_gate (
+    .clk         (clk),
+    .enable      (inv_moved || entry_pushed || !rst_n_sync),
+    .test_enable (scan_en),
+    .gated_clk   (inv_unit_clk)
+  );
+
+  always_ff @(posedge inv_unit_clk) begin
     inv_unit.error <= entry[inv_index].error;
     inv_unit.tag <= entry[inv_index].tag;
     inv_unit.log2w <= entry[inv_index].region.log2w;
@@ -560,7 +635,15 @@ module tqr_seq
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Copy the reconstruction side's entry only after its pointer or the ring has moved
+  tqr_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      ((!unit_valid && (recon_moved || entry_pushed || slot_allocated)) || !rst_n_sync),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
+  always_ff @(posedge unit_clk) begin
     if (!unit_valid) begin
       unit_error <= entry[recon_index].error;
       unit_tag <= entry[recon_index].tag;
