@@ -187,6 +187,14 @@ module tqr_issue
   group_tag_t s2_group;
   logic       beats_pending;
 
+  // Clocks of the group look-ahead and of the stage registers
+  logic       group_load;
+  logic       group_loaded;
+  logic       ahead_loaded;
+  logic       look_ahead_clk;
+  logic [3:0] active_history;
+  logic       stage_clk;
+
   // Load the configuration at the start
   always_ff @(posedge clk) begin
     if (start) begin
@@ -254,9 +262,38 @@ module tqr_issue
   end
 
   // Work out the next group a cycle after each group starts, well before its first read
+  // The look-ahead registers follow the group and the configuration, which change only where a group
+  // is loaded, so they are clocked only in the two cycles after that.
+  assign group_load = start || (go && operand_cycle && index_last);
+
   always_ff @(posedge clk) begin
+    group_loaded <= group_load || !rst_n_sync;
+    ahead_loaded <= group_loaded;
+  end
+
+  tqr_clock_gate u_look_ahead_gate (
+    .clk         (clk),
+    .enable      (group_loaded || ahead_loaded || !rst_n_sync),
+    .test_enable (scan_en),
+    .gated_clk   (look_ahead_clk)
+  );
+
+  always_ff @(posedge look_ahead_clk) begin
     ahead <= next_group(group.line, group.offset, group.remaining, log2_length);
   end
+
+  // Clock the stage registers while the pass runs and for four cycles after it ends, by when every
+  // one of them has taken the pass's last state
+  always_ff @(posedge clk) begin
+    active_history <= {active_history[2:0], active || !rst_n_sync};
+  end
+
+  tqr_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (active || active_history != 4'd0 || !rst_n_sync),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
 
   // Stage 1: the bank reads the word
   always_ff @(posedge clk) begin
@@ -269,7 +306,7 @@ module tqr_issue
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     s1_operand <= go && operand_cycle;
     s1_bank <= read_bank;
     s1_index <= index;
@@ -280,7 +317,7 @@ module tqr_issue
   end
 
   // Stage 2: the word arrives
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     s2_operand <= s1_valid && s1_operand;
     s2_bank <= s1_bank;
     s2_index <= s1_index;
@@ -342,7 +379,7 @@ module tqr_issue
       assign field[slot] = 2'(group.line + 5'(slot));
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
       s1_field <= field;
       s2_field <= s1_field;
     end
@@ -364,7 +401,7 @@ module tqr_issue
         assign carry[slot] = (2'(slot) < group.slots) && (3'((group.line + 5'(slot)) >> 2) != block);
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk) begin
         s1_read <= go && slot_read;
         s2_read <= s1_valid && s1_read;
         s1_carry <= carry;
@@ -515,7 +552,7 @@ module tqr_issue
         end
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge look_ahead_clk) begin
         ahead_place[slot] <= line_place(6'(ahead.line) + 6'(slot), read_split, read_offset, read_shift,
                                         log2_lines);
       end
@@ -610,7 +647,7 @@ module tqr_issue
     assign ahead_use = (position == 2'd0) && group.slots == 2'd3;
 
     // Carry the word's use to stage 2
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
       s1_hold_load <= go ? hold_load : '0;
       s1_ahead_load <= go && slot_read && read_ahead;
       s1_fresh <= fresh;
@@ -630,7 +667,7 @@ module tqr_issue
 
       assign word_adjust = read_place.pass_last && read_word_last;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk) begin
         s1_adjust <= word_adjust;
         s2_adjust <= s1_adjust;
       end
@@ -715,7 +752,7 @@ module tqr_issue
                             read_group_slots != 2'd1 && read_word_last;
       assign beat_last = error || (read_place.pass_last && read_word_last);
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk) begin
         s1_beat <= go && beat;
         s1_beat_last <= beat_last;
         s2_beat <= s1_valid && s1_beat;
@@ -736,7 +773,7 @@ module tqr_issue
         logic        held_clk;
         logic [64:0] held_beat;
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge stage_clk) begin
           s1_beat_wait <= beat_wait;
           s1_beat_release <= beat_release;
           s2_beat_wait <= s1_beat_wait;

@@ -266,6 +266,9 @@ module tqr_network
   logic [7:0]          recon_unused_word;
   logic                recon_unused_last;
 
+  // Coefficient port
+  logic                coef_clk;
+
   // Residual memory port
   logic                resid_write;
   logic                resid_clk;
@@ -855,7 +858,15 @@ module tqr_network
   end
 
   // Coefficient port: one beat per level word of X, zero while not valid
-  always_ff @(posedge clk) begin
+  // The port changes only with a beat or in the cycle after one, when it returns to zero.
+  tqr_clock_gate u_coef_gate (
+    .clk         (clk),
+    .enable      (first_coef_valid || coef_valid || !rst_n_sync),
+    .test_enable (scan_en),
+    .gated_clk   (coef_clk)
+  );
+
+  always_ff @(posedge coef_clk) begin
     if (!rst_n_sync) begin
       coef_valid <= 1'b0;
       coef_data <= 64'd0;
