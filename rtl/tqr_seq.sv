@@ -371,8 +371,8 @@ module tqr_seq
     end
   end
 
-  // Clock the slots of the ring only in cycles that can push or allocate
-  assign slot_write = desc_push || (!smp_unit_valid && sample_pending);
+  // Clock the slots of the ring only in cycles that push or allocate
+  assign slot_write = desc_push || allocate;
 
   tqr_clock_gate u_slot_gate (
     .clk         (clk),
