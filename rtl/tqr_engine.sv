@@ -157,10 +157,16 @@ module tqr_engine #(
       .SLOT_REACH        (REACH),
       .ACCUMULATOR_WIDTH (ACCUMULATOR_WIDTH)
     ) u_lane (
+      .clk            (clk),
+      .rst_n_sync     (rst_n_sync),
+      .scan_en        (scan_en),
       .rom_clk        (rom_clk),
       .product_clk    (product_clk),
       .accumulate_clk (accumulate_clk),
       .result_clk     (result_clk),
+      .op_valid       (op_valid),
+      .rom_valid      (rom_valid),
+      .product_valid  (product_valid),
       .op_offset_high (op_offset[4:STEP_BITS]),
       .op_data        (op_data[REACH*16-1:0]),
       .op_kernel      (op_kernel),

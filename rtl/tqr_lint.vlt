@@ -48,3 +48,14 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/tqr_recon.sv" -match "*'pred_wr_data'[63
 
 // At 8 lanes the issue stage holds no gated storage
 lint_off -rule UNUSEDSIGNAL -file "*rtl/tqr_issue.sv" -match "*'scan_en'*"
+
+// Only the inverse lanes clock their registers through gates of their own, which the forward lanes leave unused
+lint_off -rule UNUSEDSIGNAL -file "*rtl/tqr_mac_lane.sv" -match "*'clk'"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/tqr_mac_lane.sv" -match "*'rst_n_sync'"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/tqr_mac_lane.sv" -match "*'scan_en'"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/tqr_mac_lane.sv" -match "*'op_valid'"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/tqr_mac_lane.sv" -match "*'rom_valid'"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/tqr_mac_lane.sv" -match "*'product_valid'"
+
+// The inverse lanes' own gates take the place of the engine's accumulate clock there
+lint_off -rule UNUSEDSIGNAL -file "*rtl/tqr_mac_lane.sv" -match "*'accumulate_clk'"

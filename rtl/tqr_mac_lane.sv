@@ -6,10 +6,16 @@ module tqr_mac_lane #(
   parameter int SLOT_REACH = 1,
   parameter int ACCUMULATOR_WIDTH = 27
 ) (
+  input  logic                                clk,
+  input  logic                                rst_n_sync,
+  input  logic                                scan_en,
   input  logic                                rom_clk,
   input  logic                                product_clk,
   input  logic                                accumulate_clk,
   input  logic                                result_clk,
+  input  logic                                op_valid,
+  input  logic                                rom_valid,
+  input  logic                                product_valid,
   input  logic [4-STEP_BITS:0]                op_offset_high,
   input  logic [SLOT_REACH*16-1:0]            op_data,
   input  logic [1:0]                          op_kernel,
@@ -64,10 +70,6 @@ module tqr_mac_lane #(
     end
   end
 
-  always_ff @(posedge rom_clk) begin
-    operand_q <= operand;
-  end
-
   // Kernel lookup
   tqr_kernel_rom #(
     .LANE      (LANE),
@@ -87,15 +89,90 @@ module tqr_mac_lane #(
 
   // Multiply, keeping a copy of the group's first flag in each lane for the wide load select
   always_ff @(posedge product_clk) begin
-    product_q <= operand_q * coefficient_q;
     load_q <= rom_first;
   end
 
   // Accumulate, starting from the rounding offset on the first operand of a group
   assign addend = load_q ? rounding : accumulator_q;
 
-  always_ff @(posedge accumulate_clk) begin
-    accumulator_q <= addend + ACCUMULATOR_WIDTH'(product_q);
+  if (INVERSE) begin : g_zero_skip
+    logic operand_zero_q;
+    logic product_zero;
+    logic product_zero_q;
+    logic operand_clk;
+    logic lane_product_clk;
+    logic lane_accumulate_clk;
+
+    // Most inverse operands are zero levels, so a zero is not clocked over a zero in any stage. Each
+    // flag tells whether its register holds zero, and is cleared in reset so that the first value
+    // after it is always taken.
+    always_ff @(posedge rom_clk) begin
+      if (!rst_n_sync) begin
+        operand_zero_q <= 1'b0;
+      end else begin
+        operand_zero_q <= (operand == 16'sd0);
+      end
+    end
+
+    tqr_clock_gate u_operand_gate (
+      .clk         (clk),
+      .enable      ((op_valid && !(operand == 16'sd0 && operand_zero_q)) || !rst_n_sync),
+      .test_enable (scan_en),
+      .gated_clk   (operand_clk)
+    );
+
+    always_ff @(posedge operand_clk) begin
+      operand_q <= operand;
+    end
+
+    // Skip a zero product over a zero product
+    assign product_zero = operand_zero_q || (coefficient_q == 7'sd0);
+
+    always_ff @(posedge product_clk) begin
+      if (!rst_n_sync) begin
+        product_zero_q <= 1'b0;
+      end else begin
+        product_zero_q <= product_zero;
+      end
+    end
+
+    tqr_clock_gate u_product_gate (
+      .clk         (clk),
+      .enable      ((rom_valid && !(product_zero && product_zero_q)) || !rst_n_sync),
+      .test_enable (scan_en),
+      .gated_clk   (lane_product_clk)
+    );
+
+    always_ff @(posedge lane_product_clk) begin
+      product_q <= operand_q * coefficient_q;
+    end
+
+    // Leave the sum as it is on a zero product, except on a group's first operand
+    tqr_clock_gate u_accumulate_gate (
+      .clk         (clk),
+      .enable      ((product_valid && (load_q || !product_zero_q)) || !rst_n_sync),
+      .test_enable (scan_en),
+      .gated_clk   (lane_accumulate_clk)
+    );
+
+    always_ff @(posedge lane_accumulate_clk) begin
+      accumulator_q <= addend + ACCUMULATOR_WIDTH'(product_q);
+    end
+
+  end else begin : g_every_cycle
+
+    always_ff @(posedge rom_clk) begin
+      operand_q <= operand;
+    end
+
+    always_ff @(posedge product_clk) begin
+      product_q <= operand_q * coefficient_q;
+    end
+
+    always_ff @(posedge accumulate_clk) begin
+      accumulator_q <= addend + ACCUMULATOR_WIDTH'(product_q);
+    end
+
   end
 
   // Shift and saturate to 16 bits
