@@ -647,6 +647,42 @@ groups. Each unit computes its own enables from its local valid and state
 flops, one cycle ahead of the registers that they load, and holds them high
 during reset where the registers have a reset value.
 
+Registers that hold their value for long stretches have gates of their own
+as well, each enabled only in the cycles in which the register can take a
+new value, so that no register misses a change that it made before:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - registers
+     - enabled in
+   * - each entry of the sequencer's ring
+     - the cycle that pushes a descriptor into it
+   * - the ring's slots and masks
+     - a push, or a cycle in which the head of the sample queue waits for
+       its allocation
+   * - the inverse side's unit copy in the sequencer
+     - the cycle after its pointer moves or the ring is written
+   * - the reconstruction side's unit copy
+     - while it is free, and the cycle after its pointer moves, a push or
+       an allocation
+   * - each pass's look-ahead registers
+     - the two cycles after a group or a pass start is loaded
+   * - each pass's stage 1 and 2 registers
+     - while the pass runs and four cycles after it
+   * - the coefficient port registers
+     - a beat and the cycle after it
+   * - each inverse MAC lane's operand and product registers
+     - a valid operand or product, except a zero over a zero, which leaves
+       the register as it is; a flag per register, cleared in reset, records
+       that it holds zero
+   * - each inverse MAC lane's accumulator
+     - a valid product that is the first of a group or is not zero
+
+Every one of these gates is also enabled while its domain's synchronized
+reset is asserted.
+
 Each memory wrapper clocks its macro through a clock gate of its own,
 whose enable is the macro's ``ce`` and whose test enable is ``scan_en``.
 The macro sees a clock edge exactly in the cycles in which it is accessed,
