@@ -48,7 +48,7 @@ flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
        -o $(call variant_results,$(1))/1_2_yosys.v -o $(call variant_results,$(1))/1_2_yosys.sdc
 
 .PHONY: ci model cases engine-cases lint bench bench-engine synth floorplan place equivalence early check-floorplan \
-        gds signoff eco power-sources views release-views release-1.0 release-1.1 picture clean clean-flow
+        gds signoff eco power-sources views release-views release-1.0 release-1.1 views-match views-match-bad picture clean clean-flow
 
 # Run what CI runs, in this order, timing each step and stopping at the first that fails
 CI_STEPS := model lint bench bench-engine synth xcheck-rtl xcheck-synth own-checks-bad place equivalence early check-floorplan
@@ -171,7 +171,7 @@ signoff: views
 	@echo "== sign-off"
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(JOBS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks views-match views-match-bad || status=1; \
 	exit $$status
 
 # Rebuild and sign off an earlier release in a worktree of its commit under build/releases
@@ -224,6 +224,27 @@ COMMITTED_VIEWS := $(TOP).lef $(TOP)_ss.lib $(TOP)_ff.lib $(TOP).sdc $(TOP)_pin_
 release-views: views
 	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
 	@echo "release-views: copied $(COMMITTED_VIEWS) into views/"
+
+# Release 1.2 drops into release 1.1's place in the chip, so its outline, pins and pin order must equal 1.1's views
+REFERENCE_VIEWS := build/checks/views_1.1
+
+$(REFERENCE_VIEWS)/$(TOP).lef $(REFERENCE_VIEWS)/$(TOP)_pin_order.csv:
+	mkdir -p $(REFERENCE_VIEWS)
+	git show $(RELEASE_COMMIT_1.1):views/1.1/$(notdir $@) > $@
+
+views-match: views $(REFERENCE_VIEWS)/$(TOP).lef $(REFERENCE_VIEWS)/$(TOP)_pin_order.csv
+	@echo "== outline, pins and pin order against release 1.1"
+	python3 flow/compare_views.py $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_pin_order.csv \
+	    $(REFERENCE_VIEWS)/$(TOP).lef $(REFERENCE_VIEWS)/$(TOP)_pin_order.csv
+
+# Move one pin of release 1.1's abstract by 0.1 um, which the comparison must find
+MATCH_REFERENCE = $(REFERENCE_VIEWS)/$(TOP)_pin_order.csv $(REFERENCE_VIEWS)/$(TOP).lef $(REFERENCE_VIEWS)/$(TOP)_pin_order.csv
+
+views-match-bad: $(REFERENCE_VIEWS)/$(TOP).lef $(REFERENCE_VIEWS)/$(TOP)_pin_order.csv
+	@echo "== outline, pins and pin order against an abstract with one pin moved"
+	sed '/PIN desc_valid/,/END desc_valid/s/RECT  22.128 145.642 22.152/RECT  22.228 145.642 22.252/' \
+	    $(REFERENCE_VIEWS)/$(TOP).lef > $(REFERENCE_VIEWS)/moved_pin.lef
+	@$(call expect-miss,python3 flow/compare_views.py $(REFERENCE_VIEWS)/moved_pin.lef $(MATCH_REFERENCE),views-match-bad,pin desc_valid differs)
 
 # layout picture of the README, drawn by OpenROAD from the final DEF
 picture: $(FINAL).def
