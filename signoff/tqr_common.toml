@@ -1,4 +1,4 @@
-# Sign-off settings that release 1.0 and release 1.1 share
+# Sign-off settings of the slice
 
 # modes
 [[mode]]
@@ -50,6 +50,16 @@ reason = "settings word, held stable while the request is high and captured behi
 scheme = "synchroniser"
 from = ["u_regs_core.error_count_gray", "u_regs_core.unit_count_gray"]
 reason = "status counts, Gray coded in core flops, each bit through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.clear_req", "u_regs_core.clear_ack", "u_regs_core.error_pending"]
+reason = "error-flag clear of register file revision 2: request to the core, acknowledge and the flag back, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.clear_point"]
+reason = "clear value, held stable while the clear request is high and read by the core only while the synchronized request is high and its acknowledge still low"
 
 [[crossing]]
 scheme = "reset"
