@@ -58,5 +58,11 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/route.tcl
 
+# Vt recovery and timing ECO after detailed routing, in ps. The flow's extracted setup slack has read up to about
+# 25 ps above sign-off's, so the swaps keep that much at the slow corner, or what routing left if it was less.
+export TQR_RECOVER_SETUP_FLOOR = 25
+export TQR_RECOVER_GUARD = 3
+export TQR_RECOVER_BATCH = 256
+
 # final report
 export PRE_FINAL_REPORT_TCL = $(LAYOUT_SCRIPTS)/final.tcl
