@@ -48,7 +48,8 @@ flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
        -o $(call variant_results,$(1))/1_2_yosys.v -o $(call variant_results,$(1))/1_2_yosys.sdc
 
 .PHONY: ci model cases engine-cases lint bench bench-engine synth floorplan place equivalence early check-floorplan \
-        gds signoff eco power-sources views release-views release-1.0 release-1.1 views-match views-match-bad picture clean clean-flow
+        gds power-stages signoff power-sources views release-views release-1.0 release-1.1 views-match views-match-bad picture \
+        clean clean-flow
 
 # Run what CI runs, in this order, timing each step and stopping at the first that fails
 CI_STEPS := model lint bench bench-engine synth xcheck-rtl xcheck-synth own-checks-bad place equivalence early check-floorplan
@@ -185,17 +186,20 @@ release-1.0 release-1.1: release-%:
 	git worktree add --detach build/releases/$* $(RELEASE_COMMIT_$*)
 	$(MAKE) -C build/releases/$* signoff
 
-# The flow's last stage writes the final DEF and netlist beside the GDS
+# Route, then swap SLVT cells to LVT where slack allows (5_4_recover), then repair setup and hold on the routed
+# database and route the touched nets again (5_5_eco). The fill step reads 5_route, so the ECO's database takes that
+# name, while the router's own stays as 5_3_fillcell. The last stages write the final DEF and netlist beside the GDS.
 $(FINAL).gds: $(LAYOUT_INPUTS)
-	@echo "== flow to GDS"
+	@echo "== flow to routing"
 	$(call start-flow,base)
-	$(call flow,base) finish
-
-# Timing ECO on the routed database: repair what routing left, move only new and resized cells, and route the
-# touched nets again. It writes 7_eco beside the final database and reports the slack before and after.
-eco: $(FINAL).gds
+	$(call flow,base) route
+	@echo "== Vt recovery on the routed database"
+	$(call flow,base) run RUN_SCRIPT=$(CURDIR)/flow/recover.tcl RUN_LOG_NAME_STEM=5_4_recover
 	@echo "== timing ECO on the routed database"
-	$(call flow,base) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	$(call flow,base) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+	cp $(call variant_results,base)/5_5_eco.odb $(call variant_results,base)/5_route.odb
+	@echo "== fill, final report and GDS"
+	$(call flow,base) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds elapsed
 
 # hand-off views: GDS, abstract, timing models at SS and FF, netlist, parasitics, constraints and pin order
 VIEWS := build/views

@@ -24,16 +24,35 @@ proc extract_for_timing {file} {
   read_spef $file
 }
 
+# Report slack at the corner that binds each check, and the SLVT share of the logic cells
+proc report_eco {label} {
+  set slvt 0
+  set logic 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $master] || ![regexp {_ASAP7_75t_(L|SL)$} $master]} {
+      continue
+    }
+    incr logic
+    if {[string match *_ASAP7_75t_SL $master]} {
+      incr slvt
+    }
+  }
+  puts [format "eco: %s setup %.2f ps at slow, hold %.2f ps at fast, hold TNS %.2f ps" $label \
+    [worst_slack -max -corner slow] [worst_slack -min -corner fast] [total_negative_slack -min]]
+  puts [format "eco: %s SLVT %d of %d logic cells (%.2f%%)" $label $slvt $logic [expr {100.0 * $slvt / $logic}]]
+}
+
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+load_design 5_4_recover.odb 5_route.sdc
 set block [ord::get_db_block]
+set stage_start [clock seconds]
 
 # Time with the tree as built and parasitics extracted from the routes
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC_FILE)
-extract_for_timing $::env(RESULTS_DIR)/7_eco_before.spef
-report_worst_slack -max
-report_worst_slack -min
+extract_for_timing $::env(RESULTS_DIR)/5_5_eco_before.spef
+report_eco before
 set before [net_pins $block]
 
 # Repair with the fillers out of the way
@@ -73,16 +92,15 @@ dict for {name terminals} $after {
 }
 puts "eco: $touched nets rerouted"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -verbose 1
 
 # Fill and connect the supplies again
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# Report the result and write it beside the flow's own
-extract_for_timing $::env(RESULTS_DIR)/7_eco.spef
-report_worst_slack -max
-report_worst_slack -min
-orfs_write_db $::env(RESULTS_DIR)/7_eco.odb
-write_def $::env(RESULTS_DIR)/7_eco.def
+# Report the result and save the stage's database
+extract_for_timing $::env(RESULTS_DIR)/5_5_eco.spef
+report_eco after
+puts "eco: stage took [expr {[clock seconds] - $stage_start}] s"
+orfs_write_db $::env(RESULTS_DIR)/5_5_eco.odb
