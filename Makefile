@@ -201,6 +201,16 @@ $(FINAL).gds: $(LAYOUT_INPUTS)
 	@echo "== fill, final report and GDS"
 	$(call flow,base) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds elapsed
 
+# Power at the typical corner of the routed database, after recovery and after the ECO, at the default activity
+POWER_STAGES := 5_3_fillcell 5_4_recover 5_5_eco
+
+power-stages: $(FINAL).gds
+	@for stage in $(POWER_STAGES); do \
+	    $(call flow,base) run RUN_SCRIPT=$(CURDIR)/flow/power.tcl RUN_LOG_NAME_STEM=power_$$stage \
+	        TQR_POWER_STAGE=$$stage > /dev/null || exit 1; \
+	    sed -n '/^power:/,/^ *[0-9.]*% /p' $(FLOW_WORK)/logs/asap7/$(TOP)/base/power_$$stage.log; \
+	done
+
 # hand-off views: GDS, abstract, timing models at SS and FF, netlist, parasitics, constraints and pin order
 VIEWS := build/views
 
