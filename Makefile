@@ -30,8 +30,8 @@ $(FINAL).def $(FINAL).v $(FINAL).spef: $(FINAL).gds ;
 # own sign-off checks
 include signoff/checks/checks.mk
 
-# layout scripts and settings, the hand-off script aside
-LAYOUT_SCRIPTS := $(filter-out flow/views.tcl flow/picture.tcl,$(wildcard flow/*.tcl flow/*.mk))
+# layout scripts and settings, the hand-off and report scripts aside
+LAYOUT_SCRIPTS := $(filter-out flow/views.tcl flow/picture.tcl flow/power.tcl,$(wildcard flow/*.tcl flow/*.mk))
 LAYOUT_INPUTS := build/synth/$(TOP).v constraints/tqr_func.sdc constraints/tqr_common.tcl flow/config.mk $(LAYOUT_SCRIPTS)
 
 # Start a variant afresh from the synthesized netlist, since the flow sees neither a new copy nor changed hooks
