@@ -52,13 +52,14 @@ set block [ord::get_db_block]
 # Place the cells roughly, because the flow skips this placement when every pin is fixed
 global_placement -density [place_density_with_lb_addon] -overflow 0.3
 
-# Sort the scan flops by the clock port behind their clock pins
+# Sort the scan flops by the clock port behind their clock pins. Spare flops stay out of the chains, because their
+# clock is tied low and a later change that puts one to use connects it by hand.
 set domains {cfg_clk core_clk}
 foreach domain $domains {
   set flops($domain) {}
 }
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match $::env(TQR_SPARE_PREFIX)* [$inst getName]]} {
     continue
   }
   set source [trace_back [[$inst findITerm CLK] getNet]]

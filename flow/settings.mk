@@ -29,8 +29,10 @@ export MACRO_ROWS_HALO_Y = $(TQR_MACRO_HALO)
 # power grid
 export PDN_TCL = $(LAYOUT_SCRIPTS)/pdn.tcl
 
-# scan stitching after a first placement
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_SCRIPTS)/scan_stitch.tcl
+# scan stitching after a first placement, then the spare cells
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_SCRIPTS)/first_placement.tcl
+export TQR_SPARE_PREFIX = spare_
+export TQR_SPARE_GRID = 7
 
 # placement
 export PRE_GLOBAL_PLACE_TCL = $(LAYOUT_SCRIPTS)/place.tcl
