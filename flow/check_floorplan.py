@@ -474,8 +474,30 @@ def main():
                 f"{counted} registers, the farthest {largest:.1f} um from its pin, {len(far)} beyond "
                 f"{reach / micron:.0f} um {' '.join(far[:3])}")
 
+    # Spare cells carry a prefix, take every input from their group's tie cell and leave every output open. Their
+    # flops stay out of the chains and out of the coverage below, because the clock of each is tied low until a
+    # metal-only change puts it to use.
+    prefix = settings["TQR_SPARE_PREFIX"]
+    spares = sorted(name for name in components if name.startswith(prefix))
+    ties = [name for name in spares if components[name].master.startswith("TIE")]
+    misused = []
+    for name in spares:
+        for pin_name, pin in masters[components[name].master]["pins"].items():
+            net = net_of.get((name, pin_name))
+            if pin["direction"] == "INPUT":
+                terminal = driver(net) if net else None
+                if terminal is None or terminal[0] not in ties:
+                    misused.append(f"{name}/{pin_name}")
+            elif pin["direction"] == "OUTPUT" and name not in ties and net is not None and len(nets[net]) > 1:
+                misused.append(f"{name}/{pin_name}")
+    spare_flops = {name for name in spares if components[name].master.startswith("SDFH")}
+    report.item("spare cells", bool(ties) and not misused,
+                f"{len(spares)} cells named {prefix}*, {len(ties)} tie cells, {len(spare_flops)} flops, "
+                f"{len(misused)} pins not tied or in use {' '.join(misused[:3])}")
+
     # scan chains from scan_in to scan_out
-    flops = {name for name, component in components.items() if component.master.startswith("SDFH")}
+    flops = {name for name, component in components.items()
+             if component.master.startswith("SDFH") and name not in spare_flops}
     plain_flops = [name for name, component in components.items() if re.match(r"DFF|DHL|DLL", component.master)]
     report.item("scan flops", not plain_flops and bool(flops),
                 f"{len(flops)} scan flops, {len(plain_flops)} flops without scan {' '.join(plain_flops[:3])}")

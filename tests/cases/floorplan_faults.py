@@ -23,6 +23,21 @@ def move_pin(text):
     return re.sub(r"- pt_in_data\\?\[0\\?\] .*?;", to_south, text, count=1, flags=re.S)
 
 
+def flop_as_spare(text):
+    """Give the first design flop the spare prefix, so that it would leave the scan coverage unnoticed."""
+    flop = re.compile(r"^\s*- (?!spare_)(\S+) SDFH\w+ ", re.M).search(text, text.index("\nCOMPONENTS "))
+    if flop is None:
+        return text
+    name = flop.group(1)
+    return re.sub(rf"(^\s*- |\( ){re.escape(name)}(?= )", lambda match: f"{match.group(1)}spare_{name}", text,
+                  flags=re.M)
+
+
+def spares_removed(text):
+    """Remove every spare cell and its tie net."""
+    return re.sub(r"^\s*- spare_\S+ [^;]*;\n", "", text, flags=re.M)
+
+
 def first_routed_net(text, extra):
     """Add a piece of route to the first routed signal net."""
     nets = text.index("\nNETS ")
@@ -59,6 +74,8 @@ def strip_routes(text):
 FAULTS = [
     ("bank turned", turn_bank, "FAIL macro u_fwd_bank2 orientation"),
     ("pin moved", move_pin, "FAIL pins"),
+    ("design flop named as a spare", flop_as_spare, "FAIL spare cells"),
+    ("spare cells removed", spares_removed, "FAIL spare cells"),
 ]
 
 ROUTED_FAULTS = [
