@@ -12,7 +12,8 @@ FINAL_DEF := $(CHECK_LAYOUT).def
 FINAL_SPEF := $(CHECK_LAYOUT).spef
 
 .PHONY: own-checks own-checks-bad xcheck-rtl xcheck-synth xcheck-final xcheck-bad scan-shift scan-shift-tiny \
-        scan-shift-bad vt-share vt-share-bad clock-tree clock-tree-bad floorplan-final floorplan-final-bad
+        scan-shift-bad scan-shift-spare-bad vt-share vt-share-bad clock-tree clock-tree-bad floorplan-final \
+        floorplan-final-bad
 
 # Pass only when the check reports the expected miss (exit 1 and the given words) on its bad input, since any other
 # exit means that it did not run, and a miss for another reason shows nothing about the planted fault
@@ -30,7 +31,7 @@ own-checks: xcheck-rtl xcheck-synth xcheck-final scan-shift vt-share clock-tree 
             floorplan-final-bad
 
 # the bad inputs that need no layout
-own-checks-bad: xcheck-bad scan-shift-tiny scan-shift-bad vt-share-bad
+own-checks-bad: xcheck-bad scan-shift-tiny scan-shift-bad scan-shift-spare-bad vt-share-bad
 
 # four-state reset check
 xcheck-rtl:
@@ -67,6 +68,12 @@ scan-shift-bad:
 	@echo "== scan shift through a netlist whose clock gate stays shut"
 	@$(call expect-miss,python3 tests/scan/scan_shift.py $(CHECK_CASES)/scan_tiny_gated.v --chains 3 \
 	    --simulator $(CHECK_SIMULATOR) --out $(CHECK_WORK)/scan_bad,scan-shift-bad,chain 1 wrong)
+
+# A flop named as a spare but on the core clock must still be on a chain
+scan-shift-spare-bad:
+	@echo "== scan shift through a netlist with a spare flop on the core clock"
+	@$(call expect-miss,python3 tests/scan/scan_shift.py $(CHECK_CASES)/scan_tiny_spare_clocked.v --chains 3 \
+	    --simulator $(CHECK_SIMULATOR) --out $(CHECK_WORK)/scan_spare_bad,scan-shift-spare-bad,flops are on no chain)
 
 # threshold voltage share
 # Release 1.2 keeps the SLVT share at or under release 1.1's 13.40% (run signoff_08), within the 32% budget

@@ -19,6 +19,8 @@ OTHER_STATE = re.compile(r"^(DFF|DHL|DLL|SDF)\w*_ASAP7_75t_(L|R|SL)$")
 BUFFER = re.compile(r"^(BUF|HB\d)\w*_ASAP7_75t_(L|R|SL)$")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_(L|R|SL)$")
 CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_(L|R|SL)$")
+TIE_CELL = re.compile(r"^TIE(LO|HI)\w*_ASAP7_75t_(L|R|SL)$")
+SPARE_PREFIX = "spare_"
 CHAIN_CLOCKS = {0: "cfg_clk"}
 DEFAULT_CLOCK = "core_clk"
 
@@ -138,9 +140,20 @@ def trace(netlist, directions, chains):
               f"output {'inverted' if inversion else 'true'}", flush=True)
         result.append((index, stages, inversion))
 
-    # Every state element must sit on a chain
-    off_chain = [name for name, (cell, _) in sorted(netlist.instances.items())
-                 if OTHER_STATE.match(cell) and name not in on_chain]
+    # Every state element must sit on a chain, spare flops aside. A spare flop has its clock on a tie cell and no
+    # place in a chain, since a later metal-only change that puts it to use connects it by hand.
+    def tied_spare(name, pins):
+        if not name.startswith(SPARE_PREFIX) or pins.get("CLK") is None:
+            return False
+        found, _ = tracer.back(pins["CLK"])
+        return found[0] == "constant" or (found[0] == "pin" and TIE_CELL.match(found[3]) is not None)
+
+    off_chain = []
+    spares = []
+    for name, (cell, pins) in sorted(netlist.instances.items()):
+        if OTHER_STATE.match(cell) and name not in on_chain:
+            (spares if tied_spare(name, pins) else off_chain).append(name)
+    print(f"scan_shift: {len(spares)} spare flops with a tied clock left out of the chains", flush=True)
     if off_chain:
         problems.append(f"{len(off_chain)} flops are on no chain, among them {', '.join(off_chain[:5])}")
     return result, problems

@@ -1,4 +1,4 @@
-// Three small scan chains with a clock gate that stays shut
+// Three small scan chains with a clock gate that stays shut, and a tied spare group
 module tqr (core_clk,
     core_rst_n,
     cfg_clk,
@@ -27,6 +27,7 @@ module tqr (core_clk,
  wire chain1_q3;
  wire chain1_end;
  wire chain2_q1;
+ wire spare_00_tie_lo;
 
  BUFx4_ASAP7_75t_L clkbuf_cfg (.A(cfg_clk),
     .Y(clknet_cfg));
@@ -73,6 +74,13 @@ module tqr (core_clk,
     .QN(chain2_q1),
     .SE(scan_en_buf),
     .SI(scan_in[2]));
+ TIELOx1_ASAP7_75t_L spare_00_tie (.L(spare_00_tie_lo));
+ NAND2x1_ASAP7_75t_L spare_00_nand2_0 (.A(spare_00_tie_lo),
+    .B(spare_00_tie_lo));
+ SDFHx1_ASAP7_75t_L spare_00_flop (.CLK(spare_00_tie_lo),
+    .D(spare_00_tie_lo),
+    .SE(spare_00_tie_lo),
+    .SI(spare_00_tie_lo));
  assign scan_out[0] = chain0_q2;
  assign scan_out[1] = chain1_end;
  assign scan_out[2] = chain2_q1;
