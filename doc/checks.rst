@@ -51,9 +51,9 @@ and names the planted fault.
    * - ``scan-shift``
      - scan shift simulation
      - the final netlist
-   * - ``scan-shift-tiny``, ``scan-shift-bad``
-     - scan shift simulation on the hand-made netlists, the second
-       expecting a miss
+   * - ``scan-shift-tiny``, ``scan-shift-bad``, ``scan-shift-spare-bad``
+     - scan shift simulation on the hand-made netlists, the second and
+       third expecting a miss
      - nothing built
    * - ``vt-share``
      - SLVT share
@@ -174,7 +174,10 @@ where one of these does not hold:
   without inversion,
 * the scan enable of every stage is ``scan_en``,
 * every chain holds at least one flop and at most 500,
-* every flop of the netlist is on a chain.
+* every flop of the netlist is on a chain, except a spare flop: one whose
+  name begins with ``spare_`` and whose clock comes from a tie cell or a
+  constant. Spare flops are inserted after stitching, with every input tied
+  low, and the script reports how many it left out.
 
 The script writes the chains, with their lengths, output inversion and the
 inversion from each stage to the output, to ``build/checks/scan/chains.txt``.
@@ -194,10 +197,13 @@ To run it by hand, use::
     python3 tests/scan/scan_shift.py build/flow/results/asap7/tqr/base/6_final.v --simulator tools/check_sim.sh
 
 ``tests/cases/checks/scan_tiny.v`` is a hand-made netlist with three chains,
-which tests the tracer on a buffer and an inverter in a chain, a clock gate
-and an escaped name (use ``--chains 3``). In
+which tests the tracer on a buffer and an inverter in a chain, a clock gate,
+an escaped name and a tied spare flop (use ``--chains 3``). In
 ``tests/cases/checks/scan_tiny_gated.v`` the test enable of that clock gate
 is tied low, so that the flop behind it never shifts and chain 1 must fail.
+In ``tests/cases/checks/scan_tiny_spare_clocked.v`` the spare flop is on
+``core_clk``, so the prefix alone must not take it off the coverage, and the
+check must report it on no chain.
 
 SLVT share
 ----------

@@ -281,6 +281,85 @@ the QN of the one before it, so every stage inverts. In shift, a bit that
 enters ``scan_in[i]`` lands inverted in every second flop of the chain, and
 leaves on ``scan_out[i]`` inverted once for each flop of the chain.
 
+Spare cells
+-----------
+
+The core holds 35 groups of spare cells, so that a later fix of the logic can
+be made in the metal layers alone. The groups stand at the centres of a 7 x 7
+grid over the core, about 20 um apart, so that every logic cell has a group
+within about 14 um. A grid point whose group would come within 4.32 um of a
+macro (its 2.16 um halo and as much again) gets no group, because the halo's
+edge fills with the macros' hold and clock buffers. That leaves 35 of the 49
+points. Each group takes two rows, about 2.9 um wide, and holds these LVT
+cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 15 45
+
+   * - cell
+     - per group
+     - in all
+     - instance names
+   * - ``TIELOx1``
+     - 1
+     - 35
+     - ``spare_NN_tie``
+   * - ``INVx2``
+     - 2
+     - 70
+     - ``spare_NN_inv_0``, ``spare_NN_inv_1``
+   * - ``BUFx2``
+     - 1
+     - 35
+     - ``spare_NN_buf``
+   * - ``NAND2x1``
+     - 2
+     - 70
+     - ``spare_NN_nand2_0``, ``spare_NN_nand2_1``
+   * - ``NOR2x1``
+     - 2
+     - 70
+     - ``spare_NN_nor2_0``, ``spare_NN_nor2_1``
+   * - ``AOI21x1``
+     - 1
+     - 35
+     - ``spare_NN_aoi21``
+   * - ``OAI21x1``
+     - 1
+     - 35
+     - ``spare_NN_oai21``
+   * - ``XOR2x1``
+     - 1
+     - 35
+     - ``spare_NN_xor2``
+   * - ``SDFHx1``
+     - 1
+     - 35
+     - ``spare_NN_flop``
+
+``NN`` numbers the groups from 00 to 34, column by column from the
+south-west corner. The 420 cells take 47.5 um2, 0.24% of the core, and are
+0.74% of the placed cells. The kit has no multiplexer cell, but a 2:1
+multiplexer fits in one group (the two inverters, a NOR2 and the AOI21).
+
+Every input of a group, the flop's clock, data, scan input and scan enable
+included, is tied to the group's ``TIELOx1`` on the net ``spare_NN_tie_lo``,
+and every output is left open. The cells have fixed places and are marked
+dont_touch, so that buffer removal, repair and legalization leave them as
+they are. The flow lists each spare cell with its place in
+``spare_cells.txt`` among its reports.
+
+The spares go in after scan stitching, in the same step of the flow, because
+the stitching stops on a flop that neither ``core_clk`` nor ``cfg_clk``
+reaches, and a spare flop's clock is tied low. Spare flops are on no chain.
+A change that puts one to use must give it a clock and stitch it by hand. The
+stitching, the scan coverage of the floorplan check and the scan shift
+simulation therefore leave out flops whose names begin with ``spare_``. The
+floorplan check holds every ``spare_`` cell to a tied input on every pin and
+an open output instead, so a design flop that took the prefix would fail
+it.
+
 Clock tree
 ----------
 
@@ -309,8 +388,9 @@ Checking a layout
 this page: a square core, a utilization from 44% to 70%, the macros'
 places, orientations, grid and tracks, no cell in a macro halo once the
 cells are legalized, every pin on its edge, span and layer, every port
-register within 15 um of its pin, 24 chains of at most 500 flops in one
-clock domain each, and the routing layers. Signal wires, their vias and the
+register within 15 um of its pin, the spare cells tied and unused, 24
+chains of at most 500 flops in one clock domain each that hold every flop
+but the spares, and the routing layers. Signal wires, their vias and the
 signal pins must stay on M1 to M7, and every wire above M7 must belong to a
 supply net. The layers of a via are read from the technology LEF or from
 the DEF's own via definitions, so that a via from M7 up to M8 counts as
@@ -341,6 +421,12 @@ only if the check fails on each of them with the expected item.
      - placed and final
    * - ``pt_in_data[0]`` moved to the south edge
      - ``pins``
+     - placed and final
+   * - the first design flop renamed with the ``spare_`` prefix
+     - ``spare cells``
+     - placed and final
+   * - every spare cell and tie net removed
+     - ``spare cells``
      - placed and final
    * - a signal wire on M8
      - ``routing layers``
