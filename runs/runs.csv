@@ -32,3 +32,4 @@ release_02,final,29.4,0,3.5,,0,8495,55751
 power_01,power,,,,,,8495,55751
 power_02,power,15.9,0,8.3,,,,
 recover_01_vt_recovery,final,25.8,0,11.6,,0,,61151
+layout_09_spare_cells,final,,,,,0,8542,56674
