@@ -61,6 +61,9 @@ global_route -start_incremental
 foreach inst [$block getInsts] {
   set master_before([$inst getName]) [[$inst getMaster] getName]
 }
+# Repair hold to a margin of its own. The flow's extracted hold reads within a few ps of sign-off's, and the 10 ps of
+# the earlier stages would buy about 1,300 buffers and 4,000 rerouted nets here for paths that already pass.
+set ::env(HOLD_SLACK_MARGIN) $::env(TQR_ECO_HOLD_MARGIN)
 repair_timing_helper
 
 # Legalize the new and resized cells alone, holding the others where they are

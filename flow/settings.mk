@@ -65,6 +65,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/route.tcl
 export TQR_RECOVER_SETUP_FLOOR = 25
 export TQR_RECOVER_GUARD = 3
 export TQR_RECOVER_BATCH = 256
+export TQR_ECO_HOLD_MARGIN = 3
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(LAYOUT_SCRIPTS)/final.tcl
