@@ -233,8 +233,13 @@ def main():
     print(f"  {'unit':24s} {'clock':9s} {'flops':>6s} {'change':>7s} {'flop mW':>8s}")
     ungated = defaultdict(list)
     all_flops = [(name, cell) for name, (cell, _) in netlist.instances.items() if FLOP.match(cell)]
+    spares = 0
     for name, cell in all_flops:
         if name in gated:
+            continue
+        # Spare flops have their clock tied low and are on no clock
+        if unit_of(name, cell) == "spare cells":
+            spares += 1
             continue
         clock = "core_clk"
         clk = activity.get(f"{name}.CLK")
@@ -246,7 +251,8 @@ def main():
         clocked, changes, flop_mw = flop_figures(flops)
         total_ungated += len(flops)
         print(f"  {unit:24s} {clock:9s} {len(flops):6d} {100 * changes / clocked:6.1f}% {flop_mw:8.3f}")
-    print(f"  flops {len(all_flops)}, behind a gate {len(gated)}, behind none {total_ungated}")
+    print(f"  flops {len(all_flops) - spares}, behind a gate {len(gated)}, behind none {total_ungated}, "
+          f"and {spares} spare flops with their clock tied")
 
     # memories
     print("\nMemories: share of core clock cycles with ce asserted, and power from the instance table (mW)")
