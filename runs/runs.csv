@@ -35,5 +35,6 @@ recover_01_vt_recovery,final,25.8,0,11.6,,0,,61151
 layout_09_spare_cells,final,,,,,0,8542,56674
 power_03,power,31.2,0,8.6,,,,57003
 power_04,power,27.2,0,9.0,,0,,57102
+power_05,power,27.7,0,7.7,,,,
 grt_01_scripts,final,19.2,0,4.9,184,0,,
 grt_01_chains_at_pins,final,12.2,0,3.1,12,0,,
