@@ -61,28 +61,40 @@ the last column.
        asserted (16.3%), 4.7 mW. Each gate draws about as much as the
        clock buffer that it replaces.
      - 23.9 mW total, no logic saving
-     - power_02
+     - 23.88 mW of macro power and 0.41 mW of logic power (power_02)
    * - 2, gating efficiency
      - About 90% of the flop power of the sequencer, network,
        reconstruction and core-register flops that hold their value
        (2.2 of 2.5 mW), and half of the 3.2 mW behind the gates that open
        in 91.4% of cycles, if their enables follow the data as closely as
        the changes show, less the new gates.
-     - 2.5 to 3.5 mW logic
-     - power_03
+     - 2.5 to 3.5 mW logic; 1.58 mW for the three groups gated
+     - 1.41 mW (power_03)
    * - 3, clock tree
      - Gates placed near their flops and fewer buffers at the same slew
        and skew limits, about a tenth of the tree's 3.56 mW. The gates of
        lever 2 also take tree buffers behind them out of most cycles.
      - 0.3 to 0.5 mW logic
-     - power_04
+     - 0.34 mW (power_05), not kept: it raised the global route's
+       overflow about eightfold
    * - 4, Vt and size recovery
      - The SLVT cells leak 0.094 mW, about eight times as much as the same
        cells in LVT, and a third of them could swap at the slack that the
        layout leaves.
      - 0.03 mW leakage, and the SLVT share held under 13.4%
-     - power_04
+     - 0.050 mW of leakage and 0.29 mW of logic power, SLVT share 5.81%
+       (power_04)
 
 Lever 1 alone brings the total to about 50.5 mW, under the target of
 56.0 mW, but does not touch the logic power, whose target of 14.91 mW
 (90% of release 1.1's) levers 2 to 4 have to meet with 1.66 mW.
+
+Of lever 2's estimate, only the three largest causes were gated: the
+sequencer's ring and copies, the network's look-ahead, stage and
+coefficient registers, and the inverse lanes' zero skip. The dequantizer's
+two gates and the network's operand gates still open in 91.4% of cycles
+(0.66 mW of flop power), and about 160 configuration flops that change
+only at a pass start stay ungated, because their only exact enable is a
+deep, timing-critical signal. The measured saving fell short of the
+estimate because the flops that toggle with data keep their data power and
+the new enable logic costs more than was allowed for it.

@@ -46,9 +46,9 @@ export POST_CTS_TCL = $(LAYOUT_SCRIPTS)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Build the tree of SLVT buffers, which shortens the insertion delay and so the part of it that the 5% derate takes.
-# Aiming the edges at 45 ps with skew bounded at 30 ps took the tree from 553 buffers to 428 (run power_05), with the
-# clock-pin slew at TT under its 60 ps limit and the port registers inside their window.
-export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} -max_slew 45 -max_skew 30
+# A 45 ps slew aim with 30 ps of skew saved 0.34 mW with 428 buffers instead of 553, but raised the global route's
+# overflow at the pass-through band from about 120 tracks to about 1,000 (run power_05), so the tree keeps its default aim.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 
 # Each memory clock gate drives a 25 fF pin. The strongest gate has about the delay and edge of the tree's BUFx12,
 # where the RTL's x2 gate would give 107 ps of transition at TT against the 60 ps limit.

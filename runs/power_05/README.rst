@@ -61,7 +61,17 @@ the logic power fell by 0.34 mW. Run ``power_04`` gives the default tree of
 the same netlist 43.2 ps of skew and 25.7 ps of port skew, so the bounded
 tree holds both. The clock-pin slew rose from 35.2 to 47.5 ps at TT, within
 the 60 ps limit, and the 303 more hold buffers are part of the figure
-above. ``flow/settings.mk`` now builds this tree.
+above.
+
+The tree was not kept. Its global route overflowed by 1,152 tracks in this
+run, and by 995 in the full flow with the Vt recovery stage that followed
+(``5_1_grt.log``: 714 tracks at the first routes, on M2, M4 and M6 in the
+pass-through band and now on M3, M5 and M7 as well), where the default
+tree's flow left 123. Detailed routing cleared it, and flow setup was
++20.2 ps after the ECO stage against +24.0 ps with the default tree. The
+release has to end its global route with no overflow, and 0.34 mW is not
+needed for the logic target (run ``power_04``: 14.45 mW against 14.91), so
+``flow/settings.mk`` keeps the default aim and says why.
 
 Not tried: cloning the gates by script. The gates whose flops spread
 furthest (the dequantizer's product gate, 193 flops over 149 um, 10 buffers
