@@ -1,84 +1,92 @@
-# Pass-through entry placement
+# Pass-through entry and exit placement
 
-# Each pt_in_data bit runs from its pin through its port buffer and hold buffers to its first-stage register.
-# Legalization leaves those buffers behind the column of registers, so the bit crossed the column three times at the
-# west pins. The chains are packed here from the pin inward, buffers first and the register last, row by row from the
-# bottom of the band, so that each bit crosses the column once. The rows are filled up to the smallest register
-# reach for which every bit fits, which spreads the bits evenly over the rows.
+# Each pt_in_data bit runs from its pin through its port buffer and hold buffers to its first-stage register, and
+# each pt_out_data bit from its second-stage register through an inverter and its port buffer to its pin.
+# Legalization leaves those buffers on the far side of the register column, so each bit crossed the column three
+# times at the pins. The chains are packed here from the pin inward, buffers nearest the pin and the register last,
+# row by row from the bottom of the band, so that each bit crosses the column once. The rows are filled up to the
+# smallest register reach for which every bit fits, which spreads the bits evenly over the rows.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-# Collect each input bit's chain, nearest the pin first, while every net has one load
-set chains {}
-foreach bterm [$block getBTerms] {
-  if {![string match pt_in_data* [$bterm getName]]} {
-    continue
-  }
-  set pin [[lindex [$bterm getBPins] 0] getBBox]
-  set cells {}
+# Follow a pin's net to its register, through cells of one input, nearest the pin first. An input follows the one
+# load of each net, and an output the driver of each net. Return nothing where the chain branches or meets logic.
+proc port_chain {bterm} {
   set net [$bterm getNet]
-  set register ""
-  while {$register eq ""} {
-    set loads {}
+  set cells {}
+  while {[llength $cells] <= 8} {
+    set next {}
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
+      if {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]} {
+        lappend next [$iterm getInst]
       }
     }
-    if {[llength $loads] != 1} {
-      break
+    if {[llength $next] != 1} {
+      return {}
     }
-    set inst [[lindex $loads 0] getInst]
+    set inst [lindex $next 0]
     lappend cells $inst
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-      set register $inst
-    } elseif {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [llength $cells] > 8} {
-      break
-    } else {
-      set net [[$inst findITerm Y] getNet]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      return $cells
+    }
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      return {}
+    }
+    set net [[$inst findITerm [expr {[$bterm getIoType] eq "INPUT" ? "Y" : "A"}]] getNet]
+  }
+  return {}
+}
+
+# Collect the chains of each side, from the lowest pin up
+foreach side {west east} pattern {pt_in_data* pt_out_data*} {
+  set chains($side) {}
+  foreach bterm [$block getBTerms] {
+    if {![string match $pattern [$bterm getName]]} {
+      continue
+    }
+    set cells [port_chain $bterm]
+    if {$cells eq ""} {
+      puts "pass_through: [$bterm getName] left as placed, since its chain branches or meets logic"
+      continue
+    }
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    lappend chains($side) [list [expr {([$pin yMin] + [$pin yMax]) / 2}] [expr {([$pin xMin] + [$pin xMax]) / 2}] $cells]
+    foreach inst $cells {
+      set chain_cell($inst) 1
     }
   }
-  if {$register eq ""} {
-    puts "pass_through: [$bterm getName] left as placed, since its chain branches or meets logic"
-    continue
-  }
-  lappend chains [list [expr {([$pin yMin] + [$pin yMax]) / 2}] [expr {([$pin xMin] + [$pin xMax]) / 2}] $cells]
-}
-set chains [lsort -integer -index 0 $chains]
-set chain_cells {}
-foreach chain $chains {
-  foreach inst [lindex $chain 2] {
-    dict set chain_cells $inst 1
-  }
+  set chains($side) [lsort -integer -index 0 $chains($side)]
 }
 
-# Take the rows that start at the west edge of the core within the span of the pins and 3 um below it
-set lowest [expr {[lindex $chains 0 0] - 3 * $dbu}]
-set highest [lindex $chains end 0]
-set rows {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box xMin] == [$core xMin] && [$box yMin] >= $lowest && [$box yMin] <= $highest} {
-    lappend rows [list [$box yMin] [$box xMin] [$row getSpacing] [$row getOrient] [expr {[$box yMax] - [$box yMin]}]]
+# Take the rows that reach each edge of the core within the span of its pins and 3 um below it
+foreach side {west east} {
+  set lowest [expr {[lindex $chains($side) 0 0] - 3 * $dbu}]
+  set highest [lindex $chains($side) end 0]
+  set rows($side) {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set edge [expr {$side eq "west" ? [$box xMin] == [$core xMin] : [$box xMax] == [$core xMax]}]
+    if {$edge && [$box yMin] >= $lowest && [$box yMin] <= $highest} {
+      lappend rows($side) [list [$box yMin] [$box xMin] [$box xMax] [$row getSpacing] [$row getOrient] \
+        [expr {[$box yMax] - [$box yMin]}]]
+    }
   }
+  set rows($side) [lsort -integer -index 0 $rows($side)]
 }
-set rows [lsort -integer -index 0 $rows]
 
-# Mark the fixed cells in those rows, other than the chains' own registers
-foreach row $rows {
-  set ::pass_through_busy([lindex $row 0]) {}
-}
+# Mark the fixed cells near both edges, other than the chains' own registers
 foreach inst [$block getInsts] {
-  if {[dict exists $chain_cells $inst] || !([$inst getPlacementStatus] in {FIXED FIRM LOCKED})} {
+  if {[info exists chain_cell($inst)] || !([$inst getPlacementStatus] in {FIXED FIRM LOCKED})} {
     continue
   }
   set box [$inst getBBox]
-  if {[$box xMin] > [$core xMin] + 20 * $dbu} {
+  if {[$box xMin] > [$core xMin] + 20 * $dbu && [$box xMax] < [$core xMax] - 20 * $dbu} {
     continue
   }
-  foreach row $rows {
+  foreach row [concat $rows(west) $rows(east)] {
     set row_y [lindex $row 0]
     if {$row_y >= [$box yMin] && $row_y < [$box yMax]} {
       lappend ::pass_through_busy($row_y) [list [$box xMin] [$box xMax]]
@@ -86,17 +94,29 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Find the first free place at or after x in a row, on the site grid
-proc free_place {row_y x0 site x width} {
+# Find the first free place from x in a row, on the site grid, searching east from the west edge and west from the
+# east edge; x is the cell's west side on the west and its east side on the east
+proc free_place {side row_y x0 site x width} {
   upvar #0 pass_through_busy busy
-  set x [expr {$x0 + (($x - $x0 + $site - 1) / $site) * $site}]
+  if {$side eq "west"} {
+    set x [expr {$x0 + (($x - $x0 + $site - 1) / $site) * $site}]
+  } else {
+    set x [expr {$x0 + (($x - $width - $x0) / $site) * $site}]
+  }
+  if {![info exists busy($row_y)]} {
+    return $x
+  }
   set moved 1
   while {$moved} {
     set moved 0
     foreach span $busy($row_y) {
       lassign $span from to
       if {$x < $to && $x + $width > $from} {
-        set x [expr {$x0 + (($to - $x0 + $site - 1) / $site) * $site}]
+        if {$side eq "west"} {
+          set x [expr {$x0 + (($to - $x0 + $site - 1) / $site) * $site}]
+        } else {
+          set x [expr {$x0 + (($from - $width - $x0) / $site) * $site}]
+        }
         set moved 1
       }
     }
@@ -104,13 +124,14 @@ proc free_place {row_y x0 site x width} {
   return $x
 }
 
-# Fill the rows bit by bit from the bottom, moving up a row where the register would pass the reach. Return the
-# places, or the empty list where some bit does not fit.
-proc fill_rows {chains rows reach} {
+# Fill the rows of a side bit by bit from the bottom, moving up a row where the register would pass the reach.
+# Return the places, or the empty list where some bit does not fit.
+proc fill_rows {side chains rows reach} {
   set places {}
   set index 0
   foreach row $rows {
-    set cursor([lindex $row 0]) [lindex $row 1]
+    lassign $row row_y x0 x1
+    set cursor($row_y) [expr {$side eq "west" ? $x0 : $x1}]
   }
   foreach chain $chains {
     lassign $chain pin_y pin_x cells
@@ -118,17 +139,17 @@ proc fill_rows {chains rows reach} {
       if {$index >= [llength $rows]} {
         return {}
       }
-      lassign [lindex $rows $index] row_y x0 site orient height
+      lassign [lindex $rows $index] row_y x0 x1 site orient height
       set x $cursor($row_y)
       set chain_places {}
       foreach inst $cells {
         set width [[$inst getMaster] getWidth]
-        set x [free_place $row_y $x0 $site $x $width]
-        lappend chain_places [list $inst $x $row_y $orient]
-        set x [expr {$x + $width}]
+        set left [free_place $side $row_y $x0 $site $x $width]
+        lappend chain_places [list $inst $left $row_y $orient]
+        set x [expr {$side eq "west" ? $left + $width : $left}]
       }
-      set register [lindex $cells end]
-      set distance [expr {abs($x - [[$register getMaster] getWidth] / 2 - $pin_x) + abs($row_y + $height / 2 - $pin_y)}]
+      set register_x [expr {$left + $width / 2}]
+      set distance [expr {abs($register_x - $pin_x) + abs($row_y + $height / 2 - $pin_y)}]
       if {$distance <= $reach} {
         set cursor($row_y) $x
         lappend places {*}$chain_places
@@ -140,23 +161,26 @@ proc fill_rows {chains rows reach} {
   return $places
 }
 
-# Search for the smallest reach that holds every bit, keeping 0.4 um of the limit in hand
+# Search each side for the smallest reach that holds every bit, keeping 0.4 um of the limit in hand
 set limit [expr {int(($::env(TQR_PORT_REGISTER_REACH) - 0.4) * $dbu)}]
-set places [fill_rows $chains $rows $limit]
-if {$places eq ""} {
-  error "pass_through: the chains of [llength $chains] bits do not fit in [llength $rows] rows within the reach"
-}
-set low [expr {5 * $dbu}]
-set high $limit
-while {$high - $low > 50} {
-  set middle [expr {($low + $high) / 2}]
-  if {[fill_rows $chains $rows $middle] eq ""} {
-    set low $middle
-  } else {
-    set high $middle
+set places {}
+foreach side {west east} {
+  if {[fill_rows $side $chains($side) $rows($side) $limit] eq ""} {
+    error "pass_through: the $side chains of [llength $chains($side)] bits do not fit in [llength $rows($side)] rows"
   }
+  set low [expr {5 * $dbu}]
+  set high $limit
+  while {$high - $low > 50} {
+    set middle [expr {($low + $high) / 2}]
+    if {[fill_rows $side $chains($side) $rows($side) $middle] eq ""} {
+      set low $middle
+    } else {
+      set high $middle
+    }
+  }
+  lappend places {*}[fill_rows $side $chains($side) $rows($side) $high]
+  set reach($side) [expr {$high / double($dbu)}]
 }
-set places [fill_rows $chains $rows $high]
 
 # Move the chains, and hold them while the other cells are legalized around them
 foreach place $places {
@@ -174,5 +198,7 @@ foreach place $places {
   }
 }
 check_placement
-puts [format "pass_through: %d cells of %d bits packed from the pins, registers within %.1f um" [llength $places] \
-  [llength $chains] [expr {$high / double($dbu)}]]
+foreach side {west east} {
+  puts [format "pass_through: %d %s bits packed from the pins, registers within %.1f um" \
+    [llength $chains($side)] $side $reach($side)]
+}
