@@ -4,8 +4,7 @@
 # each pt_out_data bit from its second-stage register through an inverter and its port buffer to its pin.
 # Legalization leaves those buffers on the far side of the register column, so each bit crossed the column three
 # times at the pins. The chains are packed here from the pin inward, buffers nearest the pin and the register last,
-# row by row from the bottom of the band, so that each bit crosses the column once. The rows are filled up to the
-# smallest register reach for which every bit fits, which spreads the bits evenly over the rows.
+# row by row from the bottom of the band, so that each bit crosses the column once.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -124,9 +123,9 @@ proc free_place {side row_y x0 site x width} {
   return $x
 }
 
-# Fill the rows of a side bit by bit from the bottom, moving up a row where the register would pass the reach.
-# Return the places, or the empty list where some bit does not fit.
-proc fill_rows {side chains rows reach} {
+# Fill the rows of a side bit by bit from the bottom, each chain a gap from the one before, moving up a row where
+# the register would pass the reach. Return the places, or the empty list where some bit does not fit.
+proc fill_rows {side chains rows reach gap} {
   set places {}
   set index 0
   foreach row $rows {
@@ -140,7 +139,7 @@ proc fill_rows {side chains rows reach} {
         return {}
       }
       lassign [lindex $rows $index] row_y x0 x1 site orient height
-      set x $cursor($row_y)
+      set x [expr {$cursor($row_y) + ($side eq "west" ? $gap : -$gap) * $site}]
       set chain_places {}
       foreach inst $cells {
         set width [[$inst getMaster] getWidth]
@@ -153,6 +152,7 @@ proc fill_rows {side chains rows reach} {
       if {$distance <= $reach} {
         set cursor($row_y) $x
         lappend places {*}$chain_places
+        set ::pass_through_farthest [expr {max($::pass_through_farthest, $distance)}]
         break
       }
       incr index
@@ -161,25 +161,29 @@ proc fill_rows {side chains rows reach} {
   return $places
 }
 
-# Search each side for the smallest reach that holds every bit, keeping 0.4 um of the limit in hand
+# Spread each side's chains by the widest gap, in sites, that still holds every bit within the reach less 0.4 um.
+# Packed without gaps, the chains' pins crowded the gcells at the east end.
 set limit [expr {int(($::env(TQR_PORT_REGISTER_REACH) - 0.4) * $dbu)}]
+set ::pass_through_farthest 0
 set places {}
 foreach side {west east} {
-  if {[fill_rows $side $chains($side) $rows($side) $limit] eq ""} {
+  if {[fill_rows $side $chains($side) $rows($side) $limit 0] eq ""} {
     error "pass_through: the $side chains of [llength $chains($side)] bits do not fit in [llength $rows($side)] rows"
   }
-  set low [expr {5 * $dbu}]
-  set high $limit
-  while {$high - $low > 50} {
+  set low 0
+  set high 40
+  while {$high - $low > 1} {
     set middle [expr {($low + $high) / 2}]
-    if {[fill_rows $side $chains($side) $rows($side) $middle] eq ""} {
-      set low $middle
-    } else {
+    if {[fill_rows $side $chains($side) $rows($side) $limit $middle] eq ""} {
       set high $middle
+    } else {
+      set low $middle
     }
   }
-  lappend places {*}[fill_rows $side $chains($side) $rows($side) $high]
-  set reach($side) [expr {$high / double($dbu)}]
+  set ::pass_through_farthest 0
+  lappend places {*}[fill_rows $side $chains($side) $rows($side) $limit $low]
+  set gap($side) $low
+  set farthest($side) [expr {$::pass_through_farthest / double($dbu)}]
 }
 
 # Move the chains, and hold them while the other cells are legalized around them
@@ -199,6 +203,6 @@ foreach place $places {
 }
 check_placement
 foreach side {west east} {
-  puts [format "pass_through: %d %s bits packed from the pins, registers within %.1f um" \
-    [llength $chains($side)] $side $reach($side)]
+  puts [format "pass_through: %d %s bits packed from the pins %d sites apart, registers within %.1f um" \
+    [llength $chains($side)] $side $gap($side) $farthest($side)]
 }
