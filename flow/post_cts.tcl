@@ -84,25 +84,28 @@ foreach entry $::memory_clock_gates {
     [$parent getName] [$nearest getName] [expr {$nearest_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
-# Clock the pass-through's first stage one tree level early. Its inputs may change at the mean clock arrival, so
-# each bit needed three or four hold buffers at the west pins, and one buffer stage less of clock delay saves most
-# of one. Two levels reach the root and take the port registers 49 ps from the mean.
-set gate_name u_passthru.u_first_gate.u_cell
-set clock_pin [[$block findInst $gate_name] findITerm CLK]
-set leaf [$clock_pin getNet]
-set driver ""
-foreach iterm [$leaf getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set driver [$iterm getInst]
+# Clock the gates of the input port registers one tree level early: the pass-through's first stage on the west
+# edge, and the sample and descriptor stages on the north edge. Their inputs may change at the mean clock arrival,
+# so each bit needed three or four hold buffers between its pin and its register, which crowded the north band, and
+# one buffer stage less of clock delay saves most of them. Two levels reach the root and take the port registers
+# 49 ps from the mean.
+foreach gate_name {u_passthru.u_first_gate.u_cell u_input.u_smp_gate.u_cell u_input.u_desc_gate.u_cell} {
+  set clock_pin [[$block findInst $gate_name] findITerm CLK]
+  set leaf [$clock_pin getNet]
+  set driver ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
   }
+  if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+    error "cts: $gate_name is not on a buffered leaf"
+  }
+  set upper [[$driver findITerm A] getNet]
+  $clock_pin disconnect
+  $clock_pin connect $upper
+  puts "cts: $gate_name moved from [$leaf getName] up to [$upper getName]"
 }
-if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
-  error "cts: $gate_name is not on a buffered leaf"
-}
-set upper [[$driver findITerm A] getNet]
-$clock_pin disconnect
-$clock_pin connect $upper
-puts "cts: $gate_name moved from [$leaf getName] up to [$upper getName]"
 
 # Legalize the gates
 detailed_placement
