@@ -198,6 +198,17 @@ layout, against the limit of 15 um. The register port's address, data,
 write and request inputs and the two input valids meet logic before their
 first register, so they have no port register of their own.
 
+The pass-through bits are placed once more before global routing, after
+hold repair has added its buffers. Each ``pt_in_data`` bit's port buffer,
+hold buffers and first-stage register, and each ``pt_out_data`` bit's
+second-stage register, inverter and port buffer, are put in one row from
+the edge of the core inward, with the register farthest from the pin, so
+that every bit crosses its register column once. The rows are filled from
+the bottom of the band up, and the chains stand as far apart as still keeps
+every register within 14.6 um of its pin. Left to legalization, these
+buffers ended behind the register column, and each bit crossed it three
+times, which overflowed the global route at both ends of the band.
+
 Power grid
 ----------
 
@@ -380,6 +391,14 @@ pins, so sharing a leaf with flops made that leaf the slowest of the tree
 netlist the clock reaches the port registers 215 ps after the pin at the
 slow corner and 133 ps after it at the fast corner, and every port register
 lies within 13 ps of their mean at both corners.
+
+The clock gates of three input stages hang one tree level above their leaf:
+the pass-through's first stage and the north sample and descriptor stages.
+Their inputs may change at the mean clock arrival, so a register clocked
+below a gate needed three or four hold buffers on each bit, and one buffer
+stage less of clock delay saves about half of them. Two levels early would
+reach the root and take these port registers 49 ps from the mean, against
+the limit of 30 ps.
 
 Checking a layout
 -----------------

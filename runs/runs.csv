@@ -38,3 +38,9 @@ power_04,power,27.2,0,9.0,,0,,57102
 power_05,power,27.7,0,7.7,,,,
 grt_01_scripts,final,19.2,0,4.9,184,0,,
 grt_01_chains_at_pins,final,12.2,0,3.1,12,0,,
+grt_02_scripts,final,23.8,0,12.6,123,0,,
+grt_02_first_stage_early,route,,,,137,,,
+grt_02_west_chains_packed,final,17.9,0,13.3,64,0,,
+grt_02_east_chains_packed,final,19.7,0,10.0,25,0,,
+grt_02_chains_spread,final,16.5,0,13.3,15,0,,
+grt_02_north_stages_early,final,25.0,0,13.1,22,0,,
