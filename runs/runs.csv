@@ -44,3 +44,5 @@ grt_02_west_chains_packed,final,17.9,0,13.3,64,0,,
 grt_02_east_chains_packed,final,19.7,0,10.0,25,0,,
 grt_02_chains_spread,final,16.5,0,13.3,15,0,,
 grt_02_north_stages_early,final,25.0,0,13.1,22,0,,
+grt_03_hold_delay_cells,route,,,,827,,,
+grt_03_first_stage_root,final,,,,301,,,
