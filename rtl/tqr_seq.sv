@@ -158,6 +158,13 @@ module tqr_seq
   logic [3:0] error_beats;
   logic       hand_error;
 
+  // Check a gated register against what its always-clocked form would load, in every cycle that its gate
+  // is shut. The check starts a cycle after reset, because a two-state simulation starts with the
+  // synchronizer reading released for one edge, over registers that no reset has reached.
+  property held_while_shut(logic enable, logic same);
+    @(posedge clk) disable iff (!rst_n_sync || scan_en) $past(rst_n_sync) && !enable |-> same;
+  endproperty
+
   // Check each new descriptor against the held unit
   assign push_code = legality_code(desc_data.width_code, desc_data.height_code, desc_data.split_kind,
                                    desc_data.split_dir, desc_data.qp, desc_data.intra, desc_data.implicit,
@@ -396,7 +403,12 @@ module tqr_seq
     end
   end
 
-  // Clock each entry only in the cycle that pushes a descriptor into it
+  // Check that no slot or mask is written while the gate is shut. A release changes no mask, only
+  // entry_valid and held_mask, which are clocked in every cycle.
+  slots_held : assert property (held_while_shut(u_slot_gate.enable, !desc_push && allocate_to == '0));
+
+  // Clock each entry only in the cycle that pushes a descriptor into it. The always-clocked entry and
+  // source loaded only on that push too, so the gate drops no load and needs no check of its own.
   for (genvar index = 0; index < RING; index++) begin : g_entry
     logic       push_here;
     logic       entry_clk;
@@ -572,6 +584,12 @@ module tqr_seq
     inv_unit.qp <= entry[inv_index].qp;
   end
 
+  // Check that the copy matches its entry while the gate is shut
+  inv_unit_held : assert property (held_while_shut(u_inv_unit_gate.enable,
+    inv_unit === {entry[inv_index].error, entry[inv_index].tag, entry[inv_index].region.log2w,
+                  entry[inv_index].region.log2h, entry[inv_index].kernel_h, entry[inv_index].kernel_v,
+                  entry[inv_index].qp}));
+
   // Track every transpose bank: claimed by its producer, full after the last write,
   // free after the consumer's last read
   always_comb begin
@@ -656,6 +674,14 @@ module tqr_seq
       unit_base <= {entry_slot[recon_index], 6'd0};
     end
   end
+
+  // Check that a free copy matches its entry while the gate is shut
+  unit_held : assert property (held_while_shut(u_unit_gate.enable, unit_valid ||
+    {unit_error, unit_tag, unit_wcode, unit_hcode, unit_x0, unit_y0, unit_log2w, unit_log2h, unit_base} ===
+    {entry[recon_index].error, entry[recon_index].tag, entry[recon_index].width_code,
+     entry[recon_index].height_code, entry[recon_index].region.x0_quad, 2'd0,
+     entry[recon_index].region.y0_quad, 2'd0, entry[recon_index].region.log2w,
+     entry[recon_index].region.log2h, entry_slot[recon_index], 6'd0}));
 
   // Check the ring and the bank ownership rules
   always_ff @(posedge clk) begin
