@@ -195,6 +195,13 @@ module tqr_issue
   logic [3:0] active_history;
   logic       stage_clk;
 
+  // Check a gated register against what its always-clocked form would load, in every cycle that its gate
+  // is shut. The check starts a cycle after reset, because a two-state simulation starts with the
+  // synchronizer reading released for one edge, over registers that no reset has reached.
+  property held_while_shut(logic enable, logic same);
+    @(posedge clk) disable iff (!rst_n_sync || scan_en) $past(rst_n_sync) && !enable |-> same;
+  endproperty
+
   // Load the configuration at the start
   always_ff @(posedge clk) begin
     if (start) begin
@@ -282,6 +289,10 @@ module tqr_issue
     ahead <= next_group(group.line, group.offset, group.remaining, log2_length);
   end
 
+  // Check the next group against the group while the gate is shut
+  ahead_held : assert property (held_while_shut(u_look_ahead_gate.enable,
+    ahead === next_group(group.line, group.offset, group.remaining, log2_length)));
+
   // Clock the stage registers while the pass runs and for four cycles after it ends, by when every
   // one of them has taken the pass's last state
   always_ff @(posedge clk) begin
@@ -324,6 +335,13 @@ module tqr_issue
     s2_offset <= s1_offset;
     s2_group <= s1_group;
   end
+
+  // Check that both stages hold their inputs while the gate is shut
+  stage_held : assert property (held_while_shut(u_stage_gate.enable,
+    {s1_operand, s1_bank, s1_index, s1_offset, s1_group} ===
+      {go && operand_cycle, read_bank, index, group.offset, group.first, group.last, group.count} &&
+    {s2_operand, s2_bank, s2_index, s2_offset, s2_group} ===
+      {s1_valid && s1_operand, s1_bank, s1_index, s1_offset, s1_group}));
 
   assign word_bank = s2_bank;
 
@@ -384,6 +402,9 @@ module tqr_issue
       s2_field <= s1_field;
     end
 
+    fields_held : assert property (held_while_shut(u_stage_gate.enable,
+      s1_field === field && s2_field === s1_field));
+
     // Carry store, for lane counts whose groups cross a block of four lines
     if (tqr_pkg::BLOCK_CROSSING) begin : g_carry
 
@@ -407,6 +428,10 @@ module tqr_issue
         s1_carry <= carry;
         s2_carry <= s1_carry;
       end
+
+      carry_held : assert property (held_while_shut(u_stage_gate.enable,
+        s1_read === (go && slot_read) && s2_read === (s1_valid && s1_read) && s1_carry === carry &&
+        s2_carry === s1_carry));
 
       // Keep fields 3 and 2 of every word read, by index, for the next group
       for (genvar entry = 0; entry < 32; entry++) begin : g_carry_late
@@ -556,6 +581,11 @@ module tqr_issue
         ahead_place[slot] <= line_place(6'(ahead.line) + 6'(slot), read_split, read_offset, read_shift,
                                         log2_lines);
       end
+
+      // Check the next group's places against the next group while the gate is shut
+      place_held : assert property (held_while_shut(u_look_ahead_gate.enable,
+        ahead_place[slot] === line_place(6'(ahead.line) + 6'(slot), read_split, read_offset, read_shift,
+                                         log2_lines)));
     end
 
     // Place the cycle in its window of four operands. The read-ahead cycles at the pass start stand
@@ -658,6 +688,12 @@ module tqr_issue
       s2_ahead_use <= s1_valid && s1_ahead_use;
     end
 
+    uses_held : assert property (held_while_shut(u_stage_gate.enable,
+      s1_hold_load === (go ? hold_load : '0) && s1_ahead_load === (go && slot_read && read_ahead) &&
+      s1_fresh === fresh && s1_ahead_use === (go && operand_cycle && ahead_use) &&
+      s2_hold_load === (s1_valid ? s1_hold_load : '0) && s2_ahead_load === (s1_valid && s1_ahead_load) &&
+      s2_fresh === s1_fresh && s2_ahead_use === (s1_valid && s1_ahead_use)));
+
     // Apply the parity adjustment to every read of the block's last level: 0 becomes 1, any
     // other level 0
     if (LEVELS) begin : g_adjust
@@ -671,6 +707,9 @@ module tqr_issue
         s1_adjust <= word_adjust;
         s2_adjust <= s1_adjust;
       end
+
+      adjust_held : assert property (held_while_shut(u_stage_gate.enable,
+        s1_adjust === word_adjust && s2_adjust === s1_adjust));
 
       assign word = (s2_adjust && adjust) ? {15'd0, read_word[63:48] == 16'd0, read_word[47:0]} : read_word;
     end else begin : g_no_adjust
@@ -759,6 +798,10 @@ module tqr_issue
         s2_beat_last <= s1_beat_last;
       end
 
+      beat_held : assert property (held_while_shut(u_stage_gate.enable,
+        s1_beat === (go && beat) && s1_beat_last === beat_last && s2_beat === (s1_valid && s1_beat) &&
+        s2_beat_last === s1_beat_last));
+
       // Beat register, for lane counts whose 8-point groups can start two lines
       if (tqr_pkg::LINE_PAIRS) begin : g_beat_register
 
@@ -779,6 +822,10 @@ module tqr_issue
           s2_beat_wait <= s1_beat_wait;
           s2_beat_release <= s1_beat_release;
         end
+
+        waits_held : assert property (held_while_shut(u_stage_gate.enable,
+          s1_beat_wait === beat_wait && s1_beat_release === beat_release && s2_beat_wait === s1_beat_wait &&
+          s2_beat_release === s1_beat_release));
 
         assign direct = s2_beat && (error || !s2_beat_wait);
         assign push = s2_beat && !error && s2_beat_wait;

@@ -882,6 +882,15 @@ module tqr_network
     end
   end
 
+  // Check that the port holds what the always-clocked port would load while the gate is shut. The check
+  // starts a cycle after reset, because a two-state simulation starts with the synchronizer reading
+  // released for one edge.
+  coef_held : assert property (@(posedge clk) disable iff (!rst_n_sync || scan_en)
+    $past(rst_n_sync) && !u_coef_gate.enable |->
+    {coef_valid, coef_data, coef_last, coef_error, coef_tag} ===
+    {first_coef_valid, first_coef_valid ? first_coef_data : 64'd0, first_coef_valid && first_coef_last,
+     first_coef_valid && first_coef_error, first_coef_valid ? first_tag : 8'd0});
+
   assign coef_error_sent = coef_valid && coef_error;
 
   // Check the bank ownership rules, the reconstruction credits and the packers' writes
