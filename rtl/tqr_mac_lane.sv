@@ -103,6 +103,13 @@ module tqr_mac_lane #(
     logic lane_product_clk;
     logic lane_accumulate_clk;
 
+    // Check that each skipped load would have written the value held, a zero over a zero or a sum plus a
+    // zero product. The check starts a cycle after reset, because a two-state simulation starts with the
+    // synchronizer reading released for one edge, over registers that no reset has reached.
+    property skipped_holds(logic enable, logic valid, logic same);
+      @(posedge clk) disable iff (!rst_n_sync || scan_en) $past(rst_n_sync) && valid && !enable |-> same;
+    endproperty
+
     // Most inverse operands are zero levels, so a zero is not clocked over a zero in any stage. Each
     // flag tells whether its register holds zero, and is cleared in reset so that the first value
     // after it is always taken.
@@ -124,6 +131,8 @@ module tqr_mac_lane #(
     always_ff @(posedge operand_clk) begin
       operand_q <= operand;
     end
+
+    operand_held : assert property (skipped_holds(u_operand_gate.enable, op_valid, operand === operand_q));
 
     // Skip a zero product over a zero product
     assign product_zero = operand_zero_q || (coefficient_q == 7'sd0);
@@ -147,6 +156,9 @@ module tqr_mac_lane #(
       product_q <= operand_q * coefficient_q;
     end
 
+    product_held : assert property (skipped_holds(u_product_gate.enable, rom_valid,
+      operand_q * coefficient_q === product_q));
+
     // Leave the sum as it is on a zero product, except on a group's first operand
     tqr_clock_gate u_accumulate_gate (
       .clk         (clk),
@@ -158,6 +170,9 @@ module tqr_mac_lane #(
     always_ff @(posedge lane_accumulate_clk) begin
       accumulator_q <= addend + ACCUMULATOR_WIDTH'(product_q);
     end
+
+    accumulator_held : assert property (skipped_holds(u_accumulate_gate.enable, product_valid,
+      addend + ACCUMULATOR_WIDTH'(product_q) === accumulator_q));
 
   end else begin : g_every_cycle
 
