@@ -660,8 +660,7 @@ new value, so that no register misses a change that it made before:
    * - each entry of the sequencer's ring
      - the cycle that pushes a descriptor into it
    * - the ring's slots and masks
-     - a push, or a cycle in which the head of the sample queue waits for
-       its allocation
+     - a push or an allocation
    * - the inverse side's unit copy in the sequencer
      - the cycle after its pointer moves or the ring is written
    * - the reconstruction side's unit copy

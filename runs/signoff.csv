@@ -19,25 +19,3 @@ tqr,setup_slack_ns,0.029411
 tqr,synth_cells,46084
 tqr,timed_endpoints,52860
 tqr,wire_length_um,365450
-tqr_eco1,bench_clear_delay_cfg_cycles,5
-tqr_eco1,bench_cycles_32x32,13091
-tqr_eco1,bench_fwd_cycles_16x16,928
-tqr_eco1,bench_latency_4x4,83
-tqr_eco1,bench_queued_descriptor_latency_4x4_behind_16x16,1756
-tqr_eco1,bench_queued_descriptor_latency_4x4_behind_32x32,13178
-tqr_eco1,bench_queued_latency_4x4_behind_16x16,1681
-tqr_eco1,bench_queued_latency_4x4_behind_32x32,83
-tqr_eco1,bench_waiting_clear_delay_cfg_cycles,5
-tqr_eco1,cell_area_um2,8495.4
-tqr_eco1,core_area_um2,19963.1
-tqr_eco1,die_area_um2,21236.1
-tqr_eco1,excepted_endpoints,10375
-tqr_eco1,exceptions,7
-tqr_eco1,hold_slack_ns,0.003542
-tqr_eco1,max_delays_ns,0.943
-tqr_eco1,period_ns,0.943
-tqr_eco1,power_mw,74.4377
-tqr_eco1,setup_slack_ns,0.029411
-tqr_eco1,synth_cells,46541
-tqr_eco1,timed_endpoints,53015
-tqr_eco1,wire_length_um,366619
