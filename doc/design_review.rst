@@ -12,6 +12,12 @@ plan first (rows 23 to 27), then the changed interface and specification by
 a reviewer given only those and the requirements, who worked each reset,
 rejection and second write through every cycle of a clear (rows 29 to 35).
 Row 28 came from working the same cases while the interface was written.
+The power-recovery plan of release 1.2 was reviewed before its runs (rows
+36 to 39), and each of its RTL changes by a reviewer given only the
+requirements and the changed specification, who worked each reset, scan
+shift, the first access after reset and a read after idle cycles through
+it: the memory clock gates (rows 40 to 51) and the register gates (rows 52
+to 67).
 Each finding below was fixed in the plan or stated, and each serious one
 has a test or run that covers it. No requirement was eased.
 
@@ -318,3 +324,243 @@ has a test or run that covers it. No requirement was eased.
        shut.
      - bench runs ``test=regs`` and ``test=resets``, held to the
        bounds
+   * - 36
+     - A memory clock gate hung as a tree sink inside the wrapper
+       leaves the net that the tree script records on the macro pin without
+       load, so the post-tree step stops on "no register leaf". Hung as a
+       leaf instead, a 2x gate gives about 75 ps of transition at TT into
+       the 25 fF pin and about 70 ps of delay at SS.
+     - serious
+     - The tree script holds back the gate instead of the pin, and the
+       post-tree script hangs it on the net above the nearest register
+       leaf, in place of the leaf buffer, sized to ICGx8DC.
+     - clock-tree own check at every corner (memory pins within 7.5 ps of
+       the flops' mean at SS, run ``power_02``); sign-off hold at FF
+   * - 37
+     - The 10% power target is met by the memory clock gates
+       alone, so the logic levers would be tested by nothing.
+     - serious
+     - ``power_mw`` at most 56.0 mW, and logic power (``power_mw`` less
+       ``macro_power_mw``) at most 90% of release 1.1's, both as sign-off
+       goals.
+     - goals in ``signoff/tqr.toml``; runs ``power_01`` to ``power_04``
+   * - 38
+     - Spare scan flops with every input tied stop the stitching
+       if placed before it, and fail the scan coverage check if placed
+       after it.
+     - minor
+     - Spares carry the prefix ``spare_``, go in after stitching, and the
+       stitching and the coverage checks leave them out, with the reason
+       written.
+     - floorplan check and its planted faults in CI and on the final DEF;
+       scan shift of every chain and its spare-flop bad input
+   * - 39
+     - Folding revision 2 into ``rtl/`` breaks the build of main:
+       the ECO steps would apply their patch again, the committed views no
+       longer match, and the ECO level's start is no longer release 1.0's
+       layout.
+     - minor
+     - The folding commit takes the ECO level and its steps out of CI and
+       ``make signoff``; ``make release-1.0`` and ``make release-1.1``
+       rebuild the earlier releases from their commits.
+     - CI on the folding commit; ``signoff lock``
+   * - 40
+     - The enable of a memory gate is checked at the gate's own
+       clock pin, a gate delay ahead of the macro's, and no budget is
+       written for it.
+     - minor
+     - The gate's enable setup is a timing check of the kit's clock-gate
+       cell, timed at every corner like any register input.
+     - sign-off slack at SS, TT and FF
+   * - 41
+     - The macro clock is not balanced with the registers by
+       construction, and hold at the macro inputs trades against hold at
+       the gate enable.
+     - serious
+     - Each gate takes the place of a leaf buffer and has about its delay,
+       so the macro pins sit at the registers' mean.
+     - clock-tree own check (memory pins within 30 ps of the mean at SS and
+       FF); sign-off hold at FF
+   * - 42
+     - That the macro keeps ``rd_out`` while ``ce`` is low has no
+       source, and gating removes the clock edges that would show use of
+       stale read data.
+     - minor
+     - The kit's memory model and the bench's memory models keep ``rd_out``
+       while ``ce`` is low; the specification states it.
+     - locked bench, 16 runs, with the gated clocks; sign-off gate-level
+       simulation
+   * - 43
+     - ``rd_out`` after a write is not specified, and read data
+       that stay valid until the next access are exposed on the sample
+       memories.
+     - minor
+     - Unchanged by the gate: the macro is clocked in every cycle in which
+       ``ce`` is asserted, writes included.
+     - locked bench runs ``mix``, ``big`` and ``latency``
+   * - 44
+     - A gated clock made in the same time step as the flops'
+       clock may race with them in a simulation without delays.
+     - minor
+     - The gate is the kit's cell, like the 153 gates of release 1.0, and the
+       bench runs the RTL with the gated clocks without a miss.
+     - locked bench; sign-off gate-level simulation
+   * - 45
+     - The reset values of ``ce`` and ``we`` are not specified.
+     - minor
+     - Every ``ce`` comes from a flop that the core reset clears.
+     - bench runs ``resets`` and ``reset_sweep``; four-state reset check
+   * - 46
+     - The ten gates need their enable checks, their preservation
+       and their clock tracing shown.
+     - minor
+     - The equivalence check proves each gate as the enable of its macro's
+       clock; the tree log names each gate and the leaf it replaces.
+     - sign-off ``equiv`` and ``rtl``; clock-tree own check
+   * - 47
+     - Pulse width and slew at the macro clock pin now depend on
+       the gate.
+     - minor
+     - The x8 gate gives about 26 ps of transition at TT.
+     - sign-off ``clocks`` (clock-pin slew) and ``slack`` (pulse width)
+   * - 48
+     - The power saving rests on the kit's model and may be near
+       zero for a real macro.
+     - note
+     - The documents mark every memory figure as an estimate and say that a
+       real macro gates its internals on ``ce``.
+     - none needed (documents); run ``power_02``
+   * - 49
+     - ``scan_en`` must be a constant 0 in functional mode.
+     - note
+     - The functional constraints hold it at 0 by case analysis, and the
+       bench drives it low.
+     - sign-off ``sdc`` and ``bench``
+   * - 50
+     - ``scan_en`` must settle at the memory gates before the
+       capture edge.
+     - note
+     - Shift mode is timed with ``scan_en`` free, memory gates included.
+     - sign-off slack in mode ``shift``
+   * - 51
+     - Memory test and fault coverage around the gated macros are
+       not specified.
+     - note
+     - The memories stay outside the scan chains as in release 1.0, and the
+       requirements ask for full scan and clock gating but no memory test.
+     - none (stated in the integration notes)
+   * - 52
+     - A slot release is not an enable term of the ring's slots and masks,
+       so a release in a cycle with no push could be lost or delayed.
+     - serious
+     - A release writes no slot or mask: it acts through the entry valid
+       flags and the held mask, which are clocked in every cycle.
+     - hold assertion ``slots_held`` in every bench run (it fired on a
+       planted enable without the allocation term)
+   * - 53
+     - State of a unit written after its push (legality, samples written,
+       passes started, reuse) would be lost behind the entry gates.
+     - serious
+     - Only the fields fixed at the push sit behind the entry gates; the
+       flags written later stay on the free clock.
+     - locked bench; ``slots_held``
+   * - 54
+     - The coefficient port's window, a beat and the cycle after it, may
+       miss the cycle that loads a beat.
+     - serious
+     - The window is checked against the always-clocked load in every cycle
+       in which the gate is shut.
+     - hold assertion ``coef_held``
+   * - 55
+     - The look-ahead registers are not defined, and a fixed two-cycle
+       window would miss an update after a stalled read.
+     - serious
+     - They are functions of the loaded group and the configuration alone,
+       and no read loads them.
+     - hold assertions ``ahead_held`` and ``place_held``
+   * - 56
+     - The stage 1 and 2 window has no reference cycle and may end an edge
+       early.
+     - serious
+     - The window runs while the pass runs and four cycles after it;
+       windows of two and three cycles still passed every run.
+     - seven stage hold assertions; planted shorter windows
+   * - 57
+     - The zero skip must not freeze the flags, index, sign or tag that
+       travel with an operand.
+     - serious
+     - Only the value registers skip a load; the control fields stay on the
+       engine's stage gates.
+     - hold assertions ``operand_held``, ``product_held``,
+       ``accumulator_held``
+   * - 58
+     - Enables registered behind an outer unit gate would go stale over
+       idle cycles.
+     - serious
+     - The flops that note a push, an allocation or a pointer move are on
+       the free clock; the lanes' zero flags are on stage clocks that every
+       valid operand opens.
+     - every hold assertion, in all 16 bench runs
+   * - 59
+     - "The cycle after its pointer moves" can be read a cycle late, and
+       the inverse copy's enable has no allocation term.
+     - minor
+     - The inverse copy holds no slot field, so no allocation reaches it.
+     - hold assertions ``inv_unit_held`` and ``unit_held``
+   * - 60
+     - After reset the unit copies may keep values that the always-clocked
+       design would have replaced.
+     - note
+     - The copies' gates open in reset and in the cycle after it.
+     - ``unit_held`` and ``inv_unit_held`` from the second cycle after each
+       reset; bench runs ``resets`` and ``reset_sweep``
+   * - 61
+     - The product's zero test adds logic in front of a gate's enable in
+       the multiply stage.
+     - minor
+     - The test is made one stage earlier, from the operand's zero flag or
+       a zero coefficient.
+     - sign-off slack at SS, gating checks included
+   * - 62
+     - The new gates need their enable timing, hold at FF behind nested
+       gates, and enables from one clock domain only.
+     - minor
+     - Every enable comes from ``core_clk`` flops and the synchronized
+       reset, and sign-off times each gate like a register.
+     - sign-off slack and crossings
+   * - 63
+     - The coefficient port's data could change while its valid is low.
+     - minor
+     - The port holds its always-clocked value, which is zero while no beat
+       is due.
+     - ``coef_held``; the bench checks the port for zero while
+       ``coef_valid`` is low
+   * - 64
+     - After scan shift the zero flags and the enable notes hold arbitrary
+       values, so the functional mode needs a core reset after scan.
+     - note
+     - Every new gate takes ``scan_en`` as its test enable, as the
+       specification states; a core reset after scan, as after power-up,
+       clears the flags.
+     - scan shift of every chain; a reset after scan is not tested
+   * - 65
+     - An x written through a zero test makes a flag, an enable and then a
+       gated clock x.
+     - minor
+     - The flags are cleared in reset.
+     - four-state reset check, with the assertions evaluated
+   * - 66
+     - Proving the new RTL equal to the old needs invariants, and mutants
+       that only change power are not caught at the ports.
+     - note
+     - The hold assertions carry the invariants in simulation. Mutant 107,
+       the reset term of the look-ahead's note flop, survives: it is
+       equivalent in function and changes power only.
+     - hold assertions; mutant list in ``doc/bench_error_flag.rst``
+   * - 67
+     - The reset rule of the new gates must not reach the register file's
+       transfer copy and clear value.
+     - note
+     - The rule is limited to the gates of the table; those two stay behind
+       gates that reset keeps shut.
+     - bench runs ``resets`` and ``regs``

@@ -699,6 +699,9 @@ Full scan uses the kit's SDFH flops, swapped in after the floorplan and
 stitched by location after the first global placement. Chain 0 holds the
 ``cfg_clk`` flops and chains 1 to 23 the ``core_clk`` flops, so no chain
 crosses a clock domain and no lockup latch is needed.
+After scan, both resets must be applied before functional operation, as
+after power-up, because every flop, the gates' enable notes and the
+inverse lanes' zero flags included, then holds a shifted value.
 
 Floorplan, clock and power
 --------------------------
