@@ -554,6 +554,91 @@ the sustained workload, 74.4 mW at TT, in which each 128x64 memory counts
 Your share is the drop from your bumps to the block's straps at the feed
 points.
 
+Spare cells
+-----------
+
+The slice carries 420 spare cells in 35 groups for a later change that
+alters only the metal layers. The groups sit at the centres of a 7 x 7 grid
+over the core, about 20 um apart, and none lies within 4.32 um of a memory
+macro. Every spare cell is LVT and its name begins with ``spare_``, followed
+by the group number (``00`` to ``34``, column by column from the south-west
+corner) and the kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per group
+     - in all
+     - instance
+   * - ``TIELOx1``
+     - 1
+     - 35
+     - ``spare_NN_tie``
+   * - ``INVx2``
+     - 2
+     - 70
+     - ``spare_NN_inv_0``, ``spare_NN_inv_1``
+   * - ``BUFx2``
+     - 1
+     - 35
+     - ``spare_NN_buf``
+   * - ``NAND2x1``
+     - 2
+     - 70
+     - ``spare_NN_nand2_0``, ``spare_NN_nand2_1``
+   * - ``NOR2x1``
+     - 2
+     - 70
+     - ``spare_NN_nor2_0``, ``spare_NN_nor2_1``
+   * - ``AOI21x1``
+     - 1
+     - 35
+     - ``spare_NN_aoi21``
+   * - ``OAI21x1``
+     - 1
+     - 35
+     - ``spare_NN_oai21``
+   * - ``XOR2x1``
+     - 1
+     - 35
+     - ``spare_NN_xor2``
+   * - ``SDFHx1``
+     - 1
+     - 35
+     - ``spare_NN_flop``
+
+The spares take 47.5 um2 (0.24% of the core) and leak about 0.44 uW at the
+typical corner. The flow lists every spare with its master and place in
+``spare_cells.txt`` among its reports.
+
+Every input of a group, the flop's clock, data, scan input and scan enable
+included, is tied low by the group's ``TIELOx1`` on the net
+``spare_NN_tie_lo``, and every output is open. To use a spare, you
+disconnect the inputs that you need from that net and connect them and the
+output to the logic. The tie cell stays in place for the inputs that remain.
+The kit has no multiplexer cell, but a 2:1 multiplexer fits in one group
+(two inverters, the NOR2 and the AOI21).
+
+Spare flops are on no scan chain. Their clock is tied low, so the scan
+stitching, which accepts only flops on ``core_clk`` or ``cfg_clk``, would
+stop on them, and the spares are therefore inserted after it. The stitching,
+the floorplan check's scan coverage and the scan shift simulation leave out
+flops whose names begin with ``spare_``. The chain lengths and the scan
+figures above count design flops only. A change that gives a spare flop a
+clock must also stitch it into a chain, or list it as a flop without scan.
+
+Each group's inputs, the flop's clock, data, scan input and scan enable
+included, are tied low by the group's tie cell on the net
+``spare_NN_tie_lo``, and every output is open. A later metal-only change
+cuts a spare input from its tie net and connects it where it is needed. The
+spare flops are on no clock and outside the scan chains: they are inserted
+after the chains are stitched, because a flop with its clock tied belongs
+to neither clock and would stop the stitching, and the scan-coverage and
+scan shift checks leave the ``spare_`` prefix out for the same reason. A
+spare flop that a later change puts on a clock must be stitched into a
+chain by that change.
+
 Scan
 ----
 
