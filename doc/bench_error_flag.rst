@@ -205,7 +205,13 @@ These results come from release 1.1's bench run on the patched sources
        and its synchronizers are caught
 
 The two survivors are those of release 1.0, in modules that the release
-does not change.
+does not change. In release 1.2 (run ``signoff_09``) the register gates
+moved their lines and the draw numbers them 93 and 97, with 30 of 30 over
+all modules and 17 of 20 in control logic. The third survivor there is
+107, in ``tqr_issue.sv``: the reset term of the note flop that opens the
+look-ahead gate after a group loads is stuck at 1. It is equivalent in
+function and changes power only, because the look-ahead gate also opens
+directly on reset, and its hold assertion sees no difference either.
 
 .. list-table::
    :header-rows: 1
@@ -214,14 +220,14 @@ does not change.
    * - mutant
      - line
      - reason
-   * - 92
-     - ``tqr_seq.sv:521``
+   * - 92 (93)
+     - ``tqr_seq.sv:521`` (614)
      - equivalent, undecided. The first pass's claim of bank Y0 no longer
        marks it writing, so it stays free until its last write marks it
        full. A free Y0 is not readable, and a new claim of Y also needs Y1,
        which the second pass frees only after Y0, so no output changes.
-   * - 96
-     - ``tqr_network.sv:703``
+   * - 96 (97)
+     - ``tqr_network.sv:703`` (706)
      - equivalent, undecided. The flag matters only when the parity decision
        comes before the last level word of a block, and at 9 lanes the
        decision always comes one cycle after the levels.

@@ -8,50 +8,70 @@ supplies are M9 straps, and you time it at the chip level from its Liberty
 views. What the block does at its ports is specified in the interface
 description.
 
-The figures on this page come from the layout of run ``signoff_05``, which
-gave ``SIGNOFF PASS``. The layout was built from the RTL, constraints and
-flow scripts of commit ``f351abd``, which keeps the 9 lanes an engine of
-commit ``6ace047`` and times the scan inputs' hold harder in the flow (see
-Port budgets). The run judged commit ``3305dce``, which differs from
-``f351abd`` only in the committed views. Figures that depend on the layout
+The figures on this page come from the layout of release 1.2, run
+``signoff_09``, which gave ``SIGNOFF PASS``, unless a table names run
+``signoff_05``, the layout of release 1.0. Those tables (clock insertion
+delay and port budgets) give the figures that release 1.0 was integrated
+with. Release 1.2 keeps its outline, pins and pin order, and its Liberty
+views in ``views/`` carry its own clock and port figures, which
+``figures.txt`` of ``make views`` lists. Figures that depend on the layout
 carry their run in a table column and change with the next layout.
 
-Release 1.1
+Release 1.2
 -----------
 
-Release 1.1 is release 1.0 with revision 2 of the register file, built by
-a functional ECO on the routed database of release 1.0 (ECO description).
-Its ports, pins, pin order, outline, supply straps and clock tree are those
-of release 1.0, so you place, connect, clock and power it in the same way,
-and every figure of this page holds for it unless this section says
-otherwise. Its views are in ``views/1.1/`` and ``build/eco/views/``, written
-by ``make views`` from the ECO's final database.
+Release 1.2 is a new implementation of register file revision 2, which
+release 1.1 brought in as an ECO, with its power cut from 74.4 to 48.3 mW
+at the workload (power description). Its abstract's outline, 1,000 pins and
+pin order equal release 1.1's, so you place, connect, clock and power it in
+the same place and the same way. ``ID`` reads 0x54515202, as in release
+1.1.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 34 22 22 22
 
    * - item
      - release 1.0
      - release 1.1
+     - release 1.2
    * - ``ID``
      - 0x54515201
      - 0x54515202
+     - 0x54515202
    * - ``ERR_FLAG``
-     - revision 1, the count against a clear point
-     - revision 2, a core-domain flag (interface description, Error flag)
+     - revision 1
+     - revision 2
+     - revision 2
    * - scan chain 0 (``cfg_clk``)
      - 187 flops, inverted
      - 209 flops, inverted
-   * - scan chain 6 (``core_clk``)
+     - 209 flops, inverted
+   * - scan chains 1 to 22 (``core_clk``)
      - 428 flops, true
-     - 437 flops, inverted
-   * - other chains
-     - 428 flops (1 to 22), 406 (23), true
-     - unchanged
+     - 428 flops, true (chain 6: 437, inverted)
+     - 430 flops, true
+   * - scan chain 23 (``core_clk``)
+     - 406 flops, true
+     - 406 flops, true
+     - 417 flops, inverted
+   * - spare cells
+     - none
+     - none
+     - 420 in 35 groups (Spare cells)
+   * - power at the workload, TT
+     - 74.4 mW
+     - 74.4 mW
+     - 48.3 mW
    * - setup slack at SS, hold slack at FF
      - +29.4 ps, +8.2 ps (``signoff_05``)
-     - +29.4 ps, +5.9 ps (``signoff_07``)
+     - +29.4 ps, +3.5 ps (``signoff_07``)
+     - +28.9 ps, +8.8 ps (``signoff_09``)
+
+Each memory macro is now clocked through a clock gate of its own, enabled
+by its ``ce``, and more registers sit behind gates; nothing changes at the
+ports. In scan, apply both resets after shift and capture before you run
+the block again, as after power-up.
 
 Write your register software for revision 2 from the interface description.
 Its error-flag procedure writes 1 to ``ERR_FLAG`` before it reads
@@ -344,6 +364,16 @@ figures) also counts the BUFx4 in front of the pin, so its figures for run
 Every port register's clock arrives within 9.9 ps of the mean at SS, as
 sign-off measured in run ``signoff_05``.
 
+In release 1.2 the project's clock tree check, with the BUFx4 in front of
+the pin, gives ``core_clk`` 185.3 to 237.2 ps (mean 208.0) at SS and 114.6
+to 146.3 ps (mean 127.2) at FF for the flops, and 201.8 to 233.8 ps and
+123.0 to 145.4 ps for the memories, and ``cfg_clk`` a mean of 71.4 ps at SS
+and 44.0 ps at FF (layout of run ``signoff_09``). The spread is wider than
+in release 1.0 because the first stages of the pass-through and the north
+inputs are clocked one tree level early, to need fewer hold buffers at
+their pins. Sign-off measured every port register's clock within 22.0 ps
+of the mean at SS in that run, against the 47 ps window.
+
 Port budgets
 ------------
 
@@ -422,8 +452,8 @@ block bounds the path from each reset pin to its synchronizer to one core
 period.
 
 Hold is met at every port with margin. The worst hold slack of run
-``signoff_05`` is +8.2 ps at FF, on a path from register to register in
-``u_input``. Every input port, the scan inputs included, therefore has at
+``signoff_09`` (release 1.2) is +8.8 ps at FF, on a scan link between two
+registers of ``u_network``. Every input port, the scan inputs included, therefore has at
 least that much against the minimum budget of 0 from the mean clock
 arrival, with the constraints' BUFx4 driving the port. The flow times the
 scan inputs' hold 20 ps harder than sign-off does, because the first flop
@@ -535,22 +565,23 @@ holds, and the analysis must be run again with your positions.
      - worst at
      - run
    * - ``VDD``
-     - 9.41 mV, 1.34%
-     - 45%
-     - 1.66%
+     - 6.12 mV, 0.87%
+     - 29%
+     - 2.13%
      - ``u_inv_bank2``
-     - signoff_05
+     - signoff_09
    * - ``VSS``
-     - 10.90 mV, 1.56%
-     - 52%
-     - 1.44%
+     - 6.99 mV, 1.00%
+     - 33%
+     - 2.00%
      - ``u_pred_mem``
-     - signoff_05
+     - signoff_09
 
 The drop was analysed at 0.70 V, the kit's typical supply, with the power of
-the sustained workload, 74.4 mW at TT, in which each 128x64 memory counts
-2.5 mW and each 256x64 memory 4 mW as the specification gives (run
-``signoff_05``).
+the sustained workload, 48.3 mW at TT, in which each 128x64 memory counts
+2.5 mW and each 256x64 memory 4 mW as the specification gives, on top of
+what the kit's memory model charges while its gated clock runs (run
+``signoff_09``). The power by group is in the power description.
 Your share is the drop from your bumps to the block's straps at the feed
 points.
 
@@ -673,37 +704,31 @@ between the clocks.
      - run
    * - 0
      - ``cfg_clk``
-     - 187
+     - 209
      - inverted
-     - signoff_05
+     - signoff_09
    * - 1 to 22
      - ``core_clk``
-     - 428
+     - 430
      - true
-     - signoff_05
+     - signoff_09
    * - 23
      - ``core_clk``
-     - 406
-     - true
-     - signoff_05
+     - 417
+     - inverted
+     - signoff_09
 
 The SDFH has only an inverted output (QN), and each flop's scan input is
 the QN of the flop before it, so every stage inverts. A bit that
 ``scan_in[i]`` holds at a rising edge reaches ``scan_out[i]`` after the
 L-th edge, counting that edge as the first, where L is the chain's length.
-It leaves inverted when L is odd and true when L is even, so chain 0 inverts
-and chains 1 to 23 do not. Inside a chain the bit stands inverted in every
+It leaves inverted when L is odd and true when L is even, so chains 0 and 23
+invert and chains 1 to 22 do not. Inside a chain the bit stands inverted in every
 second flop, which you need when you load or read a pattern.
 ``tqr_scan_chains.tsv`` gives each chain's order. The lengths were counted in
-that file of run ``signoff_05``, and the project's scan shift check on the
-final netlist of the same run found the same lengths and inversions.
-
-In release 1.1 the 22 new ``cfg_clk`` flops of the register file join chain
-0, which then holds 209 flops and still inverts, and the 9 new
-``core_clk`` flops join chain 6, which then holds 437 flops and inverts.
-The other chains keep their lengths. The ECO wrote the chain file of
-release 1.1 again, and the scan shift check on its final netlist found
-these lengths and inversions (run ``signoff_07``).
+that file of the layout of run ``signoff_09``, and the project's scan shift
+check on the final netlist of the same layout found the same lengths and
+inversions. The 35 spare flops are on no chain (Spare cells).
 
 Estimates
 ---------
@@ -721,4 +746,5 @@ estimates:
 The port arcs of the Liberty views do not pass through a memory, because
 every output is driven by a flop and every input meets a flop before any
 memory. The flops' insertion delay does not rest on the memories either,
-since each memory clock pin has a buffer of its own.
+since each memory clock pin has a clock gate of its own in place of a
+leaf buffer.

@@ -98,3 +98,37 @@ only at a pass start stay ungated, because their only exact enable is a
 deep, timing-critical signal. The measured saving fell short of the
 estimate because the flops that toggle with data keep their data power and
 the new enable logic costs more than was allowed for it.
+
+Release 1.2
+-----------
+
+The release's layout (run ``signoff_09``) draws 48.34 mW at the workload:
+33.98 mW of macro power and 14.36 mW of logic power, against the targets of
+56.0 and 14.91 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (mW)
+     - release 1.1 (power_01)
+     - release 1.2 (signoff_09)
+   * - ``power_mw``
+     - 74.44
+     - 48.34
+   * - internal, switching, leakage
+     - 38.76, 6.23, 1.446
+     - 13.04, 5.90, 1.404
+   * - clock, sequential, combinational
+     - 3.56, 6.71, 6.31
+     - 2.83, 5.23, 6.30
+   * - macro
+     - 57.87
+     - 33.98
+   * - logic
+     - 16.57
+     - 14.36
+
+The release keeps the memory clock gates, the register gates and the Vt
+recovery, and leaves the tighter clock tree out. The run records
+``power_02`` to ``power_05`` give the breakdown by unit and by gate after
+each lever.

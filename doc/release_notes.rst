@@ -1,6 +1,113 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is a new implementation of register file revision 2 at the
+same clock, outline, pins and pin order as release 1.1, with its power at
+the workload cut from 74.4 to 48.3 mW. Nothing changes at the ports or in
+the registers that software sees, and ``ID`` still reads 0x54515202. What
+changed inside:
+
+* Each memory macro is clocked through a clock gate enabled by its ``ce``
+  (specification, *Clocks, resets and test*). By the kit's memory model
+  this saves 23.9 mW; a real macro that gates its own internals would save
+  less.
+* The sequencer's ring and unit copies, the passes' look-ahead and stage
+  registers and the coefficient port have gates of their own, and the
+  inverse MAC lanes skip a zero written over a zero. Hold assertions in the
+  RTL check in every bench run that each skipped load would have kept the
+  value.
+* A Vt recovery stage swaps SLVT cells to LVT on the routed layout where
+  slack allows (SLVT share 5.36%), and a timing ECO repairs setup and hold
+  before the final fill.
+* 420 spare cells in 35 groups, outside the scan chains, for a later
+  metal-only change (integration notes, *Spare cells*).
+* The pass-through's and the north inputs' first stages are clocked one
+  tree level early, and the pass-through's buffer chains are packed between
+  pin and register, to relieve the global route at the band's ends.
+* Scan: chains 0 and 23 invert, chains 1 to 22 do not (integration notes).
+  Apply both resets after scan before functional operation.
+
+The release is built from the commit that the README names, where ``make
+signoff`` on a clean checkout builds the layout and views and signs off
+level ``tqr`` with the project's own checks, and ``signoff run
+signoff/tqr.toml --release`` applies the release bars. Release 1.1's ECO
+level and its files are no longer on main; ``make release-1.1`` and ``make
+release-1.0`` rebuild those releases from their commits.
+
+Figures of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 30 16 18
+
+   * - figure
+     - value
+     - target
+     - run
+   * - sign-off verdict
+     - ``SIGNOFF PASS``
+     -
+     - signoff_09
+   * - ``power_mw`` at the workload, TT
+     - 48.34 mW (74.44 in release 1.1)
+     - 56.0
+     - signoff_09
+   * - logic power (``power_mw`` less ``macro_power_mw``)
+     - 14.36 mW (16.57)
+     - 14.91
+     - signoff_09
+   * - ``leakage_power_mw``
+     - 1.404 mW (1.446)
+     - 1.4456
+     - signoff_09
+   * - SLVT share of the cells
+     - 5.36% (13.40%)
+     - 13.40%
+     - signoff_09
+   * - setup slack at SS, hold slack at FF
+     - +28.9 ps, +8.8 ps
+     - +10 ps, 0
+     - signoff_09
+   * - 16 x 16 forward side, 4 x 4 latency
+     - 928, 83 cycles
+     - 928, 83
+     - signoff_09
+   * - outline, pins, pin order
+     - equal to release 1.1's
+     - equal
+     - signoff_09
+   * - global route overflow
+     - 22 tracks (206 in release 1.0)
+     - 0
+     - grt_02
+
+Known limits of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The global route ends with 22 tracks of overflow, one track on each of
+  22 gcell edges in the middle of the pass-through band, where the north
+  inputs' logic needs the tracks that the pass-through wires leave. Detailed
+  routing clears it with no violation. Three attempts cut it from 123 but
+  not to zero (runs ``grt_01``, ``grt_02``, ``grt_03``), so the target of no
+  overflow stays open.
+* Every memory figure rests on the kit's typical-only memory model and is
+  an estimate, the 23.9 mW of the memory clock gates above all.
+* The memory clock pins reach up to 25.9 ps after the flops' mean at SS,
+  against the 30 ps that the clock-tree check allows.
+* The clock tree keeps its default slew aim. A tighter tree saved 0.34 mW
+  but raised the global route overflow about eightfold (run ``power_05``).
+* The dequantizer's two gates and the network's operand gates still open
+  in 91.4% of cycles, and about 160 configuration flops stay ungated
+  (power description). ``u_inv_bank2`` has ``ce`` asserted in 39% of
+  cycles, three times as often as the other banks.
+* The hold assertions are checked in simulation only, not proved. Mutant
+  107 survives as equivalent in function.
+* The known limits of releases 1.1 and 1.0 below hold too.
+
 Release 1.1
 -----------
 
