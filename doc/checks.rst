@@ -6,7 +6,8 @@ short checks of the project cover the targets that it does not measure: a
 four-state simulation of the resets, a scan shift through every chain, the
 share of SLVT cells, the clock tree's slew and port-register skew at each
 corner and mode, and the floorplan, scan and routing-layer targets on the
-final layout. The last is the floorplan check that CI runs on the placed
+final layout. A sixth holds the abstract's outline, pins and pin order to
+release 1.1's. The last is the floorplan check that CI runs on the placed
 layout, and the floorplan description explains it under "Checking a layout". Each check prints its progress, ends with a line that holds
 ``PASS`` or ``FAIL``, and exits with one of these codes.
 
@@ -278,3 +279,18 @@ and its log beside it. To run it by hand, use::
 The bad input ``tests/cases/checks/clock_slew_tight.sdc`` reads the
 functional constraints and sets a clock-path limit of 20 ps, which no clock
 buffer of the kit meets.
+
+Outline, pins and pin order
+---------------------------
+
+Release 1.2 must drop into release 1.1's place in the chip.
+``flow/compare_views.py`` compares the abstract and pin-order file that
+``make views`` writes with those of release 1.1, which ``make views-match``
+takes from commit ``99c4f0f`` (``views/1.1/``). It compares the macro's
+class and size, every pin's direction, use, layers and shapes, and every row
+of the pin order, leaving out each file's header line, which names its
+build. ``make signoff`` runs it after the sign-off run.
+
+The bad input is release 1.1's abstract with ``desc_valid`` moved east by
+0.1 um, which ``make views-match-bad`` writes and which the check must
+report as ``pin desc_valid differs``.
