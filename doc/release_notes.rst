@@ -121,7 +121,8 @@ changes for you: the ``ID``, the error-flag procedure and two scan chains.
 Ports, pins, pin order, outline, supplies, timing budgets and every other
 register are those of release 1.0.
 
-The release is built from the commit that the README names. Its layout is
+The release is built from commit ``99c4f0f``, and what this section says of
+its files and make targets holds at that commit. Its layout is
 a functional ECO on the routed database of release 1.0 (ECO description),
 so ``make signoff`` on a clean checkout rebuilds and signs off release 1.0
 first, then applies the ECO and signs off release 1.1
