@@ -34,8 +34,8 @@ buffer chains between pin and register, which cut the global route's
 overflow from 123 tracks to 22 (runs/grt_02_packed_entries.rst).
 
 From a clean checkout, `make signoff` builds the layout and views, runs the
-whole sign-off and the own checks, and gave `SIGNOFF PASS` (run
-`signoff_10`); `signoff run signoff/tqr.toml --release` gave `SIGNOFF PASS`
+whole sign-off and the own checks, and gave `SIGNOFF PASS` with every own
+check passing, in 33 minutes (run `signoff_10`); `signoff run signoff/tqr.toml --release` gave `SIGNOFF PASS`
 with nothing open (run `release_03`). The views are in views/, and their
 outline, pins and pin order equal release 1.1's (`make views-match`). The
 release notes are in doc/release_notes.rst and the integration notes in
