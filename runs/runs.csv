@@ -49,3 +49,4 @@ grt_03_first_stage_root,final,,,,301,,,
 signoff_09_release_1_2,final,28.9,0,8.8,22,0,8582,56633
 views_03,views,,,,,,,
 signoff_10_clean_checkout,final,28.9,0,8.8,22,0,8582,56633
+release_03,final,28.9,0,8.8,22,0,8582,56633
