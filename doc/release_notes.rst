@@ -33,7 +33,10 @@ changed inside:
 The release is built from the commit that the README names, where ``make
 signoff`` on a clean checkout builds the layout and views and signs off
 level ``tqr`` with the project's own checks, and ``signoff run
-signoff/tqr.toml --release`` applies the release bars. Release 1.1's ECO
+signoff/tqr.toml --release`` applies the release bars. Its own runs are
+``signoff_09`` (the sign-off that renewed the record), ``signoff_10``
+(``make signoff`` on a clean checkout of ``af82304``, ``SIGNOFF PASS``) and
+``release_03`` (the release sign-off, ``SIGNOFF PASS`` with nothing open). Release 1.1's ECO
 level and its files are no longer on main; ``make release-1.1`` and ``make
 release-1.0`` rebuild those releases from their commits.
 
