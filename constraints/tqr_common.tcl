@@ -1,5 +1,10 @@
 # Derates, drivers, loads and asynchronous bounds of every mode
 
+# Every crossing and reset bound is the 1.2 GHz grade's core period, fixed in every mode and configuration: it meets
+# the grade's longest bound of 833 ps and the mission's of 943 ps, where a bound that followed the mode's period
+# would be 10 ns in scan shift.
+set crossing_bound 833
+
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -19,5 +24,5 @@ set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 
 # Bound the raw resets the same way. Each enters only the two-stage synchronizer of its own clock.
-set_max_delay 943 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]

@@ -1,7 +1,17 @@
 # Functional mode
 
+# The core clock's period in ps is the mode's: 943 at the mission's clock and 833 at the 1.2 GHz grade. Sign-off's
+# configurations set TQR_CORE_PERIOD in each mode, and synthesis and the flow take it from the environment.
+if {[info exists ::TQR_CORE_PERIOD]} {
+    set core_period $::TQR_CORE_PERIOD
+} elseif {[info exists ::env(TQR_CORE_PERIOD)]} {
+    set core_period $::env(TQR_CORE_PERIOD)
+} else {
+    error "tqr_func.sdc: TQR_CORE_PERIOD is not set"
+}
+
 # clocks
-create_clock -name core_clk -period 943 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name cfg_clk -period 4000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -20,10 +30,12 @@ if {![info exists ::env(SCAN_EN_FREE)]} {
 
 source constraints/tqr_common.tcl
 
-# Bound every path between the two asynchronous clocks to one core period. The Gray counts need their bits within one
-# core period of each other, and no crossing may take longer than a synchronizer stage.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
-set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+# Bound every path between the two asynchronous clocks to the grade's core period of 833 ps, in both configurations,
+# which meets the mission's bound of 943 ps too. The Gray counts need their bits within one core period of each other,
+# and no crossing may take longer than a synchronizer stage. The bound is fixed, not the mode's period, since in
+# scan shift that would be 10 ns.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 
 # Count the budgets from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
@@ -63,15 +75,16 @@ set_input_delay {*}$cfg -min 0 [get_ports {scan_in[0]}]
 set_output_delay {*}$cfg -max 1600 [get_ports {scan_out[0]}]
 set_output_delay {*}$cfg -min 0 [get_ports {scan_out[0]}]
 
-# south: scan chains 1 to 23 and the scan enable, on core_clk at 40% of its period. The enable also reaches the
+# south: scan chains 1 to 23 and the scan enable, on core_clk at 40% of its period (377.2 ps at 943, 333.2 at 833). The enable also reaches the
 # cfg_clk flops, over the bounded crossing, since an input takes one clock.
 set core_scan_in [get_ports -filter "direction == input" {scan_en scan_in*}]
 set core_scan_out [get_ports scan_out*]
 set core_scan_in [delete_from_list $core_scan_in [get_ports {scan_in[0]}]]
 set core_scan_out [delete_from_list $core_scan_out [get_ports {scan_out[0]}]]
-set_input_delay {*}$core -max 377.2 $core_scan_in
+set core_scan_budget [expr {0.4 * $core_period}]
+set_input_delay {*}$core -max $core_scan_budget $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 377.2 $core_scan_out
+set_output_delay {*}$core -max $core_scan_budget $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 
 # Time the scan inputs' hold 20 ps harder in the flow's own runs than at sign-off. A chain's first flop can sit on a
