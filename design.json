@@ -21,6 +21,7 @@
     "rtl/tqr_packer.sv",
     "rtl/tqr_quant.sv",
     "rtl/tqr_dequant.sv",
+    "rtl/tqr_dequant_setting.sv",
     "rtl/tqr_recon.sv"
   ],
   "inc": [],

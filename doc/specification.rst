@@ -271,7 +271,11 @@ in both inverse passes (the second pass goes through it with scale 1). For
 each of the ``SLOTS`` operands of a cycle, its first stage multiplies the
 level by the two bytes of the scale, and its second adds the halves,
 rounds, shifts and clips, and applies the constant factor 181/256 of an
-odd-area block as shifts and adds beside the overflow test.
+odd-area block as shifts and adds beside the overflow test. The scale, the
+shift and the odd-area flag are looked up from the unit's QP and size in
+front of the inverse operand register in ``u_network``, which holds them
+beside the levels, so the dequantizer's first stage starts from registers.
+The second pass loads scale 1, shift 0 and no odd-area flag there.
 
 Result packing
 ~~~~~~~~~~~~~~
@@ -301,6 +305,16 @@ scale and 181, a 22-bit value, so each multiplier is 15 x 22 bits, split
 into two 15 x 11 halves over two stages. The levels leave as a group
 through X's packer, and the block's parity decision follows its last
 group by one cycle.
+
+The capture stage holds the group as a queue of values, each as its sign
+and its one's complement magnitude. The multipliers read the front
+``ceil(LANES / 4)`` entries, and after each step but the last the queue
+moves forward by that many entries, so no step selection lies between the
+capture registers and the multipliers. The queue loads zeros during
+reset, so the multiply stage, which also loads during reset, holds zero
+products after it, as it did when the selection gave zero outside a step.
+Because groups come at least 4 cycles apart, a move never falls in the
+cycle of a capture.
 
 Bank ownership and the schedule
 -------------------------------
@@ -723,21 +737,82 @@ placed at their pins.
 Timing plan
 -----------
 
+The slice closes the core clock at 833 ps, the 1.2 GHz grade, and is also
+timed at the mission's 943 ps on the same layout. At the slow corner a
+stage has 833 ps less 28 ps of setup uncertainty, the flop's clock-to-output
+and setup of about 70 ps, and the 5% late derate on the path, which leaves
+about 690 ps for logic and wire. The number of stages is that of release
+1.2 and every cycle count stays as it was, so each stage must fit on its
+own.
+
 The tightest stage by design is a bank read. The macro's clock-to-output
 of 218 ps in its typical view becomes 240 ps with the 10% derate that a
 typical-only view carries. The selection of one of eight 64-bit words and
 of its 16-bit field takes about 150 ps, the wire from a bank pin to the
 channel about 50 ps, and the operand flop's setup and the 28 ps of
 uncertainty about 60 ps, so the stage needs about 500 ps, and about 550 ps
-with the 5% derate on everything else, against 943 ps.
+with the 5% derate on everything else, which leaves about 280 ps at 833 ps.
 
-Every other stage holds at most one of: a 16 x 7 multiply (the kernel
-entries lie within -45..45), a 27-bit accumulation, a kernel lookup (a
-6 x 5 multiply, a subtraction and a small table), one half
-of a 15 x 22 multiply, a 512-bit selection, or the dequantizer's sum,
-shift and constant factor of 181/256. Port registers sit within
-15 um of their pins, so that the port budgets of 380, 425 and 515 ps leave
-most of the cycle to the wire outside the block.
+Release 1.2's layout timed at 833 ps missed by up to 81 ps in the lanes'
+kernel lookup, multiply and accumulation, both halves of the quantizer, the
+dequantizer and the network's issue units (run ``timing_01``). With the
+layout repaired at 833 ps and the RTL unchanged, every stage met, and the
+near-critical paths of the quantizer's multiply half (72% SLVT cells), the
+inverse and forward kernel lookup (69% and 60%), the quantizer's level half
+(61%) and the dequantizer (59%) needed the most SLVT cells, against about
+30% for the lanes' multiply and 6% for their accumulation (run
+``timing_02``). The stages are planned at 833 ps as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - stage
+     - logic
+     - estimate at SS
+   * - lane kernel lookup
+     - offset add, 6 x 5 phase multiply, fold, table, negation
+     - about 690 ps
+   * - lane multiply
+     - 16 x 7 multiply
+     - about 620 ps
+   * - lane accumulation
+     - 27-bit add with the load select
+     - about 600 ps
+   * - lane round, shift and clip
+     - 27-bit arithmetic shift, 16-bit clip
+     - about 560 ps
+   * - quantizer capture
+     - one's complement, queue move, scale by QP and 181
+     - about 560 ps
+   * - quantizer multiply half
+     - two 15 x 11 multiplies, offset add
+     - about 650 ps
+   * - quantizer level half
+     - 38-bit sum of three, shift, negation
+     - about 690 ps
+   * - inverse operand register
+     - bank read and level selection, with the scale and shift lookup
+       beside them from the unit's held QP and size
+     - about 550 ps
+   * - dequantizer first stage
+     - 16 x 9 multiplies by the scale's bytes
+     - about 600 ps
+   * - dequantizer second stage
+     - sum, round, shift, clip and 181/256
+     - about 690 ps
+
+The queue of the quantizer's capture stage and the dequantizer's settings
+in the inverse operand register take the selection and the table lookup
+out of the two stages that needed the most SLVT cells, into stages with
+slack. A carry-save product added by a 4:2 compression, with the
+carry-propagate add moved into the round, shift and clip stage, was not
+taken: the lanes' multiply and accumulation needed few SLVT cells at
+833 ps, and the round, shift and clip stage had only 10.6 ps at 833 ps in
+release 1.2's layout (run ``timing_01``), which the 27-bit add would use
+up. Port registers sit within 15 um of their pins, so that the port
+budgets of 380, 425 and 515 ps leave most of the cycle to the wire outside
+the block at both clocks.
 
 The static drop may take 3% of the supply on each rail. The grid is sized
 for about 2% inside the block, with the memories at their analysis power

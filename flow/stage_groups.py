@@ -32,6 +32,7 @@ GROUPS = [
     ("dequantizer", r"^u_dequant\."),
     ("packers", r"^u_network\.u_[a-z]+_packer\."),
     ("network issue", r"^u_network\.u_[a-z]+_issue\."),
+    ("inverse operand register", r"^u_network\.(dequant_in_|u_inv_operand_gate)"),
     ("network selection", r"^u_network\."),
     ("sequencer", r"^u_seq\."),
     ("memories", r"^u_[a-z0-9_]*(mem|bank[0-9]*)\."),

@@ -185,10 +185,9 @@ module tqr
   // Dequantizer
   logic                dequant_in_valid;
   logic [SLOTS*16-1:0] dequant_in_level;
-  logic                dequant_in_bypass;
-  logic [6:0]          dequant_in_qp;
-  logic [2:0]          dequant_in_log2w;
-  logic [2:0]          dequant_in_log2h;
+  logic [15:0]         dequant_in_scale;
+  logic [3:0]          dequant_in_shift;
+  logic                dequant_in_odd_area;
   inv_side_t           dequant_in_side;
   logic                dequant_out_valid;
   logic [SLOTS*16-1:0] dequant_out_data;
@@ -442,10 +441,9 @@ module tqr
     .quant_adjust           (quant_adjust),
     .dequant_in_valid       (dequant_in_valid),
     .dequant_in_level       (dequant_in_level),
-    .dequant_in_bypass      (dequant_in_bypass),
-    .dequant_in_qp          (dequant_in_qp),
-    .dequant_in_log2w       (dequant_in_log2w),
-    .dequant_in_log2h       (dequant_in_log2h),
+    .dequant_in_scale       (dequant_in_scale),
+    .dequant_in_shift       (dequant_in_shift),
+    .dequant_in_odd_area    (dequant_in_odd_area),
     .dequant_in_side        (dequant_in_side),
     .inv_res_valid          (inv_res_valid),
     .inv_res_data           (inv_res_data),
@@ -517,19 +515,18 @@ module tqr
     .SIDE_WIDTH (INV_SIDE_WIDTH),
     .SLOT_COUNT (SLOTS)
   ) u_dequant (
-    .clk        (core_clk),
-    .rst_n_sync (core_rst_n_sync),
-    .scan_en    (scan_en),
-    .in_valid   (dequant_in_valid),
-    .in_level   (dequant_in_level),
-    .in_bypass  (dequant_in_bypass),
-    .in_qp      (dequant_in_qp),
-    .in_log2w   (dequant_in_log2w),
-    .in_log2h   (dequant_in_log2h),
-    .in_side    (dequant_in_side),
-    .out_valid  (dequant_out_valid),
-    .out_data   (dequant_out_data),
-    .out_side   (dequant_out_side)
+    .clk         (core_clk),
+    .rst_n_sync  (core_rst_n_sync),
+    .scan_en     (scan_en),
+    .in_valid    (dequant_in_valid),
+    .in_level    (dequant_in_level),
+    .in_scale    (dequant_in_scale),
+    .in_shift    (dequant_in_shift),
+    .in_odd_area (dequant_in_odd_area),
+    .in_side     (dequant_in_side),
+    .out_valid   (dequant_out_valid),
+    .out_data    (dequant_out_data),
+    .out_side    (dequant_out_side)
   );
 
   // Inverse engine

@@ -8,57 +8,14 @@ module tqr_dequant #(
   input  logic                        scan_en,
   input  logic                        in_valid,
   input  logic [SLOT_COUNT*16-1:0]    in_level,
-  input  logic                        in_bypass,
-  input  logic [6:0]                  in_qp,
-  input  logic [2:0]                  in_log2w,
-  input  logic [2:0]                  in_log2h,
+  input  logic [15:0]                 in_scale,
+  input  logic [3:0]                  in_shift,
+  input  logic                        in_odd_area,
   input  logic [SIDE_WIDTH-1:0]       in_side,
   output logic                        out_valid,
   output logic [SLOT_COUNT*16-1:0]    out_data,
   output logic [SIDE_WIDTH-1:0]       out_side
 );
-
-  // Dequantization scales and shifts by QP, from the scaling process of the AVS3 video standard
-  // (Information technology - Intelligent media coding - Part 2: Video). Every 7-bit QP has an entry,
-  // so that no read is undefined, although only legal units with QP up to 79 are dequantized. The
-  // scales of QP 80 to 127 repeat those 64 lower, as QP 64 to 79 do, to keep the table small.
-  localparam logic [15:0] DEQUANT_SCALE [128] = '{
-    32768, 36061, 38968, 42495, 46341, 50535, 55437, 60424,
-    32932, 35734, 38968, 42495, 46177, 50535, 55109, 59933,
-    65535, 35734, 38968, 42577, 46341, 50617, 55027, 60097,
-    32809, 35734, 38968, 42454, 46382, 50576, 55109, 60056,
-    65535, 35734, 38968, 42495, 46320, 50515, 55109, 60076,
-    65535, 35744, 38968, 42495, 46341, 50535, 55099, 60087,
-    65535, 35734, 38973, 42500, 46341, 50535, 55109, 60097,
-    32771, 35734, 38965, 42497, 46341, 50535, 55109, 60099,
-    32768, 36061, 38968, 42495, 46341, 50535, 55437, 60424,
-    32932, 35734, 38968, 42495, 46177, 50535, 55109, 59933,
-    65535, 35734, 38968, 42577, 46341, 50617, 55027, 60097,
-    32809, 35734, 38968, 42454, 46382, 50576, 55109, 60056,
-    65535, 35734, 38968, 42495, 46320, 50515, 55109, 60076,
-    65535, 35744, 38968, 42495, 46341, 50535, 55099, 60087,
-    65535, 35734, 38973, 42500, 46341, 50535, 55109, 60097,
-    32771, 35734, 38965, 42497, 46341, 50535, 55109, 60099
-  };
-
-  localparam logic [3:0] DEQUANT_SHIFT [128] = '{
-    14, 14, 14, 14, 14, 14, 14, 14,
-    13, 13, 13, 13, 13, 13, 13, 13,
-    13, 12, 12, 12, 12, 12, 12, 12,
-    11, 11, 11, 11, 11, 11, 11, 11,
-    11, 10, 10, 10, 10, 10, 10, 10,
-    10,  9,  9,  9,  9,  9,  9,  9,
-     9,  8,  8,  8,  8,  8,  8,  8,
-     7,  7,  7,  7,  7,  7,  7,  7,
-     6,  6,  6,  6,  6,  6,  6,  6,
-     5,  5,  5,  5,  5,  5,  5,  5,
-     0,  0,  0,  0,  0,  0,  0,  0,
-     0,  0,  0,  0,  0,  0,  0,  0,
-     0,  0,  0,  0,  0,  0,  0,  0,
-     0,  0,  0,  0,  0,  0,  0,  0,
-     0,  0,  0,  0,  0,  0,  0,  0,
-     0,  0,  0,  0,  0,  0,  0,  0
-  };
 
   // Clip limits after the 181/256 scaling
   localparam logic signed [15:0] SCALED_MAX = 16'sd23167;
@@ -67,9 +24,6 @@ module tqr_dequant #(
   logic                  product_clk;
   logic                  output_clk;
   logic                  product_valid;
-  logic [2:0]            size_log2;
-  logic [15:0]           scale;
-  logic [3:0]            shift;
   logic [14:0]           rounding;
   logic signed [23:0]    product_low [SLOT_COUNT];
   logic signed [23:0]    product_high [SLOT_COUNT];
@@ -111,28 +65,24 @@ module tqr_dequant #(
     .gated_clk   (output_clk)
   );
 
-  // Scale, shift T = DEQUANT_SHIFT + L - 4 and its rounding offset. A bypassed operand takes
-  // scale 1 and shift 0, so it leaves unchanged with the same latency.
-  assign size_log2 = 3'((4'(in_log2w) + 4'(in_log2h)) >> 1);
-  assign scale = in_bypass ? 16'd1 : DEQUANT_SCALE[in_qp];
-  assign shift = in_bypass ? 4'd0 : DEQUANT_SHIFT[in_qp] + 4'(size_log2) - 4'd4;
-  assign rounding = (shift == 4'd0) ? 15'd0 : 15'd1 << (shift - 4'd1);
+  // Rounding offset of the shift
+  assign rounding = (in_shift == 4'd0) ? 15'd0 : 15'd1 << (in_shift - 4'd1);
 
   // Multiply by the two bytes of the scale, so that the final sum falls into the second stage
   always_comb begin
     for (int slot = 0; slot < SLOT_COUNT; slot++) begin
       level[slot] = in_level[16*slot+:16];
-      product_low[slot] = level[slot] * $signed({1'b0, scale[7:0]});
-      product_high[slot] = level[slot] * $signed({1'b0, scale[15:8]});
+      product_low[slot] = level[slot] * $signed({1'b0, in_scale[7:0]});
+      product_high[slot] = level[slot] * $signed({1'b0, in_scale[15:8]});
     end
   end
 
   always_ff @(posedge product_clk) begin
     product_low_q <= product_low;
     product_high_q <= product_high;
-    shift_q <= shift;
+    shift_q <= in_shift;
     rounding_q <= rounding;
-    odd_area_q <= ~in_bypass & (in_log2w[0] ^ in_log2h[0]);
+    odd_area_q <= in_odd_area;
     side_q <= in_side;
   end
 
@@ -163,16 +113,6 @@ module tqr_dequant #(
       out_data[16*slot+:16] <= result[slot];
     end
     out_side <= side_q;
-  end
-
-  // Input contract
-  always_ff @(posedge clk) begin
-    if (rst_n_sync && in_valid && !in_bypass) begin
-      assert (in_qp <= 7'd79)
-        else $error("QP out of range");
-      assert (in_log2w >= 3'd2 && in_log2w <= 3'd5 && in_log2h >= 3'd2 && in_log2h <= 3'd5)
-        else $error("region size out of range");
-    end
   end
 
 endmodule

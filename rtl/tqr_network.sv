@@ -87,10 +87,9 @@ module tqr_network
   // Dequantizer, in front of the inverse engine
   output logic                  dequant_in_valid,
   output logic [SLOTS*16-1:0]   dequant_in_level,
-  output logic                  dequant_in_bypass,
-  output logic [6:0]            dequant_in_qp,
-  output logic [2:0]            dequant_in_log2w,
-  output logic [2:0]            dequant_in_log2h,
+  output logic [15:0]           dequant_in_scale,
+  output logic [3:0]            dequant_in_shift,
+  output logic                  dequant_in_odd_area,
   output inv_side_t             dequant_in_side,
 
   // Inverse engine results
@@ -169,6 +168,9 @@ module tqr_network
   logic [2:0]          first_log2w;
   logic [2:0]          first_log2h;
   logic [6:0]          first_qp;
+  logic [15:0]         first_scale;
+  logic [3:0]          first_shift;
+  logic                first_odd_area;
   logic [7:0]          first_tag;
   logic                first_read_valid;
   logic                first_read_bank;
@@ -556,6 +558,27 @@ module tqr_network
     end
   end
 
+  // Look up the dequantizer's scale and shift here, so that its first stage starts from registers. The second
+  // pass bypasses it with scale 1 and shift 0, and leaves unchanged with the same latency.
+  tqr_dequant_setting u_dequant_setting (
+    .qp       (first_qp),
+    .log2w    (first_log2w),
+    .log2h    (first_log2h),
+    .scale    (first_scale),
+    .shift    (first_shift),
+    .odd_area (first_odd_area)
+  );
+
+  // Input contract of the dequantizer
+  always_ff @(posedge clk) begin
+    if (rst_n_sync && first_operand_valid) begin
+      assert (first_qp <= 7'd79)
+        else $error("QP out of range");
+      assert (first_log2w >= 3'd2 && first_log2w <= 3'd5 && first_log2h >= 3'd2 && first_log2h <= 3'd5)
+        else $error("region size out of range");
+    end
+  end
+
   tqr_clock_gate u_inv_operand_gate (
     .clk         (clk),
     .enable      (inv_next_valid || !rst_n_sync),
@@ -566,10 +589,9 @@ module tqr_network
   always_ff @(posedge inv_operand_clk) begin
     if (first_operand_valid) begin
       dequant_in_level <= first_data;
-      dequant_in_bypass <= 1'b0;
-      dequant_in_qp <= first_qp;
-      dequant_in_log2w <= first_log2w;
-      dequant_in_log2h <= first_log2h;
+      dequant_in_scale <= first_scale;
+      dequant_in_shift <= first_shift;
+      dequant_in_odd_area <= first_odd_area;
       dequant_in_side.index <= first_index;
       dequant_in_side.offset <= first_group_offset;
       dequant_in_side.kernel <= first_kernel;
@@ -581,7 +603,9 @@ module tqr_network
       dequant_in_side.tag.group <= first_group;
     end else begin
       dequant_in_level <= second_data;
-      dequant_in_bypass <= 1'b1;
+      dequant_in_scale <= 16'd1;
+      dequant_in_shift <= 4'd0;
+      dequant_in_odd_area <= 1'b0;
       dequant_in_side.index <= second_index;
       dequant_in_side.offset <= second_group_offset;
       dequant_in_side.kernel <= second_kernel;

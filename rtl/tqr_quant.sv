@@ -53,6 +53,8 @@ module tqr_quant #(
   localparam int STEPS = (LANE_COUNT + RATE - 1) / RATE;
 
   logic                 capture_clk;
+  logic                 queue_clk;
+  logic                 shifting;
   logic                 multiply_clk;
   logic                 side_clk;
   logic [STEPS+2:1]     valid_delay;
@@ -62,7 +64,7 @@ module tqr_quant #(
   logic [21:0]          multiplier;
   logic [3:0]           shift_code;
   logic [23:0]          offset;
-  logic [15:0]          coefficient_q [LANE_COUNT];
+  logic [15:0]          coefficient_q [STEPS*RATE];
   logic [3:0]           count_q;
   logic [21:0]          multiplier_q;
   logic [23:0]          offset_q;
@@ -71,7 +73,7 @@ module tqr_quant #(
   logic                 last_q;
   logic                 parity_enable_q;
   logic                 parity_odd_q;
-  logic signed [15:0]   selected [RATE];
+  logic [15:0]          selected [RATE];
   logic [RATE-1:0]      active;
   logic [14:0]          ones [RATE];
   logic [25:0]          product_low [RATE];
@@ -124,11 +126,45 @@ module tqr_quant #(
   assign shift_code = odd_area ? 4'd12 - 4'(size_log2) : 4'd5 - 4'(size_log2);
   assign offset = 24'(in_deadzone) << (shift_code + 4'd5);
 
+  // Hold each value as its sign and one's complement magnitude, and move the next step's values to the front of
+  // the queue after each step, so that the multipliers read registers directly. Groups come at least 4 cycles
+  // apart, so a shift never meets a capture. The queue loads zeros in reset, so that the multiply stage, which
+  // also loads in reset, holds zero products after it.
+  assign shifting = |valid_delay[STEPS-1:1];
+
+  tqr_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (in_valid | shifting | ~rst_n_sync),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  for (genvar position = 0; position < STEPS * RATE; position++) begin : g_queue
+    logic [15:0] incoming;
+    logic [15:0] value_q;
+
+    if (position < LANE_COUNT) begin : g_value
+      assign incoming = rst_n_sync ? {in_data[16*position+15],
+                                      in_data[16*position+:15] ^ {15{in_data[16*position+15]}}} : 16'd0;
+    end else begin : g_empty
+      assign incoming = 16'd0;
+    end
+
+    if (position < (STEPS - 1) * RATE) begin : g_shifted
+      always_ff @(posedge queue_clk) begin
+        value_q <= shifting ? coefficient_q[position+RATE] : incoming;
+      end
+    end else begin : g_last
+      always_ff @(posedge capture_clk) begin
+        value_q <= incoming;
+      end
+    end
+
+    assign coefficient_q[position] = value_q;
+  end
+
   // Capture the group
   always_ff @(posedge capture_clk) begin
-    for (int lane = 0; lane < LANE_COUNT; lane++) begin
-      coefficient_q[lane] <= in_data[16*lane+:16];
-    end
     count_q <= in_count;
     multiplier_q <= multiplier;
     offset_q <= offset;
@@ -139,29 +175,19 @@ module tqr_quant #(
     parity_odd_q <= in_parity_odd;
   end
 
-  // Select the values of this step. A value beyond the group's count is no level, and an
-  // unused multiplier of the last step takes zero.
+  // Count the values of this step. A value beyond the group's count is no level.
   for (genvar index = 0; index < RATE; index++) begin : g_select
-    logic [15:0] choice [STEPS];
     logic [STEPS-1:0] counted;
 
     for (genvar step = 0; step < STEPS; step++) begin : g_step
       if (step * RATE + index < LANE_COUNT) begin : g_used
-        assign choice[step] = valid_delay[step+1] ? coefficient_q[step*RATE+index] : 16'd0;
         assign counted[step] = valid_delay[step+1] && count_q > 4'(step * RATE + index);
       end else begin : g_unused
-        assign choice[step] = 16'd0;
         assign counted[step] = 1'b0;
       end
     end
 
-    always_comb begin
-      selected[index] = '0;
-      for (int step = 0; step < STEPS; step++) begin
-        selected[index] = selected[index] | choice[step];
-      end
-    end
-
+    assign selected[index] = coefficient_q[index];
     assign active[index] = |counted;
   end
 
@@ -169,7 +195,7 @@ module tqr_quant #(
   // one's complement, and the missing 1 * M joins the dead-zone offset.
   always_comb begin
     for (int index = 0; index < RATE; index++) begin
-      ones[index] = selected[index][14:0] ^ {15{selected[index][15]}};
+      ones[index] = selected[index][14:0];
       product_low[index] = ones[index] * multiplier_q[10:0];
       product_high[index] = ones[index] * multiplier_q[21:11];
       addend[index] = 25'(offset_q) + (selected[index][15] ? 25'(multiplier_q) : 25'd0);
