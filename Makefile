@@ -9,6 +9,10 @@ TOP := tqr
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 export FLOW_HOME PDK_ROOT
+# Synthesis and the layout close the core clock at the 1.2 GHz grade's 833 ps; sign-off times the one layout at 833 ps
+# (signoff/tqr_1200.toml) and at the mission's 943 ps (signoff/tqr.toml), each mode setting the period itself
+TQR_CORE_PERIOD ?= 833
+export TQR_CORE_PERIOD
 JOBS := 4
 $(shell mkdir -p build)
 
@@ -48,7 +52,8 @@ flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
        -o $(call variant_results,$(1))/1_2_yosys.v -o $(call variant_results,$(1))/1_2_yosys.sdc
 
 .PHONY: ci model cases engine-cases lint bench bench-engine synth floorplan place equivalence early check-floorplan \
-        gds power-stages signoff power-sources views release-views release-1.0 release-1.1 views-match views-match-bad picture \
+        gds power-stages stage-timing signoff power-sources views release-views release-1.0 release-1.1 release-1.2 views-match \
+        views-match-bad picture \
         clean clean-flow
 
 # Run what CI runs, in this order, timing each step and stopping at the first that fails
@@ -155,6 +160,7 @@ equivalence: $(PLACED).def
 early: $(PLACED).def
 	@echo "== early sign-off"
 	signoff run signoff/$(TOP).toml -j $(JOBS) --early $(PLACED).def
+	signoff run signoff/$(TOP)_1200.toml -j $(JOBS) --early $(PLACED).def --out build/signoff/$(TOP)_1200_early
 	signoff run signoff/$(TOP).toml -j $(JOBS) --only macros,grid -D layout=$(PLACED) --out build/signoff/placed
 
 # floorplan and scan targets on the placed layout
@@ -166,25 +172,37 @@ check-floorplan: $(PLACED).def
 # everything to GDS, then the whole sign-off
 gds: $(FINAL).gds
 
-# Build the hand-off views, which sign-off holds the committed ones to, then run the whole sign-off and the project's
-# own checks of what it leaves out, and fail if either fails
-signoff: views
-	@echo "== sign-off"
-	@status=0; \
-	signoff run signoff/$(TOP).toml -j $(JOBS) || status=1; \
-	$(MAKE) --no-print-directory own-checks views-match views-match-bad || status=1; \
-	exit $$status
+# Build the layout and its hand-off views once, sign them off at the mission's clock and at the 1.2 GHz grade, then
+# run the project's own checks of what sign-off leaves out. Every step runs, and make fails at the end if any failed.
+# The two runs go one after the other, since one run with the machine's other work leaves too little memory for a
+# second, and each writes build/signoff/ under its own name. The checks' make takes the views as built here (-o views).
+# Keep the sub-make on a line of its own: make -n runs every line that names it.
+SIGNOFF_CONFIGS := $(TOP) $(TOP)_1200
+SIGNOFF_FAILED := build/signoff/failed.txt
 
-# Rebuild and sign off an earlier release in a worktree of its commit under build/releases
+signoff: views
+	@mkdir -p $(dir $(SIGNOFF_FAILED)) && rm -f $(SIGNOFF_FAILED)
+	@for config in $(SIGNOFF_CONFIGS); do \
+	    echo "== sign-off of signoff/$$config.toml"; \
+	    signoff run signoff/$$config.toml -j $(JOBS) || echo "signoff/$$config.toml" >> $(SIGNOFF_FAILED); \
+	done
+	$(MAKE) --no-print-directory -k -o views own-checks views-match views-match-bad || echo "own checks" >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed: $$(paste -sd ' ' $(SIGNOFF_FAILED))"; exit 1; fi
+	@echo "make signoff: both sign-off runs and the own checks passed"
+
+# Rebuild and sign off an earlier release in a worktree of its commit under build/releases. The release's make is
+# named through a variable, so that make -n prints its line and does not start that release's sign-off.
 RELEASE_COMMIT_1.0 := d47e13d
 RELEASE_COMMIT_1.1 := 99c4f0f
+RELEASE_COMMIT_1.2 := af82304
+RELEASE_MAKE = $(MAKE)
 
-release-1.0 release-1.1: release-%:
+release-1.0 release-1.1 release-1.2: release-%:
 	@echo "== release $* from commit $(RELEASE_COMMIT_$*)"
 	git worktree remove --force build/releases/$* 2>/dev/null || rm -rf build/releases/$*
 	git worktree prune
 	git worktree add --detach build/releases/$* $(RELEASE_COMMIT_$*)
-	$(MAKE) -C build/releases/$* signoff
+	$(RELEASE_MAKE) -C build/releases/$* signoff
 
 # Route, then swap SLVT cells to LVT where slack allows (5_4_recover), then repair setup and hold on the routed
 # database and route the touched nets again (5_5_eco). The fill step reads 5_route, so the ECO's database takes that
@@ -211,17 +229,21 @@ power-stages: $(FINAL).gds
 	    sed -n '/^power:/,/^ *[0-9.]*% /p' $(FLOW_WORK)/logs/asap7/$(TOP)/base/power_$$stage.log; \
 	done
 
-# hand-off views: GDS, abstract, timing models at SS and FF, netlist, parasitics, constraints and pin order
+# hand-off views: GDS, abstract, timing models at SS and FF, netlist, parasitics, pin order and the constraints of
+# each speed bin
 VIEWS := build/views
 
-# Write the views of one layout: folder, final database without its extension, and scan chain record
+# Write the views of one layout: folder, final database without its extension, and scan chain record. A session
+# holds one set of constraints, so each bin's SDC is written in a session of its own, at the core period in ps that
+# its line gives. The mission's session also writes the abstract, the pin order and the models' constraints.
 define write-all-views
 rm -rf $(1) && mkdir -p $(1)
 cp $(2).gds $(1)/$(TOP).gds
 cp $(2).v $(1)/$(TOP).v
 cp $(2).spef $(1)/$(TOP).spef
 cp $(3) $(1)/$(TOP)_scan_chains.tsv
-$(call write-views,constraints,,$(SLOW_CELL_LIBS) $(MEMORY_LIBS),$(1),$(2))
+TQR_CORE_PERIOD=943 VIEW_SDC=$(TOP).sdc $(call write-views,constraints,,$(SLOW_CELL_LIBS) $(MEMORY_LIBS),$(1),$(2))
+TQR_CORE_PERIOD=833 VIEW_SDC=$(TOP)_1200.sdc $(call write-views,sdc,,$(SLOW_CELL_LIBS) $(MEMORY_LIBS),$(1),$(2))
 $(call write-views,model,ss,$(SLOW_CELL_LIBS) $(MEMORY_LIBS),$(1),$(2))
 $(call write-views,model,ff,$(FAST_CELL_LIBS) $(MEMORY_LIBS),$(1),$(2))
 python3 flow/view_figures.py $(1) > $(1)/figures.txt || { cat $(1)/figures.txt; exit 1; }
@@ -233,25 +255,26 @@ views: $(FINAL).gds
 	$(call write-all-views,$(VIEWS),$(FINAL),$(call variant_results,base)/$(TOP)_scan_chains.tsv)
 
 # Copy the views that the repository keeps into views/. GDS, netlist and parasitics stay build outputs.
-COMMITTED_VIEWS := $(TOP).lef $(TOP)_ss.lib $(TOP)_ff.lib $(TOP).sdc $(TOP)_pin_order.csv
+COMMITTED_VIEWS := $(TOP).lef $(TOP)_ss.lib $(TOP)_ff.lib $(TOP).sdc $(TOP)_1200.sdc $(TOP)_pin_order.csv
 
 release-views: views
 	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
 	@echo "release-views: copied $(COMMITTED_VIEWS) into views/"
 
-# Release 1.2 drops into release 1.1's place in the chip, so its outline, pins and pin order must equal 1.1's views
-REFERENCE_VIEWS := build/checks/views_1.1
+# Release 2.0 drops into release 1.2's place in the chip, so its outline, pins and pin order must equal the views
+# committed with release 1.2
+REFERENCE_VIEWS := build/checks/views_1.2
 
 $(REFERENCE_VIEWS)/$(TOP).lef $(REFERENCE_VIEWS)/$(TOP)_pin_order.csv:
 	mkdir -p $(REFERENCE_VIEWS)
-	git show $(RELEASE_COMMIT_1.1):views/1.1/$(notdir $@) > $@
+	git show $(RELEASE_COMMIT_1.2):views/$(notdir $@) > $@
 
 views-match: views $(REFERENCE_VIEWS)/$(TOP).lef $(REFERENCE_VIEWS)/$(TOP)_pin_order.csv
-	@echo "== outline, pins and pin order against release 1.1"
+	@echo "== outline, pins and pin order against release 1.2"
 	python3 flow/compare_views.py $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_pin_order.csv \
 	    $(REFERENCE_VIEWS)/$(TOP).lef $(REFERENCE_VIEWS)/$(TOP)_pin_order.csv
 
-# Move one pin of release 1.1's abstract by 0.1 um, which the comparison must find
+# Move one pin of release 1.2's abstract by 0.1 um, which the comparison must find
 MATCH_REFERENCE = $(REFERENCE_VIEWS)/$(TOP)_pin_order.csv $(REFERENCE_VIEWS)/$(TOP).lef $(REFERENCE_VIEWS)/$(TOP)_pin_order.csv
 
 views-match-bad: $(REFERENCE_VIEWS)/$(TOP).lef $(REFERENCE_VIEWS)/$(TOP)_pin_order.csv
@@ -268,6 +291,24 @@ picture: $(FINAL).def
 # supply feed points of the drop analysis, from the final layout's M9 straps
 power-sources: $(FINAL).gds
 	python3 signoff/power_sources.py $(FINAL).def signoff/tqr_sources.toml
+
+# Setup slack of every endpoint by stage group at one core period, on the final layout with the sign-off run's slow
+# parasitics: make stage-timing STAGE_PERIOD=833 STAGE_PARASITICS=build/signoff/tqr_1200/parasitics/SS.spef
+STAGE_PERIOD ?= 833
+STAGE_PARASITICS ?= build/signoff/tqr_1200/parasitics/SS.spef
+STAGE_SLACK_MAX ?= 0
+KIT_LEFS := $(addprefix $(ASAP7)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+            asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_128x64.lef)
+
+stage-timing: $(FINAL).def
+	@echo "== setup slack by stage group at $(STAGE_PERIOD) ps"
+	mkdir -p build/timing
+	STAGE_LIBS="$(SLOW_CELL_LIBS) $(MEMORY_LIBS)" STAGE_LEFS="$(KIT_LEFS)" STAGE_DEF=$(FINAL).def \
+	    STAGE_SPEF=$(STAGE_PARASITICS) TQR_CORE_PERIOD=$(STAGE_PERIOD) STAGE_SLACK_MAX=$(STAGE_SLACK_MAX) \
+	    STAGE_OUT=build/timing/endpoints_$(STAGE_PERIOD).tsv \
+	    openroad -exit -no_splash flow/stage_timing.tcl > build/timing/stage_timing_$(STAGE_PERIOD).log 2>&1 \
+	    || { tail -20 build/timing/stage_timing_$(STAGE_PERIOD).log; exit 1; }
+	python3 flow/stage_groups.py build/timing/endpoints_$(STAGE_PERIOD).tsv | tee build/timing/groups_$(STAGE_PERIOD).txt
 
 clean-flow:
 	rm -rf $(FLOW_WORK)

@@ -30,17 +30,40 @@ read_db $::env(VIEW_DATABASE)
 read_spef $::env(VIEW_SPEF)
 set ::clock_tree_built 1
 
-if {$::env(VIEW_STEP) eq "constraints"} {
-
-    # Write the functional constraints as timed on the layout, and the abstract
+# Read the functional constraints at the speed bin's core period, which make gives in ps with the file to write
+proc write_bin_constraints {out} {
+    foreach name {TQR_CORE_PERIOD VIEW_SDC} {
+        if {![info exists ::env($name)] || $::env($name) eq ""} {
+            error "views: $name is not set"
+        }
+    }
+    set period $::env(TQR_CORE_PERIOD)
     read_sdc constraints/tqr_func.sdc
-    write_sdc -no_timestamp $out/tqr.sdc
+    set clock_period [get_property [get_clocks core_clk] period]
+    if {abs($clock_period - $period) > 0.001} {
+        error "views: core_clk has a period of $clock_period ps, not the bin's $period ps"
+    }
+    write_sdc -no_timestamp $out/$::env(VIEW_SDC)
+    return $period
+}
+
+if {$::env(VIEW_STEP) eq "sdc"} {
+
+    # Write another bin's constraints alone
+    set period [write_bin_constraints $out]
+    stamp $out/$::env(VIEW_SDC) # "" "$database, $parasitics and constraints/tqr_func.sdc at a core period of $period ps"
+    puts "views: wrote $::env(VIEW_SDC) at a core period of $period ps"
+
+} elseif {$::env(VIEW_STEP) eq "constraints"} {
+
+    # Write the mission's constraints as timed on the layout, and the abstract
+    set period [write_bin_constraints $out]
     write_abstract_lef -bloat_occupied_layers $out/tqr.lef
 
     # Copy the constraints without the port drivers for the timing models, since the model would count the
     # clock port's driver into every arc. A driver line that went on over a second line would leave half a
     # command behind, so stop there.
-    set source [open $out/tqr.sdc]
+    set source [open $out/$::env(VIEW_SDC)]
     set target [open $out/tqr_model.sdc w]
     set dropped 0
     foreach line [split [read $source] "\n"] {
@@ -58,8 +81,9 @@ if {$::env(VIEW_STEP) eq "constraints"} {
     if {$dropped == 0} {
         error "views: the constraints hold no set_driving_cell line to leave out"
     }
-    stamp $out/tqr.sdc # "" "$database, $parasitics and constraints/tqr_func.sdc"
-    stamp $out/tqr_model.sdc # "" "$database, $parasitics and constraints/tqr_func.sdc, without set_driving_cell"
+    stamp $out/$::env(VIEW_SDC) # "" "$database, $parasitics and constraints/tqr_func.sdc at a core period of $period ps"
+    stamp $out/tqr_model.sdc # "" \
+        "$database, $parasitics and constraints/tqr_func.sdc at a core period of $period ps, without set_driving_cell"
     stamp $out/tqr.lef # "" $database
 
     # Collect every signal port bit with its edge, its place along that edge, its layer and the centre of its pin
@@ -118,7 +142,7 @@ if {$::env(VIEW_STEP) eq "constraints"} {
     }
     close $order_file
     stamp $out/tqr_pin_order.csv # "" $database
-    puts "views: wrote tqr.sdc, tqr.lef and tqr_model.sdc ($dropped driver lines left out)"
+    puts "views: wrote $::env(VIEW_SDC) at a core period of $period ps, tqr.lef and tqr_model.sdc ($dropped driver lines left out)"
     puts "views: wrote tqr_pin_order.csv, [llength $rows] ports ([join $counts {, }])"
 
 } else {

@@ -1,11 +1,13 @@
-# Sign-off of the TQR slice
+# Sign-off of the TQR slice at the mission's clock
 
 include = ["signoff/tqr.limits.toml", "signoff/tqr_sources.toml", "signoff/tqr_common.toml"]
 design = "design.json"
 
-# The layout is the final one, unless a run names another (CI checks the macros and the grid at global placement)
+# The layout is the final one, unless a run names another (CI checks the macros and the grid at global placement).
+# The functional mode times it at the mission's core period in ps.
 [vars]
 layout = "build/flow/results/asap7/tqr/base/6_final"
+core_period = "943"
 
 # build outputs
 [files]
@@ -13,58 +15,37 @@ synth = "build/synth/tqr.v"
 def = "$layout.def"
 gds = "build/flow/results/asap7/tqr/base/6_final.gds"
 
-# Hand-off views, which make release-views copies into views/ and make signoff builds afresh before the run
-[[rebuilt]]
-committed = "views/tqr.lef"
-built = "build/views/tqr.lef"
+# Power comes from the workload run at the bench's core period, the mission's. The feed points under the chip's bumps
+# are in tqr_sources.toml.
+[power]
+workload = "test=workload"
 
-[[rebuilt]]
-committed = "views/tqr_ss.lib"
-built = "build/views/tqr_ss.lib"
+# Release 2.0 targets, the same in both configurations. Release 1.2's logic power, leakage and 10 ps setup goals,
+# set against release 1.1, are not carried to 2.0, since 1.2 stays the low-leakage part.
 
-[[rebuilt]]
-committed = "views/tqr_ff.lib"
-built = "build/views/tqr_ff.lib"
-
-[[rebuilt]]
-committed = "views/tqr.sdc"
-built = "build/views/tqr.sdc"
-
-[[rebuilt]]
-committed = "views/tqr_pin_order.csv"
-built = "build/views/tqr_pin_order.csv"
-
-# Release 1.2 targets, against release 1.1's figures from run power_01 (workload, typical corner) and signoff_07
-# Total power 25% under release 1.1's 74.44 mW, so that the memory clock gates alone can't meet the logic levers' part
+# Total power within release 1.2's budget, which holds at the 1.2 GHz grade too
 [[goal]]
 figure = "power_mw"
 max = 56.0
 
-# Logic power, all but the macros, at 90% of release 1.1's 16.571 mW: the figure that tests gating, the tree and Vt
-[[goal]]
-figure = "logic_power_mw"
-value = "power_mw - macro_power_mw"
-max = 14.91
-
-# Leakage no higher than release 1.1's 1.4456 mW
-[[goal]]
-figure = "leakage_power_mw"
-max = 1.4456
-
-# Setup at the slow corner with 10 ps in hand, and hold met at every corner, for the new implementation
+# Setup met at the slow corner
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.010
+min = 0.0
 
+# Hold met at every corner
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.0
 
-# Throughput and latency no worse than release 1.1's 928 and 83 cycles
+# Throughput of release 1.2 exactly, which the locked bench also checks
 [[goal]]
 figure = "bench_fwd_cycles_16x16"
+min = 928
 max = 928
 
+# Closed-loop latency of release 1.2, since no stage is added
 [[goal]]
 figure = "bench_latency_4x4"
+min = 83
 max = 83

@@ -1,9 +1,12 @@
 # Sign-off settings of the slice
 
 # modes
+# Each configuration sets core_period in its [vars], since the one layout is timed at both bins. The shift mode's
+# constraints set their own 10 ns clocks and read no period.
 [[mode]]
 name = "func"
 sdc = ["constraints/tqr_func.sdc"]
+vars = { TQR_CORE_PERIOD = "$core_period" }
 
 [[mode]]
 name = "shift"
@@ -73,6 +76,28 @@ from = ["core_rst_n", "cfg_rst_n"]
 modes = ["shift"]
 reason = "in scan shift, with scan_en free, the raw resets still reach only the two-stage synchronizer of their own clock, since no scan flop has an asynchronous reset"
 
-# Power comes from the workload run. The feed points under the chip's bumps are in tqr_sources.toml.
-[power]
-workload = "test=workload"
+# Hand-off views of the one layout, which make views builds before both runs and make release-views copies into
+# views/. The bins share every view but the constraints, and each SDC is written at its own period.
+[[rebuilt]]
+committed = "views/tqr.lef"
+built = "build/views/tqr.lef"
+
+[[rebuilt]]
+committed = "views/tqr_ss.lib"
+built = "build/views/tqr_ss.lib"
+
+[[rebuilt]]
+committed = "views/tqr_ff.lib"
+built = "build/views/tqr_ff.lib"
+
+[[rebuilt]]
+committed = "views/tqr.sdc"
+built = "build/views/tqr.sdc"
+
+[[rebuilt]]
+committed = "views/tqr_1200.sdc"
+built = "build/views/tqr_1200.sdc"
+
+[[rebuilt]]
+committed = "views/tqr_pin_order.csv"
+built = "build/views/tqr_pin_order.csv"

@@ -76,8 +76,9 @@ scan-shift-spare-bad:
 	    --simulator $(CHECK_SIMULATOR) --out $(CHECK_WORK)/scan_spare_bad,scan-shift-spare-bad,flops are on no chain)
 
 # threshold voltage share
-# Release 1.2 keeps the SLVT share at or under release 1.1's 13.40% (run signoff_08), within the 32% budget
-SLVT_SHARE_LIMIT := 13.40
+# Hold the SLVT share to the specification's budget of 32%. Release 1.2's own bar of 13.40%, set against release 1.1,
+# is not carried over, since release 2.0 swaps in SLVT where the 833 ps paths need it.
+SLVT_SHARE_LIMIT := 32
 
 vt-share: $(FINAL_DEF)
 	@echo "== SLVT share of the final layout"
@@ -85,9 +86,11 @@ vt-share: $(FINAL_DEF)
 
 vt-share-bad:
 	@echo "== SLVT share of a layout with too many SLVT cells"
-	@$(call expect-miss,python3 signoff/checks/vt_share.py $(CHECK_CASES)/vt_share_over.def,vt-share-bad,SLVT share .* is over)
+	@$(call expect-miss,python3 signoff/checks/vt_share.py $(CHECK_CASES)/vt_share_over.def --limit $(SLVT_SHARE_LIMIT),vt-share-bad,SLVT share .* is over)
 
 # clock tree at every corner and mode
+# The functional constraints are read at the core period that make exports. No figure of the tree depends on the
+# period, so one run serves both speed bins.
 clock-tree: $(FINAL_DEF)
 	@echo "== clock tree of the final layout"
 	python3 signoff/checks/clock_tree.py $(FINAL_DEF) $(FINAL_SPEF) --out $(CHECK_WORK)/clock_tree
