@@ -34,6 +34,9 @@ $(FINAL).def $(FINAL).v $(FINAL).spef: $(FINAL).gds ;
 # own sign-off checks
 include signoff/checks/checks.mk
 
+# memory accesses of the power workload
+include tests/power/memory_access.mk
+
 # layout scripts and settings, the hand-off and report scripts aside
 LAYOUT_SCRIPTS := $(filter-out flow/views.tcl flow/picture.tcl flow/power.tcl,$(wildcard flow/*.tcl flow/*.mk))
 LAYOUT_INPUTS := build/synth/$(TOP).v constraints/tqr_func.sdc constraints/tqr_common.tcl flow/config.mk $(LAYOUT_SCRIPTS)
@@ -52,7 +55,7 @@ flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
        -o $(call variant_results,$(1))/1_2_yosys.v -o $(call variant_results,$(1))/1_2_yosys.sdc
 
 .PHONY: ci model cases engine-cases lint bench bench-engine synth floorplan place equivalence early check-floorplan \
-        gds power-stages stage-timing signoff power-sources views release-views release-1.0 release-1.1 release-1.2 views-match \
+        gds power-stages stage-timing memory-access memory-access-bad signoff power-sources views release-views release-1.0 release-1.1 release-1.2 views-match \
         views-match-bad picture \
         clean clean-flow
 

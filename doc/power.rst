@@ -132,3 +132,130 @@ The release keeps the memory clock gates, the register gates and the Vt
 recovery, and leaves the tighter clock tree out. The run records
 ``power_02`` to ``power_05`` give the breakdown by unit and by gate after
 each lever.
+
+Memory accesses
+---------------
+
+Since release 1.2 each macro sees a clock edge only in a cycle with ``ce``
+asserted, so its power in the kit's model follows the accesses that the
+passes make. You can count them with ``make memory-access``. It runs the
+bench's ``+test=workload`` with a monitor bound into ``u_network`` and
+``u_recon``, which matches every cycle with ``ce`` asserted to the read or
+write request of the cycle before. It also counts repeated reads (a word
+read again before it is next written) and words read that no operand
+takes. On release 1.2 (commit ``af82304``) the run takes 12,199 core cycles
+and gives exactly the ``ce`` shares of ``power_01`` to ``power_05``.
+
+The workload is 12 new 16 x 16 units without a split. Five are intra, and
+three of these have the implicit flag and use DST-VII both ways. The other
+nine use DCT-II. Their QP is 22 to 41.
+
+.. list-table:: Accesses at the workload (``make memory-access``, 9 lanes)
+   :header-rows: 1
+
+   * - memory
+     - reads (by)
+     - writes (by)
+     - ``ce``
+     - repeated reads
+     - kit's model (mW)
+   * - ``u_fwd_bank0`` to ``3``, each
+     - 1,392 (column pass)
+     - 192 (row results)
+     - 13.0%
+     - 1,200
+     - 0.370
+   * - ``u_inv_bank0``
+     - 1,056 (first pass)
+     - 384 (levels)
+     - 11.8%
+     - 672
+     - 0.337
+   * - ``u_inv_bank1``
+     - 1,008 (first pass)
+     - 384 (levels)
+     - 11.4%
+     - 624
+     - 0.326
+   * - ``u_inv_bank2``
+     - 4,176 (second pass)
+     - 576 (first-pass results)
+     - 39.0%
+     - 3,600
+     - 1.111
+   * - ``u_inv_bank3``
+     - 1,392 (second pass)
+     - 192 (first-pass results)
+     - 13.0%
+     - 1,200
+     - 0.370
+   * - ``u_resid_mem``
+     - 2,064 (row pass)
+     - 768 (residual beats)
+     - 23.2%
+     - 1,296
+     - 0.662
+   * - ``u_pred_mem``
+     - 768 (reconstruction)
+     - 768 (prediction beats)
+     - 12.6%
+     - 0
+     - 0.359
+
+The model's column charges 2.69 pJ for each access, the rise and fall of
+1.345 pJ each on the clock pin in the kit's Liberty view, at 943 ps. It
+gives 4.65 mW for the ten macros, against 4.66 mW of internal power in
+each of ``power_02`` to ``power_05``. The rest is the charge of the other
+pins.
+
+Y is inverse banks 2 and 3, and a region 16 wide splits there at column 12
+(Buffers and word layouts), so bank 2 holds 48 of a unit's 64 words of Y
+and is read in 12 of the 16 operand cycles of every second-pass group. A
+16 x 16 unit at 9 lanes makes 464 second-pass reads and 64 first-pass
+writes in Y every 928 cycles. Bank 2 takes 396 of them and bank 3 takes
+132. A and B take the same 528 accesses for each unit, but each buffer
+serves every other unit, so a forward bank takes 264 in 1,856 cycles. Bank
+2 is thus accessed three times as often as bank 3 or a forward bank, in
+42.7% of the cycles of a steady stream and in 39.0% of the whole run.
+
+No access is made for nothing. The row and first passes read exactly one
+word for each slot and window of four operands (2,064 each), and every
+word that they read is taken by an operand. The column and second passes
+read one word in each operand cycle (5,568 each), and that word serves at
+least the group's last line. The repeats come from the strided passes,
+which read each word of a block once for every group that works on the
+block. Of a unit's 464 second-pass reads, 400 go to a word that the pass
+has already read.
+
+.. list-table:: Savings in the kit's model at the workload
+   :header-rows: 1
+
+   * - change
+     - accesses saved
+     - saving (mW)
+     - cost
+   * - split Y at column 8 for a region 16 wide
+     - none (3,168 in each bank)
+     - 0
+     - the second pass waits two cycles at every turn
+   * - read each word of Y once a second pass
+     - 4,800
+     - 1.12
+     - a store for one block's words, about 2,048 flops for a region 32
+       wide, and its selection in the bank read path
+   * - the same for A and B in the column pass
+     - 4,800
+     - 1.12
+     - as above
+   * - every repeated read of the ten macros
+     - 12,192
+     - 2.85
+     - as above, and for X and the residual memory
+
+The split at column 12 stays. It moves accesses from one bank to the other
+and adds none, and both banks are charged the same energy for each access,
+so an even split saves nothing and costs latency. Removing the repeated
+reads would save at most 1.12 mW for each strided pass in a model that is
+an estimate, and would add logic power, which is 0.55 mW under its target
+in release 1.2. The RTL is left as it is. Note that the figures hold for
+the workload's 16 x 16 units. A region of another width splits Y evenly.
