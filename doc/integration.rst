@@ -659,16 +659,29 @@ flops whose names begin with ``spare_``. The chain lengths and the scan
 figures above count design flops only. A change that gives a spare flop a
 clock must also stitch it into a chain, or list it as a flop without scan.
 
-Each group's inputs, the flop's clock, data, scan input and scan enable
-included, are tied low by the group's tie cell on the net
-``spare_NN_tie_lo``, and every output is open. A later metal-only change
-cuts a spare input from its tie net and connects it where it is needed. The
-spare flops are on no clock and outside the scan chains: they are inserted
-after the chains are stitched, because a flop with its clock tied belongs
-to neither clock and would stop the stitching, and the scan-coverage and
-scan shift checks leave the ``spare_`` prefix out for the same reason. A
-spare flop that a later change puts on a clock must be stitched into a
-chain by that change.
+Known limits of the spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spares serve a metal-only change, which no release has made yet. Such
+a change must allow for the following:
+
+* The floorplan check fails any ``spare_`` input that is not on its
+  group's tie net and any spare output that drives a load, so it fails
+  every layout in which a spare is used. A metal-only change must give the
+  check its list of spare connections, with the listed spares connected
+  exactly so and the rest tied and open, and a bad input in which a listed
+  spare is left tied. The own checks must then read the changed layout,
+  not the layout that the change started from.
+* The spare cells and their tie nets carry ``dont_touch``, so the flow's
+  repairs leave them alone. The script that connects a spare must clear
+  the flag on the cells and nets that it changes and set it again on the
+  spares that stay unused.
+* A net to be tapped that already runs on V4 or above can't be rerouted
+  when the change freezes V4 to M9.
+* A register reset that overlaps a core reset can hand the core the
+  settings from before the register reset. A change that moves a reset
+  value must take this into account, and its bench reset runs need case
+  units whose settings equal the new reset values.
 
 Scan
 ----
