@@ -240,13 +240,16 @@ its coefficient up in its own ROM. The ROM holds no DCT-II table. Row
 and its entry in column ``c`` is plus or minus an entry of that kernel's
 first column, chosen by the phase ``r(2c + 1) mod 128`` folded into the
 first quadrant. So the ROM forms the phase with a 6 x 5 multiply and reads
-a 32-entry table. A DST-VII entry is likewise plus or minus an entry of
-the kernel's first row, at the phase ``(2k + 1)(n + 1) mod (4N + 2)``
-folded over the half period ``2N + 1``. Inverse lanes at 6, 7, 9 and 10
-lanes form it in this way with the same multiply. Forward lanes, and
-inverse lanes at 8 lanes, read DST-VII from a table, which is smaller
-there because synthesis shares the decoding of the operand index between
-lanes. The bits of ``k`` that are fixed for the lane make the ROM smaller.
+a 32-entry table. Every lane reads DST-VII from a table of the 4-, 8- and
+16-point kernels, addressed by the length, the output or frequency and the
+sample, and built at elaboration from the kernel's first row. Synthesis
+shares the decoding of the operand index between the lanes of an engine.
+Until release 2.0 the inverse lanes at 6, 7, 9 and 10 lanes formed the
+DST-VII entry from its phase ``(2k + 1)(n + 1) mod (4N + 2)`` with the
+same multiply. At 833 ps that arithmetic made the inverse kernel lookup
+the longest stage (run ``timing_02``), and the table form is shorter and
+smaller over the nine lanes of an engine. The bits of ``k`` that are fixed
+for the lane make the ROM smaller.
 An inverse DCT-VIII lane reads column ``N-1-k``, whose fixed bits are the
 complements of those of ``k``.
 
@@ -771,8 +774,9 @@ inverse and forward kernel lookup (69% and 60%), the quantizer's level half
      - logic
      - estimate at SS
    * - lane kernel lookup
-     - offset add, 6 x 5 phase multiply, fold, table, negation
-     - about 690 ps
+     - offset add, 6 x 5 phase multiply, fold, table, negation for
+       DCT-II, or the DST-VII table beside them
+     - about 650 ps
    * - lane multiply
      - 16 x 7 multiply
      - about 620 ps
@@ -805,7 +809,11 @@ inverse and forward kernel lookup (69% and 60%), the quantizer's level half
 The queue of the quantizer's capture stage and the dequantizer's settings
 in the inverse operand register take the selection and the table lookup
 out of the two stages that needed the most SLVT cells, into stages with
-slack. A carry-save product added by a 4:2 compression, with the
+slack, and the inverse lanes read DST-VII from a table as the forward
+lanes do. A kernel table addressed directly by every control, in place of
+the 6 x 5 multiply as well, would save another 100 to 180 ps in synthesis
+but adds 11,600 to 18,500 cells, which the 70% utilization ceiling can't
+take. A carry-save product added by a 4:2 compression, with the
 carry-propagate add moved into the round, shift and clip stage, was not
 taken: the lanes' multiply and accumulation needed few SLVT cells at
 833 ps, and the round, shift and clip stage had only 10.6 ps at 833 ps in

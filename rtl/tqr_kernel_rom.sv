@@ -30,11 +30,6 @@ module tqr_kernel_rom #(
 
   localparam logic [4:0] OUTPUT_LOW = 5'(LANE % (1 << STEP_BITS));
 
-  // Synthesis shares the decoding of a table's operand index between the lanes of an engine. So
-  // forward lanes read DST-VII from a table, and inverse lanes form it from its phase, which is
-  // smaller there unless the lane fixes three bits of the sample (eight lanes).
-  localparam bit DST7_TABLE = !INVERSE || STEP_BITS >= 3;
-
   typedef logic [6:0] dst7_table_t [3 * 256];
 
   // Return DST-VII entry n of row k of the N-point kernel as a sign bit and a magnitude
@@ -74,6 +69,8 @@ module tqr_kernel_rom #(
     return entries;
   endfunction
 
+  localparam dst7_table_t DST7 = dst7_tables();
+
   logic [4:0]        output_index;
   logic [4:0]        size_mask;
   logic              dct2;
@@ -83,6 +80,7 @@ module tqr_kernel_rom #(
   logic [4:0]        row;
   logic [5:0]        odd_column;
   logic [6:0]        phase;
+  logic [6:0]        entry;
   logic [4:0]        angle;
   logic              dst7_negative;
   logic [5:0]        dst7_magnitude;
@@ -111,76 +109,19 @@ module tqr_kernel_rom #(
   assign row = frequency << (3'd5 - log2n);
   assign odd_column = {sample & size_mask, 1'b1};
 
-  if (DST7_TABLE) begin : g_dst7_table
-    localparam dst7_table_t DST7 = dst7_tables();
+  assign phase = 7'(row * odd_column);
 
-    logic [6:0] entry;
-
-    // Multiply for DCT-II alone
-    assign phase = 7'(row * odd_column);
-
-    // Read DST-VII
-    always_comb begin
-      case (log2n)
-        3'd2: entry = DST7[{2'd0, frequency[3:0], sample[3:0]}];
-        3'd3: entry = DST7[{2'd1, frequency[3:0], sample[3:0]}];
-        default: entry = DST7[{2'd2, frequency[3:0], sample[3:0]}];
-      endcase
-    end
-
-    assign dst7_negative = entry[6];
-    assign dst7_magnitude = entry[5:0];
-  end else begin : g_dst7_phase
-    logic [5:0] odd_frequency;
-    logic [4:0] sample_count;
-    logic [5:0] multiplicand;
-    logic [4:0] multiplier;
-    logic [8:0] product;
-    logic [3:0] half_periods;
-    logic [4:0] remainder;
-    logic [5:0] difference;
-    logic [4:0] distance;
-
-    // Share one multiply between the DCT-II phase and the DST-VII phase (2k + 1)(n + 1)
-    assign odd_frequency = {frequency & size_mask, 1'b1};
-    assign sample_count = (sample & size_mask) + 5'd1;
-    assign multiplicand = dct2 ? odd_column : odd_frequency;
-    assign multiplier = dct2 ? row : sample_count;
-    assign product = 9'(multiplicand * multiplier);
-    assign phase = product[6:0];
-
-    // The DST-VII phase counts in units of 1/(4N + 2) of a period. Split it as 2N h + l, and
-    // since 2N is one less than a half period, the entry is (-1)^h times the sine at l - h.
-    always_comb begin
-      case (log2n)
-        3'd2: begin
-          half_periods = 4'(product[4:3]);
-          remainder = 5'(product[2:0]);
-        end
-        3'd3: begin
-          half_periods = 4'(product[6:4]);
-          remainder = 5'(product[3:0]);
-        end
-        default: begin
-          half_periods = product[8:5];
-          remainder = product[4:0];
-        end
-      endcase
-    end
-
-    assign difference = 6'(remainder) - 6'(half_periods);
-    assign distance = difference[5] ? -difference[4:0] : difference[4:0];
-    assign dst7_negative = half_periods[0] ^ difference[5];
-
-    // Fold the sine about the quarter period
-    always_comb begin
-      case (log2n)
-        3'd2: dst7_magnitude = SINE_4[3'(distance > 5'd4 ? 5'd9 - distance : distance)];
-        3'd3: dst7_magnitude = SINE_8[4'(distance > 5'd8 ? 5'd17 - distance : distance)];
-        default: dst7_magnitude = SINE_16[distance > 5'd16 ? 5'(6'd33 - 6'(distance)) : distance];
-      endcase
-    end
+  // Read DST-VII
+  always_comb begin
+    case (log2n)
+      3'd2: entry = DST7[{2'd0, frequency[3:0], sample[3:0]}];
+      3'd3: entry = DST7[{2'd1, frequency[3:0], sample[3:0]}];
+      default: entry = DST7[{2'd2, frequency[3:0], sample[3:0]}];
+    endcase
   end
+
+  assign dst7_negative = entry[6];
+  assign dst7_magnitude = entry[5:0];
 
   // Fold the DCT-II phase into the first quadrant. Phases 32 and 96, where the cosine is zero,
   // never occur.
