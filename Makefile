@@ -106,7 +106,7 @@ bench:
 
 # Run the engine bench at every lane count in both directions, and fail if any run fails
 ENGINE_BENCH ?= build/engine_bench
-ENGINE_LANES := 6 8 9 10
+ENGINE_LANES := 6 7 8 9 10
 ENGINE_RUNS := $(foreach lanes,$(ENGINE_LANES),forward_$(lanes) inverse_$(lanes))
 ENGINE_SOURCES ?= rtl/tqr_pkg.sv -y rtl -y tb/models
 ENGINE_SEED ?= 1

@@ -18,6 +18,15 @@ requirements and the changed specification, who worked each reset, scan
 shift, the first access after reset and a read after idle cycles through
 it: the memory clock gates (rows 40 to 51) and the register gates (rows 52
 to 67).
+Release 2.0 was planned first as a metal-only change, which its review
+withdrew (rows 68 to 72), and then as the 1.2 GHz grade (rows 73 to 78).
+Each of its RTL changes was reviewed by a reviewer given only the
+requirements and the changed specification, who worked every lane count,
+reset, scan shift and the cases of the change through it, with a
+side-by-side simulation of the old and new RTL: the quantizer's queue
+(rows 79 to 82), the dequantizer's settings in the inverse operand
+register (rows 83 to 85) and the DST-VII table of the inverse lanes (rows
+86 to 90).
 Each finding below was fixed in the plan or stated, and each serious one
 has a test or run that covers it. No requirement was eased.
 
@@ -564,3 +573,193 @@ has a test or run that covers it. No requirement was eased.
      - The rule is limited to the gates of the table; those two stay behind
        gates that reset keeps shut.
      - bench runs ``resets`` and ``regs``
+   * - 68
+     - A register reset alone in mid-traffic, with ``CONTROL`` resetting to
+       0 as the withdrawn metal-only plan proposed, sends
+       ``IMPLICIT_EN`` = 0 to the core for 30 or more cycles, and an intra
+       4 x 4 unit then leaves without parity adjustment, which a decoder
+       that infers DST-VII would reconstruct differently.
+     - serious
+     - The metal-only plan was withdrawn. The reset value 1 stays, and
+       release 2.0 changes no function.
+     - none needed (no change made)
+   * - 69
+     - With ``CONTROL`` resetting to 0, no case unit's settings equal the
+       reset values, so the bench's reset runs find no case to run.
+     - serious
+     - Withdrawn with row 68. A later change of reset values changes the
+       case data and its generator with the bench.
+     - bench reset runs
+   * - 70
+     - The floorplan check fails any ``spare_`` input off its tie and any
+       spare output with a load, so it fails every layout that uses a
+       spare, and pointed at the start layout it judges the old release.
+     - serious
+     - Listed as a known limit of the spare cells: a metal-only change gives
+       the check its list of spare connections, with a bad input, and the
+       own checks read the changed layout.
+     - integration notes, "Known limits of the spares"; the check's bad
+       input when such a change is made
+   * - 71
+     - An ECO's RTL and bench changes belong in ``eco/`` as patches with a
+       configuration and locked limits of their own; editing ``rtl/`` and
+       ``tb/`` in place fails ``signoff lock`` on the first landing.
+     - serious
+     - Release 2.0 is no ECO. Its RTL changes are in ``rtl/`` and the
+       benches stay locked and unchanged.
+     - ``signoff lock`` in CI
+   * - 72
+     - The spares and their tie nets carry ``dont_touch``; a net on V4 or
+       above can't be rerouted under a freeze of V4 to M9; a register reset
+       that overlaps a core reset can hand the core the old settings.
+     - minor
+     - Listed as known limits of the spare cells.
+     - integration notes, "Known limits of the spares"
+   * - 73
+     - Added lane stages fail the locked benches: the engine bench wants
+       results exactly 4 cycles after a group's last operand and the top
+       bench a spacing of exactly 928 cycles, and each added stage adds a
+       cycle.
+     - serious
+     - No stage is added. Long stages are rebalanced within their number
+       (the quantizer's step selection and the dequantizer's scale lookup
+       moved into stages with slack), and a deeper pipeline is a later
+       release.
+     - locked benches in both configurations; goals of exactly 928 and 83
+       cycles
+   * - 74
+     - The added registers of a deeper pipeline, 1,800 to 1,930 flops,
+       exceed the chains' headroom of 1,623 under the 500-flop limit, and
+       the frozen pins allow no 25th chain.
+     - serious
+     - No stage is added. The rebalancing adds 7 flops (the dequantizer's
+       settings in the inverse operand register).
+     - stitching and the scan shift check of every chain
+   * - 75
+     - Crossing and reset bounds left at 943 ps miss the grade's longest
+       ``set_max_delay`` of 833 ps, and bounds tied to the mode's period
+       would be 10 ns in scan shift.
+     - serious
+     - Every crossing and reset bound is a fixed 833 ps in every mode, in
+       the functional and the common constraints.
+     - sign-off ``sdc`` and ``exceptions`` checks of both configurations
+   * - 76
+     - Release 1.2's goals of logic power and leakage against release 1.1
+       can't hold with more SLVT cells and new registers at 943 ps.
+     - serious
+     - Both configurations hold setup and hold of at least 0, exactly 928
+       and 83 cycles and ``power_mw`` of at most 56.0 mW. Release 1.2 stays
+       the low-leakage part, and the README gives 2.0's figures at
+       1.06 GHz beside it.
+     - goals in ``signoff/tqr.toml`` and ``signoff/tqr_1200.toml``
+   * - 77
+     - Port budgets as shares of the period would cut ``coef_`` from 515
+       to 455 ps, although the path to the entropy coder is top-level wire
+       that does not get faster with the clock.
+     - serious
+     - The grade keeps the mission's port budgets in ps. Only the scan
+       ports, whose budget is 40% of the period, follow it (333.2 ps).
+     - sign-off port checks of both configurations
+   * - 78
+     - Added flops raise the utilization toward the floorplan check's 70%
+       ceiling; a stage needs about 81 ps, not 110; the bank read keeps
+       about 230 ps after the memory gates, not 250.
+     - minor
+     - Figures corrected in the timing plan; utilization reported.
+     - floorplan check on the final layout
+   * - 79
+     - A reset in the middle of a group still moves the quantizer's queue
+       once in its first cycle, so the queue needs three reset edges to
+       leave zero products and four to leave zero levels, one more than
+       before. Shorter resets leave ``out_data`` different while
+       ``out_valid`` is low.
+     - note
+     - The interface's minimum reset of 8 cycles gives at least 7 edges.
+       Nothing reads the levels while ``out_valid`` is low.
+     - bench reset runs; a side-by-side comparison of the old and new
+       quantizer at 6 to 10 lanes, 15 runs of a million cycles with resets
+       in mid-group, was run for the review and is not in the repository
+   * - 80
+     - The zeros that the queue loads in reset can't be seen at a valid
+       output, so the locked bench can't catch their loss.
+     - minor
+     - Stated in the specification. Losing them changes only values that
+       no valid output carries.
+     - four-state reset check; not covered by the bench
+   * - 81
+     - At 7 and 10 lanes the queue's tail entries are flops that only ever
+       load zero.
+     - note
+     - Synthesis removes constant registers; the build uses 9 lanes, where
+       every entry holds a value.
+     - not checked in the project's synthesis at 7 or 10 lanes
+   * - 82
+     - The last queue entries, on the capture gate, feed the moving
+       entries' select, on the queue gate, across two gated branches; the
+       hold check on that path is false in function but still timed.
+     - note
+     - Hold is repaired on it like any other path.
+     - sign-off hold at every corner
+   * - 83
+     - The dequantizer's settings must never pair one unit's levels with
+       the next unit's QP or size.
+     - note
+     - The unit's QP and size load only when the first pass starts, once
+       the pass has drained, and the settings register loads with the
+       levels at the same edge as the old QP register did.
+     - bench; a lockstep run of release 1.2 and the new slice over all 12
+       bench runs, made for the review, is not in the repository
+   * - 84
+     - The bench's first-pass operands see 64 of the 80 QPs, so an error in
+       the scale table at QP 10, 60, 62 to 73, 77 or 78 passes it.
+     - minor
+     - The tables are unchanged from release 1.2 and equal the model's.
+       With the benches locked, a case per QP is left for a later release.
+     - mutants; the model's table test
+   * - 85
+     - The stage-group report filed the new settings register under
+       network selection, and the timing plan gave the inverse operand
+       register two figures.
+     - minor
+     - The report has a group of its own for it, and the plan one figure.
+     - ``make stage-timing``
+   * - 86
+     - The DST-VII table must give, in every inverse lane, what the phase
+       arithmetic gave, including the DCT-VIII reversal (column ``N-1-k``
+       with the lane's fixed bits complemented) and its sign.
+     - note
+     - None needed: no legal input differs.
+     - engine bench at 6 to 10 lanes in both directions; an exhaustive
+       comparison of the old and new ROM and of the model's kernels over
+       every legal input at 80 lane instances, made for the review, is not
+       in the repository
+   * - 87
+     - For inputs that the engine never issues (DST-VII or DCT-VIII at 32
+       points, kernel code 3) the new ROM gives the 16-point entry, and the
+       old one gave other values that no kernel defines.
+     - note
+     - A split with a side of 32 takes DCT-II, an implicit unit with a side
+       of 32 is rejected, and the engine asserts that DST-VII and DCT-VIII
+       are held up to 16 points.
+     - engine assertion, seen to fire in a bench copy with the rejection
+       removed; bench run ``illegal``
+   * - 88
+     - ``make bench-engine`` left out 7 lanes, an accepted count and one of
+       the changed inverse cases.
+     - minor
+     - The engine bench runs at 6, 7, 8, 9 and 10 lanes.
+     - ``make bench-engine`` in CI
+   * - 89
+     - The four-state reset check watches control outputs only, so it
+       passes with the ROM's output undriven.
+     - minor
+     - Accepted: the ROM is combinational and feeds data only; the benches
+       check its values.
+     - engine and top benches
+   * - 90
+     - The specification called the inverse lookup the longest stage at
+       833 ps and gave new figures without a run.
+     - minor
+     - Reworded: it needed the most SLVT cells (run ``timing_02``), and the
+       figures name run ``timing_03``.
+     - documents

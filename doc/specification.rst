@@ -244,11 +244,12 @@ a 32-entry table. Every lane reads DST-VII from a table of the 4-, 8- and
 16-point kernels, addressed by the length, the output or frequency and the
 sample, and built at elaboration from the kernel's first row. Synthesis
 shares the decoding of the operand index between the lanes of an engine.
-Until release 2.0 the inverse lanes at 6, 7, 9 and 10 lanes formed the
+Up to release 1.2 the inverse lanes at 6, 7, 9 and 10 lanes formed the
 DST-VII entry from its phase ``(2k + 1)(n + 1) mod (4N + 2)`` with the
-same multiply. At 833 ps that arithmetic made the inverse kernel lookup
-the longest stage (run ``timing_02``), and the table form is shorter and
-smaller over the nine lanes of an engine. The bits of ``k`` that are fixed
+same multiply. At 833 ps that arithmetic put about 70% SLVT cells on the
+inverse kernel lookup's near-critical paths (run ``timing_02``), and the
+table form is both shorter and smaller over the nine lanes of an engine
+(run ``timing_03``). The bits of ``k`` that are fixed
 for the lane make the ROM smaller.
 An inverse DCT-VIII lane reads column ``N-1-k``, whose fixed bits are the
 complements of those of ``k``.
@@ -813,7 +814,8 @@ slack, and the inverse lanes read DST-VII from a table as the forward
 lanes do. A kernel table addressed directly by every control, in place of
 the 6 x 5 multiply as well, would save another 100 to 180 ps in synthesis
 but adds 11,600 to 18,500 cells, which the 70% utilization ceiling can't
-take. A carry-save product added by a 4:2 compression, with the
+take (run ``timing_03``). The estimates of the table above come from the
+stage slacks of run ``timing_03``. A carry-save product added by a 4:2 compression, with the
 carry-propagate add moved into the round, shift and clip stage, was not
 taken: the lanes' multiply and accumulation needed few SLVT cells at
 833 ps, and the round, shift and clip stage had only 10.6 ps at 833 ps in

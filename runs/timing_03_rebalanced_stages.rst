@@ -88,6 +88,59 @@ pass-through band in release 1.2 to the north logic between x = 48 and
 81 um and y = 117 and 143 um here, one or two tracks on each of 29 gcell
 edges. Detailed routing left no violation in any of the three layouts.
 
+The kernel lookup's candidates
+------------------------------
+
+Before the DST-VII table was chosen, the kernel lookup stage (the operand
+registers, the lane's offset add, the ROM and ``coefficient_q``, nine lanes
+sharing their inputs) was synthesized alone at 833 ps with the project's
+settings, for the old ROM and six candidates. Each candidate was compared
+with the old ROM exhaustively, over every kernel, length, offset and index
+that the engine accepts at every lane of 6 to 10 lanes in both
+directions, and each comparison failed on a planted wrong entry. The
+"least period" is the one that synthesis reaches with LVT cells when time
+weighs far above area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - ROM
+     - stage cells, 9 lanes, forward / inverse
+     - least period, forward / inverse
+     - whole slice, cells
+   * - phase arithmetic in the inverse lanes (release 1.2)
+     - 3,150 / 2,812
+     - 650 / 854 ps
+     - 49,151
+   * - DST-VII table in every lane (kept)
+     - 3,150 / 2,574
+     - 650 / 648 ps
+     - 48,063
+   * - and the DCT-II entry from a table by phase
+     - 3,797 / 4,301
+     - 573 / 570 ps
+     - 49,767
+   * - a 32 x 32 DCT-II table in place of the multiply
+     - 9,106 / 9,799
+     - 553 / 542 ps
+     - 60,796
+   * - a direct table of every control, lane number folded in
+     - 9,382 / 9,462
+     - 491 / 470 ps
+     - 66,164
+   * - a direct table of every control
+     - 13,725 / 13,254
+     - 514 / 528 ps
+     - 67,630
+
+The direct tables save another 100 to 180 ps but add 11,600 to 18,500
+cells to the slice, 16% to 25% of its cell area, and the layout stands at
+about 65% of a 70% utilization ceiling. The DST-VII table alone brings the
+inverse lookup level with the forward one and makes the slice smaller. The
+synthesis and comparison scripts of this study are not kept in the
+repository, and their figures are synthesis estimates, not layout timing.
+
 Not checked here: the mission's 943 ps (the whole sign-off runs both), and
 whether the layout of the middle column would have routed with less
 overflow again, since its placement is not kept.
