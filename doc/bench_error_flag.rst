@@ -232,6 +232,16 @@ directly on reset, and its hold assertion sees no difference either.
        comes before the last level word of a block, and at 9 lanes the
        decision always comes one cycle after the levels.
 
+Release 2.0 moves lines again, and its draw gives 29 of 30 over all
+modules and 17 of 20 in control logic. The control survivors are those of
+release 1.2, now numbered 92, 96 and 106 (``tqr_seq.sv:614``,
+``tqr_network.sv:730`` and ``tqr_issue.sv:277``). The new survivor is 15,
+in ``tqr_dequant.sv``: bit 0 of the registered rounding offset stuck at 0.
+It is equivalent: that bit is 1 only at a shift of 1, and the dequantizer's
+shift is 0 in the second pass and at least 3 in the first, since
+``DEQUANT_SHIFT`` is at least 5 for every legal QP and the size term at
+least -2. With the benches locked, it stays on this list.
+
 No drawn mutant touches the lines that revision 2 adds, so each of them was
 also changed by hand in a scratch copy and run with all 12 runs, which pass
 on the unchanged copy.
