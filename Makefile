@@ -37,8 +37,8 @@ include signoff/checks/checks.mk
 # memory accesses of the power workload
 include tests/power/memory_access.mk
 
-# layout scripts and settings, the hand-off and report scripts aside
-LAYOUT_SCRIPTS := $(filter-out flow/views.tcl flow/picture.tcl flow/power.tcl,$(wildcard flow/*.tcl flow/*.mk))
+# layout scripts and settings, the hand-off, report and timing-table scripts aside
+LAYOUT_SCRIPTS := $(filter-out flow/views.tcl flow/picture.tcl flow/power.tcl flow/stage_timing.tcl flow/port_timing.tcl,$(wildcard flow/*.tcl flow/*.mk))
 LAYOUT_INPUTS := build/synth/$(TOP).v constraints/tqr_func.sdc constraints/tqr_common.tcl flow/config.mk $(LAYOUT_SCRIPTS)
 
 # Start a variant afresh from the synthesized netlist, since the flow sees neither a new copy nor changed hooks
@@ -55,7 +55,7 @@ flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
        -o $(call variant_results,$(1))/1_2_yosys.v -o $(call variant_results,$(1))/1_2_yosys.sdc
 
 .PHONY: ci model cases engine-cases lint bench bench-engine synth floorplan place equivalence early check-floorplan \
-        gds power-stages stage-timing memory-access memory-access-bad signoff power-sources views release-views release-1.0 release-1.1 release-1.2 views-match \
+        gds power-stages stage-timing port-timing memory-access memory-access-bad signoff power-sources views release-views release-1.0 release-1.1 release-1.2 views-match \
         views-match-bad picture \
         clean clean-flow
 
@@ -312,6 +312,41 @@ stage-timing: $(FINAL).def
 	    openroad -exit -no_splash flow/stage_timing.tcl > build/timing/stage_timing_$(STAGE_PERIOD).log 2>&1 \
 	    || { tail -20 build/timing/stage_timing_$(STAGE_PERIOD).log; exit 1; }
 	python3 flow/stage_groups.py build/timing/endpoints_$(STAGE_PERIOD).tsv | tee build/timing/groups_$(STAGE_PERIOD).txt
+
+# Clock insertion delay and port timing of the final layout for the integration notes, one OpenROAD session a step,
+# corner and core period, on the parasitics of a sign-off run: make -j 2 port-timing PORT_PARASITICS=build/signoff/tqr_1200/parasitics
+PORT_PARASITICS ?= build/signoff/tqr_1200/parasitics
+PORT_TIMING := build/timing/ports
+PORT_PERIODS := 943 833
+PORT_CORNERS := SS FF
+PORT_INPUTS := $(FINAL).def flow/port_timing.tcl constraints/tqr_func.sdc constraints/tqr_shift.sdc constraints/tqr_common.tcl
+
+# One session: step (ports, insertion or shift), corner and core period in ps. The insertion step drives the clock
+# pins at the slew that the ports session of its corner measured behind the BUFx4.
+define port-session
+$(PORT_TIMING)/$(1).$(2).$(3).tsv: $(PORT_INPUTS) $(if $(filter insertion,$(1)),$(PORT_TIMING)/ports.$(2).$(3).tsv)
+	@mkdir -p $(PORT_TIMING)
+	PORT_STEP=$(1) PORT_CORNER=$(2) TQR_CORE_PERIOD=$(3) \
+	    PORT_LIBS="$(if $(filter SS,$(2)),$(SLOW_CELL_LIBS),$(FAST_CELL_LIBS)) $(MEMORY_LIBS)" PORT_LEFS="$(KIT_LEFS)" \
+	    PORT_DEF=$(FINAL).def PORT_SPEF=$(PORT_PARASITICS)/$(2).spef \
+	    PORT_SDC=constraints/tqr_$(if $(filter shift,$(1)),shift,func).sdc PORT_OUT=$$@ \
+	    PORT_SLEWS=$(PORT_TIMING)/ports.$(2).$(3).tsv \
+	    openroad -exit -no_splash -threads 1 flow/port_timing.tcl > $$(@:.tsv=.log) 2>&1 \
+	    || { tail -20 $$(@:.tsv=.log); exit 1; }
+	@grep "^port_timing:" $$(@:.tsv=.log)
+endef
+
+$(foreach corner,$(PORT_CORNERS),$(foreach period,$(PORT_PERIODS),\
+    $(eval $(call port-session,ports,$(corner),$(period)))))
+$(foreach corner,$(PORT_CORNERS),$(eval $(call port-session,insertion,$(corner),$(firstword $(PORT_PERIODS)))))
+$(foreach corner,$(PORT_CORNERS),$(eval $(call port-session,shift,$(corner),$(firstword $(PORT_PERIODS)))))
+
+PORT_SESSIONS := $(foreach corner,$(PORT_CORNERS),$(foreach period,$(PORT_PERIODS),ports.$(corner).$(period)) \
+                   insertion.$(corner).$(firstword $(PORT_PERIODS)) shift.$(corner).$(firstword $(PORT_PERIODS)))
+
+port-timing: $(PORT_SESSIONS:%=$(PORT_TIMING)/%.tsv)
+	@echo "== clock insertion delay and port timing"
+	python3 flow/port_tables.py $(PORT_TIMING) --periods $(PORT_PERIODS) | tee $(PORT_TIMING)/tables.txt
 
 clean-flow:
 	rm -rf $(FLOW_WORK)

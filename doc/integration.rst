@@ -8,14 +8,16 @@ supplies are M9 straps, and you time it at the chip level from its Liberty
 views. What the block does at its ports is specified in the interface
 description.
 
-The figures on this page come from the layout of release 1.2, run
-``signoff_09``, which gave ``SIGNOFF PASS``, unless a table names run
-``signoff_05``, the layout of release 1.0. Those tables (clock insertion
-delay and port budgets) give the figures that release 1.0 was integrated
-with. Release 1.2 keeps its outline, pins and pin order, and its Liberty
-views in ``views/`` carry its own clock and port figures, which
-``figures.txt`` of ``make views`` lists. Figures that depend on the layout
-carry their run in a table column and change with the next layout.
+Release 2.0 is one layout, timed at the mission's core period of 943 ps and
+at the 1.2 GHz grade's 833 ps. Its clock insertion delay and port timing
+were measured on its final layout at both periods in run
+``integration_01``, and the tables of Clocks and Port budgets give those
+figures. The other figures on this page come from the layout of release
+1.2, run ``signoff_09``, which gave ``SIGNOFF PASS``, unless a table names
+another run. Release 2.0 keeps release 1.2's outline, pins and pin order,
+and its Liberty views in ``views/`` carry its own clock and port figures,
+which ``figures.txt`` of ``make views`` lists. Figures that depend on the
+layout carry their run in a table column and change with the next layout.
 
 Release 1.2
 -----------
@@ -82,8 +84,9 @@ Instantiation
 
 Instantiate the module ``tqr``. It has no parameters. The MAC lane count of
 its two matrix engines is fixed when the block is built (``LANES`` in
-``rtl/tqr_pkg.sv``), and the layout of ``signoff_05`` has 9 lanes an engine.
-The rates that the interface description gives are those of 9 lanes.
+``rtl/tqr_pkg.sv``). The final netlist of release 2.0 has 9 lanes in each
+engine (run ``integration_01``), and the rates that the interface
+description gives are those of 9 lanes.
 
 .. list-table::
    :header-rows: 1
@@ -296,15 +299,15 @@ Clocks
    * - ``core_clk``
      - south edge, x = 72.848 um
      - M7
-     - 943 ps
+     - 943 ps, or 833 ps in the 1.2 GHz grade
      - rising
-     - 9.09 fF, 9.25 fF
+     - 7.50 fF, 7.75 fF
    * - ``cfg_clk``
      - south edge, x = 47.056 um
      - M7
      - 4 ns, asynchronous
      - rising
-     - 8.56 fF, 9.39 fF
+     - 11.49 fF, 12.40 fF
 
 Every port is sampled or launched on the rising edge of its clock. Declare
 the two clocks asynchronous in your constraints. The block handles every
@@ -312,12 +315,14 @@ crossing between them inside.
 
 The insertion delay below counts from the clock pin to the clock pins of the
 block's registers and memories, midway between early and late arrival. It
-was measured in an OpenROAD session of its own on the final DEF and
-parasitics of run ``signoff_05``, with the kit's libraries of each corner and
-the functional constraints and their derates. Each clock pin was driven by
-an ideal source at the slew that the constraints' BUFx4 driver gives there.
-The pin capacitance above comes from the Liberty views of the same layout
-(``figures.txt`` of ``make views``, run ``signoff_05``).
+was measured in an OpenROAD session for each corner on the final DEF of
+release 2.0, with the parasitics that sign-off extracted from it, the kit's
+libraries of that corner, and the functional constraints with their
+derates. Each clock pin was driven by an ideal source at the slew that the
+constraints' BUFx4 driver gives there. The tree does not depend on the core
+period, and sessions at 943 and 833 ps gave the same latencies. The pin
+capacitance above was read from the Liberty views of the same layout
+(``figures.txt`` of ``make views``) in the same run.
 
 .. list-table::
    :header-rows: 1
@@ -331,48 +336,51 @@ The pin capacitance above comes from the Liberty views of the same layout
      - run
    * - ``core_clk``
      - SS
-     - 37 ps
-     - 188.0, 199.0, 208.3 ps
-     - 195.9 to 203.6 ps
-     - signoff_05
+     - 33 ps
+     - 162.9, 190.6, 212.6 ps
+     - 177.9 to 200.0 ps
+     - integration_01
    * - ``core_clk``
      - FF
-     - 19 ps
-     - 114.7, 122.8, 129.4 ps
-     - 121.3 to 127.6 ps
-     - signoff_05
+     - 17 ps
+     - 102.8, 120.0, 140.1 ps
+     - 110.9 to 132.8 ps
+     - integration_01
    * - ``cfg_clk``
      - SS
-     - 35 ps
-     - 60.0, 63.7, 71.7 ps
+     - 44 ps
+     - 75.1, 76.7, 77.8 ps
      -
-     - signoff_05
+     - integration_01
    * - ``cfg_clk``
      - FF
-     - 19 ps
-     - 36.9, 39.6, 44.9 ps
+     - 23 ps
+     - 46.3, 48.9, 50.7 ps
      -
-     - signoff_05
+     - integration_01
 
 Balance your tree so that the clock reaches the block's clock pins one mean
 insertion delay ahead of your registers that exchange data with the block.
 The port budgets below assume that the block's registers and yours see the
-same edge. The Liberty views hold this delay in the clock pins' clock-tree-path
-tables. The project's own clock tree check (own sign-off checks, Clock tree
-figures) also counts the BUFx4 in front of the pin, so its figures for run
-``signoff_05`` are 11 to 13 ps (SS) and about 6 ps (FF) larger.
-Every port register's clock arrives within 9.9 ps of the mean at SS, as
-sign-off measured in run ``signoff_05``.
+same edge. The Liberty views hold this delay in the clock pins'
+clock-tree-path tables. They were written at an ideal edge of zero slew,
+so their means at SS are 7 to 10 ps shorter than the table above
+(``core_clk`` 183.9 ps, ``cfg_clk`` 67.6 ps). The project's
+own clock tree check (own sign-off checks, Clock tree figures) also counts
+the BUFx4 in front of the pin, so its means in run ``integration_01`` are
+larger by 10.9 ps (SS) and 5.2 ps (FF) for ``core_clk``, and by 14.5 ps and
+6.7 ps for ``cfg_clk``, whose pin loads the BUFx4 more. The same check
+found every port register's clock within 27.8 ps of the mean at SS and
+17.3 ps at FF.
 
-In release 1.2 the project's clock tree check, with the BUFx4 in front of
-the pin, gives ``core_clk`` 185.3 to 237.2 ps (mean 208.0) at SS and 114.6
-to 146.3 ps (mean 127.2) at FF for the flops, and 201.8 to 233.8 ps and
-123.0 to 145.4 ps for the memories, and ``cfg_clk`` a mean of 71.4 ps at SS
-and 44.0 ps at FF (layout of run ``signoff_09``). The spread is wider than
-in release 1.0 because the first stages of the pass-through and the north
-inputs are clocked one tree level early, to need fewer hold buffers at
-their pins. Sign-off measured every port register's clock within 22.0 ps
-of the mean at SS in that run, against the 47 ps window.
+The ``core_clk`` flops spread over 49.7 ps at SS, against 20.3 ps in
+release 1.0 (run ``signoff_05``), because the first stages of the
+pass-through and the north inputs are clocked one tree level early, to need
+fewer hold buffers at their pins. These registers make up 301 of the 400
+earliest flops. The mean is 8.4 ps shorter than in release 1.0. The
+``cfg_clk`` flops are reached 13.0 ps later at SS than in release 1.0, and
+that pin loads 2.9 fF more. Run ``integration_01`` did not trace which part
+of the tree adds the delay.
 
 Port budgets
 ------------
@@ -384,78 +392,186 @@ the register setup are taken. Every minimum budget is 0.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 14 16 16 14
+   :widths: 34 14 16 18 18
 
    * - ports
      - clock
+     - period
      - your side
      - block's side
-     - period
    * - inputs ``desc_*``, ``smp_*``
      - ``core_clk``
+     - 943 ps, 833 ps
      - 380 ps
-     - 563 ps
-     - 943 ps
+     - 563 ps, 453 ps
    * - outputs ``desc_ready``, ``smp_ready``
      - ``core_clk``
+     - 943 ps, 833 ps
      - 380 ps
-     - 563 ps
-     - 943 ps
+     - 563 ps, 453 ps
    * - outputs ``coef_*``
      - ``core_clk``
+     - 943 ps, 833 ps
      - 515 ps
-     - 428 ps
-     - 943 ps
+     - 428 ps, 318 ps
    * - outputs ``rec_*``
      - ``core_clk``
+     - 943 ps, 833 ps
      - 425 ps
-     - 518 ps
-     - 943 ps
+     - 518 ps, 408 ps
    * - inputs ``pt_in_*``
      - ``core_clk``
+     - 943 ps, 833 ps
      - 470 ps
-     - 473 ps
-     - 943 ps
+     - 473 ps, 363 ps
    * - outputs ``pt_out_*``
      - ``core_clk``
+     - 943 ps, 833 ps
      - 470 ps
-     - 473 ps
-     - 943 ps
+     - 473 ps, 363 ps
    * - inputs ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - ``cfg_clk``
+     - 4 ns
      - 1,600 ps
      - 2,400 ps
-     - 4 ns
    * - outputs ``cfg_ack``, ``cfg_rdata``
      - ``cfg_clk``
+     - 4 ns
      - 1,600 ps
      - 2,400 ps
-     - 4 ns
    * - ``scan_en``, ``scan_in[23:1]``, ``scan_out[23:1]``
      - ``core_clk``
-     - 377.2 ps
-     - 565.8 ps
-     - 943 ps
+     - 943 ps, 833 ps
+     - 377.2 ps, 333.2 ps (40%)
+     - 565.8 ps, 499.8 ps
    * - ``scan_in[0]``, ``scan_out[0]``
      - ``cfg_clk``
+     - 4 ns
      - 1,600 ps
      - 2,400 ps
-     - 4 ns
    * - every port, scan shift mode
      - its own clock, and ``scan_en`` against both
+     - 10 ns
      - 4 ns
      - 6 ns
-     - 10 ns
 
 The resets have no budget. They are asynchronous at their pins, and the
-block bounds the path from each reset pin to its synchronizer to one core
+block bounds the path from each reset pin to its synchronizer to 833 ps,
+the grade's core period, in both bins.
+
+Port timing
+~~~~~~~~~~~
+
+Run ``integration_01`` timed every signal port of release 2.0's final layout
+against these budgets, at SS and FF and at both core periods. The sessions
+were set up as for the insertion delay, but kept the constraints' BUFx4 on
+every input, the clock pins included, and 10 fF on every output. Each figure
+is the worst bit of its group. The block's use is the block's side less the
+worst setup slack, so it counts the path inside the block, the register's
+setup time or clock-to-output delay, the 28 ps of setup uncertainty and the
+offset of the port register's clock from the mean. It does not depend on the
 period.
 
-Hold is met at every port with margin. The worst hold slack of run
-``signoff_09`` (release 1.2) is +8.8 ps at FF, on a scan link between two
-registers of ``u_network``. Every input port, the scan inputs included, therefore has at
-least that much against the minimum budget of 0 from the mean clock
-arrival, with the constraints' BUFx4 driving the port. The flow times the
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 16 16 12 12
+
+   * - ports
+     - block's use, SS
+     - setup slack, SS, 943 ps
+     - setup slack, SS, 833 ps
+     - hold slack, FF
+     - run
+   * - inputs ``desc_*``, ``smp_*``
+     - 235.6 ps
+     - +327.4 ps
+     - +217.4 ps
+     - +11.2 ps
+     - integration_01
+   * - outputs ``desc_ready``, ``smp_ready``
+     - 225.7 ps
+     - +337.3 ps
+     - +227.3 ps
+     - +66.9 ps
+     - integration_01
+   * - outputs ``coef_*``
+     - 245.0 ps
+     - +183.0 ps
+     - +73.0 ps
+     - +47.3 ps
+     - integration_01
+   * - outputs ``rec_*``
+     - 227.4 ps
+     - +290.6 ps
+     - +180.6 ps
+     - +48.1 ps
+     - integration_01
+   * - inputs ``pt_in_*``
+     - 261.6 ps
+     - +211.4 ps
+     - +101.4 ps
+     - +15.9 ps
+     - integration_01
+   * - outputs ``pt_out_*``
+     - 250.0 ps
+     - +223.0 ps
+     - +113.0 ps
+     - +54.3 ps
+     - integration_01
+   * - inputs ``cfg_*``
+     - 138.4 ps
+     - +2,261.6 ps
+     - +2,261.6 ps
+     - +10.4 ps
+     - integration_01
+   * - outputs ``cfg_*``
+     - 176.6 ps
+     - +2,223.4 ps
+     - +2,223.4 ps
+     - +47.1 ps
+     - integration_01
+   * - ``scan_in[23:1]``
+     - 280.3 ps
+     - +285.5 ps
+     - +219.5 ps
+     - +37.0 ps
+     - integration_01
+   * - ``scan_out[23:1]``
+     - 394.6 ps
+     - +171.2 ps
+     - +105.2 ps
+     - +60.6 ps
+     - integration_01
+   * - ``scan_in[0]``
+     - 180.3 ps
+     - +2,219.7 ps
+     - +2,219.7 ps
+     - +34.5 ps
+     - integration_01
+   * - ``scan_out[0]``
+     - 180.2 ps
+     - +2,219.8 ps
+     - +2,219.8 ps
+     - +58.1 ps
+     - integration_01
+   * - ``scan_en``, scan shift mode
+     - 483.8 ps
+     - +5,516.2 ps
+     - +5,516.2 ps
+     - +33.7 ps
+     - integration_01
+
+Setup is worst at SS and hold at FF for every group. The tightest port is
+``coef_error`` at 833 ps, which leaves 73.0 ps of the block's 318 ps. Hold
+does not depend on the period, so its slack is the same in both bins. The
+functional constraints hold ``scan_en`` at 0, so it is timed in the scan
+shift mode alone, against its 4 ns budget on both clocks. The inputs
+``cfg_addr[1:0]``, ``cfg_wdata[15:9]`` and ``cfg_wdata[31:25]`` have no
+timed path, and are left out of the register port's rows.
+
+Hold is met at every port. The least hold slack is +10.4 ps at FF, on
+``cfg_wdata[7]``, against the minimum budget of 0 from the mean clock
+arrival with the constraints' BUFx4 driving the port. The flow times the
 scan inputs' hold 20 ps harder than sign-off does, because the first flop
 of a chain can sit on a gated clock branch up to 30 ps later than the
 register from which the budget counts. The views carry the sign-off

@@ -50,3 +50,10 @@ signoff_09_release_1_2,final,28.9,0,8.8,22,0,8582,56633
 views_03,views,,,,,,,
 signoff_10_clean_checkout,final,28.9,0,8.8,22,0,8582,56633
 release_03,final,28.9,0,8.8,22,0,8582,56633
+timing_01_release_1_2_at_833,final,-81.1,-39166.9,,22,,8582,56633
+timing_02_flow_at_833,final,19.0,0,8.4,22,0,,
+timing_03_rebalanced_stages,final,19.7,0,9.0,30,0,8798,59572
+clock_01_memory_clock_pins,final,,,,,,,
+integration_01_clock_and_ports,final,,,,,,,
+signoff_11_release_2_0_grade,final,19.7,0,9.0,30,0,8798,59572
+signoff_12_release_2_0_mission,final,129.7,0,9.0,30,0,8798,59572
