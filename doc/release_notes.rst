@@ -1,6 +1,117 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 is the 1.2 GHz speed grade of the slice. It behaves cycle for
+cycle as release 1.2 at every port, sits in release 1.2's outline, pins and
+pin order, and its one layout is signed off at 833 ps against the grade's
+limits and at 943 ps against the mission's. ``ID`` still reads 0x54515202.
+What changed inside:
+
+* The quantizer's capture stage holds a group as a queue of signs and one's
+  complement magnitudes, which moves forward after each step, so the
+  multipliers read registers (specification, *Result packing*).
+* The dequantizer's scale, shift and odd-area flag are looked up in front of
+  the network's inverse operand register, which holds them beside the
+  levels (7 flops more).
+* The inverse lanes read DST-VII from a table, as the forward lanes do. The
+  phase arithmetic, and with it the synthesis warning about sine-table
+  reads past their ends (release 1.1's limits below), is gone.
+* The functional SDC takes the core period from ``TQR_CORE_PERIOD``. Every
+  crossing and reset bound is a fixed 833 ps, the scan ports' budget stays
+  40% of the period, and the other port budgets stay the mission's in ps.
+  ``views/tqr.sdc`` is the mission's SDC at 943 ps and ``views/tqr_1200.sdc``
+  the grade's at 833 ps. The Liberty views, the abstract and the pin order
+  serve both.
+* ``make signoff`` signs off ``signoff/tqr.toml`` and
+  ``signoff/tqr_1200.toml`` on the one layout, and ``make release-1.2``
+  rebuilds release 1.2 from commit ``af82304``.
+
+The layout scripts and settings are release 1.2's at the new period. The
+runs that decided the release are ``timing_01`` (release 1.2 at 833 ps,
+81 ps short), ``timing_02`` (the flow alone at 833 ps, +19.0 ps),
+``timing_03`` (the three RTL changes), ``clock_01`` (the memory clock
+pins), ``integration_01`` (insertion delay and port timing at both clocks),
+and ``signoff_11`` and ``signoff_12`` (the whole sign-off in both
+configurations, ``SIGNOFF PASS``).
+
+Figures of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - 833 ps (``signoff_11``)
+     - 943 ps (``signoff_12``)
+     - target
+   * - sign-off verdict
+     - ``SIGNOFF PASS``
+     - ``SIGNOFF PASS``
+     -
+   * - setup slack at SS, hold slack at FF
+     - +19.7 ps, +9.0 ps
+     - +129.7 ps, +9.0 ps
+     - 0, 0
+   * - ``power_mw`` at the workload, TT
+     - 51.12 mW
+     - 48.63 mW
+     - 56.0
+   * - leakage, SLVT share of the cells
+     - 1.404 mW, 5.03%
+     - the same
+     - 32%
+   * - 16 x 16 forward side, 4 x 4 latency
+     - 928, 83 cycles
+     - 928, 83 cycles
+     - exactly 928, 83
+   * - scan: chains, flops
+     - 24, 10,093
+     - the same
+     - 500 a chain
+   * - placed cells, utilization
+     - 59,572, 66.0%
+     - the same
+     - 70%
+   * - outline, pins, pin order
+     - equal to release 1.2's
+     - the same
+     - equal
+   * - global route overflow
+     - 30 tracks
+     - the same
+     - 0
+
+Known limits of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The global route ends with 30 tracks of overflow in the north logic
+  between the banks and the pass-through band. Detailed routing clears it
+  with no violation. The target of no overflow stays open, as in release
+  1.2.
+* The post-tree script hangs each memory clock gate on the net above the
+  nearest register leaf without resizing that net's driver. Release 1.2's
+  memory pins reached +25.9 ps for that reason (run ``clock_01``); release
+  2.0's placement puts at most two gates on a net and reads -5.9 to +5.5 ps.
+* ``u_inv_bank2`` keeps its 39% ``ce`` share. It is the first bank of Y,
+  which splits 12:4 for a region 16 wide, and every access is used (power
+  description, *Memory accesses*).
+* The bench's first-pass operands reach 64 of the 80 QPs, and the mutant
+  draw has a new equivalent survivor, 15, the dequantizer's rounding bit 0.
+* With ``scan_en`` left free in the functional mode, its path into a
+  synchronizer's scan enable misses the 833 ps crossing bound by 9.3 ps at
+  943 ps. No sign-off mode sees it, because functional mode holds
+  ``scan_en`` at 0 (run ``integration_01``).
+* The spare cells' limits for a metal-only change are in the integration
+  notes, *Known limits of the spares*.
+* Every memory figure rests on the kit's typical-only memory model.
+* Release 1.2's goals against release 1.1 (logic power and leakage) are not
+  release 2.0's. Release 1.2 stays the part for a chip at 1.06 GHz that
+  counts leakage.
+
 Release 1.2
 -----------
 
