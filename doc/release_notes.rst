@@ -35,7 +35,10 @@ runs that decided the release are ``timing_01`` (release 1.2 at 833 ps,
 ``timing_03`` (the three RTL changes), ``clock_01`` (the memory clock
 pins), ``integration_01`` (insertion delay and port timing at both clocks),
 and ``signoff_11`` and ``signoff_12`` (the whole sign-off in both
-configurations, ``SIGNOFF PASS``).
+configurations, ``SIGNOFF PASS``), ``signoff_13`` (``make signoff`` on a
+clean checkout of ``347a9c3``, ``SIGNOFF PASS`` in both configurations with
+every own check passing) and ``release_04`` (the release sign-off of both
+configurations, ``SIGNOFF PASS`` with nothing open).
 
 Figures of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~

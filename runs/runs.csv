@@ -58,3 +58,4 @@ integration_01_clock_and_ports,final,,,,,,,
 signoff_11_release_2_0_grade,final,19.7,0,9.0,30,0,8798,59572
 signoff_12_release_2_0_mission,final,129.7,0,9.0,30,0,8798,59572
 signoff_13_clean_checkout,final,19.7,0,9.0,30,0,8798,59572
+release_04,final,19.7,0,9.0,30,0,8798,59572

@@ -40,7 +40,14 @@ ps, and the hand-off has an SDC for each bin (`views/tqr.sdc` at 943 ps and
 `views/tqr_1200.sdc` at 833 ps).
 
 `signoff run` gave `SIGNOFF PASS` for both configurations (runs
-`signoff_11` and `signoff_12`, runs/signoff_11_release_2_0.rst). The views
+`signoff_11` and `signoff_12`, runs/signoff_11_release_2_0.rst). From a
+clean checkout of `347a9c3`, `make signoff` builds the layout and views
+once, signs off both configurations and runs the own checks; it gave
+`SIGNOFF PASS` for both with every own check passing, in 59 minutes, and a
+layout byte for byte that of `signoff_11` (run `signoff_13`). `signoff run
+signoff/tqr_1200.toml --release` and `signoff run signoff/tqr.toml
+--release` each gave `SIGNOFF PASS` with nothing open (run `release_04`).
+The views
 are in views/, and their LEF pins, outline and pin order equal release
 1.2's (`make views-match`). The release notes are in doc/release_notes.rst
 and the integration notes, with the insertion delay and port timing at both
