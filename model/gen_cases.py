@@ -5,6 +5,7 @@ import random
 import sys
 from pathlib import Path
 
+from model import tables
 from model import tqr_model as M
 
 CODE = {4: 0, 8: 1, 16: 2, 32: 3}
@@ -152,7 +153,23 @@ def case_splits():
             for kind, direction, position in legal_splits(width, height):
                 stream.reuse(width, height, split_kind=kind, split_dir=direction, split_pos=position,
                              intra=rng.randrange(2), qp=rng.randrange(0, 60))
+
+    # Sweep every QP with a 4x4 unit whose levels differ at the neighbouring QP, so that a scale
+    # entry of either table taken from the wrong row changes coef_ or rec_. The units follow the
+    # splits, which keeps the earlier part of the case as it was.
+    for qp in range(tables.QP_MAX + 1):
+        fields = dict(intra=qp % 2, qp=qp)
+        stream.new(4, 4, find_qp_unit(rng, **fields), **fields)
     return stream
+
+
+def find_qp_unit(rng, qp, **fields):
+    neighbour = qp + 1 if qp < tables.QP_MAX else qp - 1
+    for _ in range(400):
+        content = random_unit(4, 4, rng, spread=1023)
+        if trial(4, 4, content, qp=qp, **fields).levels != trial(4, 4, content, qp=neighbour, **fields).levels:
+            return content
+    raise RuntimeError(f"no 4x4 content tells QP {qp} from QP {neighbour}")
 
 
 def find_unit(rng, width, height, make, predicate, **fields):
