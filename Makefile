@@ -28,8 +28,15 @@ PLACED := $(FLOW_WORK)/results/asap7/$(TOP)/place/3_place
 FINAL := $(FLOW_WORK)/results/asap7/$(TOP)/base/6_final
 variant_results = $(FLOW_WORK)/results/asap7/$(TOP)/$(1)
 
+# The compact part: the same RTL synthesized at the mission's 943 ps, laid out in its own outline by the same scripts
+# with the compact part's settings (flow/part_compact.mk), in variants of its own
+COMPACT_SYNTH := build/synth_compact/$(TOP).v
+COMPACT_PLACED := $(FLOW_WORK)/results/asap7/$(TOP)/compact_place/3_place
+COMPACT_FINAL := $(FLOW_WORK)/results/asap7/$(TOP)/compact/6_final
+
 # The flow's last stage writes the final DEF, netlist and parasitics beside the GDS
 $(FINAL).def $(FINAL).v $(FINAL).spef: $(FINAL).gds ;
+$(COMPACT_FINAL).def $(COMPACT_FINAL).v $(COMPACT_FINAL).spef: $(COMPACT_FINAL).gds ;
 
 # own sign-off checks
 include signoff/checks/checks.mk
@@ -37,30 +44,40 @@ include signoff/checks/checks.mk
 # memory accesses of the power workload
 include tests/power/memory_access.mk
 
-# layout scripts and settings, the hand-off, report and timing-table scripts aside
-LAYOUT_SCRIPTS := $(filter-out flow/views.tcl flow/picture.tcl flow/power.tcl flow/stage_timing.tcl flow/port_timing.tcl,$(wildcard flow/*.tcl flow/*.mk))
-LAYOUT_INPUTS := build/synth/$(TOP).v constraints/tqr_func.sdc constraints/tqr_common.tcl flow/config.mk $(LAYOUT_SCRIPTS)
+# scale-table faults that the bench's QP sweep must catch
+include tests/cases/qp_scale.mk
 
-# Start a variant afresh from the synthesized netlist, since the flow sees neither a new copy nor changed hooks
+# layout scripts and settings, the hand-off, report and timing-table scripts aside
+LAYOUT_SCRIPTS := $(filter-out flow/views.tcl flow/picture.tcl flow/power.tcl flow/stage_timing.tcl flow/port_timing.tcl \
+                  flow/part_%.mk,$(wildcard flow/*.tcl flow/*.mk))
+LAYOUT_COMMON := constraints/tqr_func.sdc constraints/tqr_common.tcl flow/config.mk $(LAYOUT_SCRIPTS)
+LAYOUT_INPUTS := build/synth/$(TOP).v flow/part_mission.mk $(LAYOUT_COMMON)
+COMPACT_INPUTS := $(COMPACT_SYNTH) flow/part_compact.mk $(LAYOUT_COMMON)
+
+# Start a variant afresh from a synthesized netlist, since the flow sees neither a new copy nor changed hooks:
+# variant, then the netlist (the mission's part's by default)
 define start-flow
 rm -rf $(FLOW_WORK)/{results,logs,objects,reports}/asap7/$(TOP)/$(1)
 mkdir -p $(call variant_results,$(1))
-cp build/synth/$(TOP).v $(call variant_results,$(1))/1_2_yosys.v
+cp $(or $(2),build/synth/$(TOP).v) $(call variant_results,$(1))/1_2_yosys.v
 cp constraints/tqr_func.sdc $(call variant_results,$(1))/1_2_yosys.sdc
 endef
 
-# Run the flow on that netlist, which it must not synthesize again
+# Run the flow on that netlist, which it must not synthesize again. Variants named compact* lay out the compact part.
 flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-       WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(1) $(FLOW_TOOLS) \
+       WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(1) TQR_PART=$(if $(filter compact%,$(1)),compact,mission) $(FLOW_TOOLS) \
        -o $(call variant_results,$(1))/1_2_yosys.v -o $(call variant_results,$(1))/1_2_yosys.sdc
 
 .PHONY: ci model cases engine-cases lint bench bench-engine synth floorplan place equivalence early check-floorplan \
         gds power-stages stage-timing port-timing memory-access memory-access-bad signoff power-sources views release-views release-1.0 release-1.1 release-1.2 views-match \
+        release-2.0 synth-compact place-compact early-compact check-floorplan-compact gds-compact views-compact \
+        power-sources-compact own-checks-compact compact-trial \
         views-match-bad picture \
         clean clean-flow
 
 # Run what CI runs, in this order, timing each step and stopping at the first that fails
-CI_STEPS := model lint bench bench-engine synth xcheck-rtl xcheck-synth own-checks-bad place equivalence early check-floorplan
+CI_STEPS := model lint bench bench-engine synth xcheck-rtl xcheck-synth own-checks-bad place equivalence early check-floorplan \
+            synth-compact place-compact early-compact check-floorplan-compact
 
 ci:
 	@passed=0; \
@@ -175,32 +192,89 @@ check-floorplan: $(PLACED).def
 # everything to GDS, then the whole sign-off
 gds: $(FINAL).gds
 
+# The compact part's synthesis, placement, layout and views are timed at the mission's 943 ps throughout
+COMPACT_PERIOD := 943
+synth-compact place-compact early-compact check-floorplan-compact gds-compact views-compact: TQR_CORE_PERIOD := $(COMPACT_PERIOD)
+$(COMPACT_SYNTH) $(COMPACT_PLACED).def $(COMPACT_FINAL).gds: TQR_CORE_PERIOD := $(COMPACT_PERIOD)
+
+synth-compact: $(COMPACT_SYNTH)
+
+$(COMPACT_SYNTH): design.json $(RTL_FILES) tools/synth.tcl constraints/tqr_func.sdc constraints/tqr_common.tcl
+	@echo "== synthesis of the compact part at $(TQR_CORE_PERIOD) ps"
+	$(call run-synthesis-of,$(dir $(COMPACT_SYNTH)),$(RTL_FILES))
+
+# floorplan and global placement of the compact part
+place-compact: $(COMPACT_PLACED).def
+
+$(COMPACT_PLACED).def: $(COMPACT_INPUTS)
+	@echo "== floorplan and global placement of the compact part"
+	$(call start-flow,compact_place,$(COMPACT_SYNTH))
+	$(call flow,compact_place) $(COMPACT_PLACED).odb
+	$(call export-layout,$(COMPACT_PLACED).odb,$(COMPACT_PLACED).def,$(COMPACT_PLACED).v)
+
+# The compact part's constraints and taps on its placed layout, its macros and grid, then its floorplan targets
+early-compact: $(COMPACT_PLACED).def
+	@echo "== early sign-off of the compact part"
+	signoff run signoff/$(TOP)_compact.toml -j $(JOBS) --early $(COMPACT_PLACED).def --out build/signoff/$(TOP)_compact_early
+	signoff run signoff/$(TOP)_compact.toml -j $(JOBS) --only macros,grid -D layout=$(COMPACT_PLACED) \
+	    --out build/signoff/compact_placed
+
+check-floorplan-compact: $(COMPACT_PLACED).def
+	@echo "== floorplan targets of the compact part"
+	python3 flow/check_floorplan.py --part compact $(COMPACT_PLACED).def
+	python3 tests/cases/floorplan_faults.py --part compact $(COMPACT_PLACED).def
+
+gds-compact: $(COMPACT_FINAL).gds
+
+# Lay out the compact part's netlist in another square die through the timing ECO, as the flow variant
+# compact_<side>[_<name>], to judge an outline or a setting:
+# make compact-trial TRIAL_SIDE=136.08 [TRIAL_NAME=density TRIAL_VARS="PLACE_DENSITY_LB_ADDON=0.10"]
+TRIAL_SIDE ?= 138.24
+TRIAL_VARIANT = compact_$(subst .,_,$(TRIAL_SIDE))$(if $(TRIAL_NAME),_$(TRIAL_NAME))
+TRIAL_CORE = $(shell python3 -c "print(f'{$(TRIAL_SIDE) - 2.16:.2f}')")
+trial-flow = $(call flow,$(TRIAL_VARIANT)) DIE_AREA="0 0 $(TRIAL_SIDE) $(TRIAL_SIDE)" \
+             CORE_AREA="2.16 2.16 $(TRIAL_CORE) $(TRIAL_CORE)" $(TRIAL_VARS)
+
+compact-trial: TQR_CORE_PERIOD := $(COMPACT_PERIOD)
+compact-trial: $(COMPACT_SYNTH)
+	$(call start-flow,$(TRIAL_VARIANT),$(COMPACT_SYNTH))
+	$(trial-flow) route
+	$(trial-flow) run RUN_SCRIPT=$(CURDIR)/flow/recover.tcl RUN_LOG_NAME_STEM=5_4_recover
+	$(trial-flow) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+	@grep -h "^eco: after setup" $(FLOW_WORK)/logs/asap7/$(TOP)/$(TRIAL_VARIANT)/5_5_eco.log
+
+$(COMPACT_FINAL).gds: $(COMPACT_INPUTS)
+	$(call build-layout,compact,$(COMPACT_SYNTH))
+
 # Build the layout and its hand-off views once, sign them off at the mission's clock and at the 1.2 GHz grade, then
 # run the project's own checks of what sign-off leaves out. Every step runs, and make fails at the end if any failed.
 # The two runs go one after the other, since one run with the machine's other work leaves too little memory for a
 # second, and each writes build/signoff/ under its own name. The checks' make takes the views as built here (-o views).
 # Keep the sub-make on a line of its own: make -n runs every line that names it.
-SIGNOFF_CONFIGS := $(TOP) $(TOP)_1200
+SIGNOFF_CONFIGS := $(TOP) $(TOP)_1200 $(TOP)_compact
 SIGNOFF_FAILED := build/signoff/failed.txt
 
-signoff: views
+# The compact part follows the mission's: its layout and views, its run, then the own checks of both layouts
+signoff: views views-compact
 	@mkdir -p $(dir $(SIGNOFF_FAILED)) && rm -f $(SIGNOFF_FAILED)
 	@for config in $(SIGNOFF_CONFIGS); do \
 	    echo "== sign-off of signoff/$$config.toml"; \
 	    signoff run signoff/$$config.toml -j $(JOBS) || echo "signoff/$$config.toml" >> $(SIGNOFF_FAILED); \
 	done
-	$(MAKE) --no-print-directory -k -o views own-checks views-match views-match-bad || echo "own checks" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -k -o views -o views-compact own-checks own-checks-compact views-match views-match-bad \
+	    || echo "own checks" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed: $$(paste -sd ' ' $(SIGNOFF_FAILED))"; exit 1; fi
-	@echo "make signoff: both sign-off runs and the own checks passed"
+	@echo "make signoff: the three sign-off runs and the own checks passed"
 
 # Rebuild and sign off an earlier release in a worktree of its commit under build/releases. The release's make is
 # named through a variable, so that make -n prints its line and does not start that release's sign-off.
 RELEASE_COMMIT_1.0 := d47e13d
 RELEASE_COMMIT_1.1 := 99c4f0f
 RELEASE_COMMIT_1.2 := af82304
+RELEASE_COMMIT_2.0 := 347a9c3
 RELEASE_MAKE = $(MAKE)
 
-release-1.0 release-1.1 release-1.2: release-%:
+release-1.0 release-1.1 release-1.2 release-2.0: release-%:
 	@echo "== release $* from commit $(RELEASE_COMMIT_$*)"
 	git worktree remove --force build/releases/$* 2>/dev/null || rm -rf build/releases/$*
 	git worktree prune
@@ -210,17 +284,21 @@ release-1.0 release-1.1 release-1.2: release-%:
 # Route, then swap SLVT cells to LVT where slack allows (5_4_recover), then repair setup and hold on the routed
 # database and route the touched nets again (5_5_eco). The fill step reads 5_route, so the ECO's database takes that
 # name, while the router's own stays as 5_3_fillcell. The last stages write the final DEF and netlist beside the GDS.
+define build-layout
+@echo "== flow to routing of variant $(1)"
+$(call start-flow,$(1),$(2))
+$(call flow,$(1)) route
+@echo "== Vt recovery on the routed database"
+$(call flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/recover.tcl RUN_LOG_NAME_STEM=5_4_recover
+@echo "== timing ECO on the routed database"
+$(call flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+cp $(call variant_results,$(1))/5_5_eco.odb $(call variant_results,$(1))/5_route.odb
+@echo "== fill, final report and GDS"
+$(call flow,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds elapsed
+endef
+
 $(FINAL).gds: $(LAYOUT_INPUTS)
-	@echo "== flow to routing"
-	$(call start-flow,base)
-	$(call flow,base) route
-	@echo "== Vt recovery on the routed database"
-	$(call flow,base) run RUN_SCRIPT=$(CURDIR)/flow/recover.tcl RUN_LOG_NAME_STEM=5_4_recover
-	@echo "== timing ECO on the routed database"
-	$(call flow,base) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
-	cp $(call variant_results,base)/5_5_eco.odb $(call variant_results,base)/5_route.odb
-	@echo "== fill, final report and GDS"
-	$(call flow,base) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds elapsed
+	$(call build-layout,base)
 
 # Power at the typical corner of the routed database, after recovery and after the ECO, at the default activity
 POWER_STAGES := 5_3_fillcell 5_4_recover 5_5_eco
@@ -239,6 +317,8 @@ VIEWS := build/views
 # Write the views of one layout: folder, final database without its extension, and scan chain record. A session
 # holds one set of constraints, so each bin's SDC is written in a session of its own, at the core period in ps that
 # its line gives. The mission's session also writes the abstract, the pin order and the models' constraints.
+# The mission's part writes the 1.2 GHz grade's SDC too, and the compact part only the mission's: fourth argument
+# 1200 or nothing, fifth the view figures' options.
 define write-all-views
 rm -rf $(1) && mkdir -p $(1)
 cp $(2).gds $(1)/$(TOP).gds
@@ -246,23 +326,34 @@ cp $(2).v $(1)/$(TOP).v
 cp $(2).spef $(1)/$(TOP).spef
 cp $(3) $(1)/$(TOP)_scan_chains.tsv
 TQR_CORE_PERIOD=943 VIEW_SDC=$(TOP).sdc $(call write-views,constraints,,$(SLOW_CELL_LIBS) $(MEMORY_LIBS),$(1),$(2))
-TQR_CORE_PERIOD=833 VIEW_SDC=$(TOP)_1200.sdc $(call write-views,sdc,,$(SLOW_CELL_LIBS) $(MEMORY_LIBS),$(1),$(2))
+$(if $(4),TQR_CORE_PERIOD=833 VIEW_SDC=$(TOP)_1200.sdc $(call write-views,sdc,,$(SLOW_CELL_LIBS) $(MEMORY_LIBS),$(1),$(2)))
 $(call write-views,model,ss,$(SLOW_CELL_LIBS) $(MEMORY_LIBS),$(1),$(2))
 $(call write-views,model,ff,$(FAST_CELL_LIBS) $(MEMORY_LIBS),$(1),$(2))
-python3 flow/view_figures.py $(1) > $(1)/figures.txt || { cat $(1)/figures.txt; exit 1; }
+python3 flow/view_figures.py $(1) $(5) > $(1)/figures.txt || { cat $(1)/figures.txt; exit 1; }
 ls $(1)
 endef
 
 views: $(FINAL).gds
 	@echo "== hand-off views"
-	$(call write-all-views,$(VIEWS),$(FINAL),$(call variant_results,base)/$(TOP)_scan_chains.tsv)
+	$(call write-all-views,$(VIEWS),$(FINAL),$(call variant_results,base)/$(TOP)_scan_chains.tsv,1200)
+
+# hand-off views of the compact part, with its constraints at the mission's period
+VIEWS_COMPACT := build/views_compact
+
+views-compact: $(COMPACT_FINAL).gds
+	@echo "== hand-off views of the compact part"
+	$(call write-all-views,$(VIEWS_COMPACT),$(COMPACT_FINAL),$(call variant_results,compact)/$(TOP)_scan_chains.tsv,,\
+	    --bin $(TOP).sdc=signoff/$(TOP)_compact.limits.toml --limits signoff/$(TOP)_compact.limits.toml)
 
 # Copy the views that the repository keeps into views/. GDS, netlist and parasitics stay build outputs.
 COMMITTED_VIEWS := $(TOP).lef $(TOP)_ss.lib $(TOP)_ff.lib $(TOP).sdc $(TOP)_1200.sdc $(TOP)_pin_order.csv
 
-release-views: views
+COMPACT_VIEWS := $(TOP).lef $(TOP)_ss.lib $(TOP)_ff.lib $(TOP).sdc $(TOP)_pin_order.csv
+
+release-views: views views-compact
 	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
-	@echo "release-views: copied $(COMMITTED_VIEWS) into views/"
+	for view in $(COMPACT_VIEWS); do cp $(VIEWS_COMPACT)/$$view views/$${view/$(TOP)/$(TOP)_compact}; done
+	@echo "release-views: copied $(COMMITTED_VIEWS) into views/, and the compact part's under the names $(TOP)_compact*"
 
 # Release 2.0 drops into release 1.2's place in the chip, so its outline, pins and pin order must equal the views
 # committed with release 1.2
@@ -291,9 +382,12 @@ picture: $(FINAL).def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL).def PICTURE_FILE=doc/images/$(TOP)_layout.png \
 	    openroad -exit -no_splash flow/picture.tcl
 
-# supply feed points of the drop analysis, from the final layout's M9 straps
+# supply feed points of the drop analysis, from each part's final layout's M9 straps
 power-sources: $(FINAL).gds
 	python3 signoff/power_sources.py $(FINAL).def signoff/tqr_sources.toml
+
+power-sources-compact: $(COMPACT_FINAL).gds
+	python3 signoff/power_sources.py $(COMPACT_FINAL).def signoff/tqr_compact_sources.toml --target power-sources-compact
 
 # Setup slack of every endpoint by stage group at one core period, on the final layout with the sign-off run's slow
 # parasitics: make stage-timing STAGE_PERIOD=833 STAGE_PARASITICS=build/signoff/tqr_1200/parasitics/SS.spef

@@ -241,11 +241,19 @@ def main():
                         help="the DEF is routed, so that it must hold signal wires for the layer check to judge")
     parser.add_argument("--settings", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "settings.mk"),
                         help="the layout settings; default flow/settings.mk")
+    parser.add_argument("--part", default=os.environ.get("TQR_PART", "mission"),
+                        help="the part whose outline and plan figures apply: mission (default) or compact")
     arguments = parser.parse_args()
     arguments.lef = arguments.lef or lefs
 
     report = Report()
     settings = read_settings(arguments.settings)
+    part_path = os.path.join(os.path.dirname(os.path.abspath(arguments.settings)), f"part_{arguments.part}.mk")
+    if not os.path.exists(part_path):
+        print(f"FAIL settings: no file {part_path} for the part {arguments.part}", flush=True)
+        return 1
+    settings.update(read_settings(part_path))
+    print(f"part {arguments.part}: {part_path}", flush=True)
     print(f"reading {arguments.def_file}", flush=True)
     masters = read_lef(arguments.lef)
     layer_order, technology_vias = read_technology(arguments.lef)
@@ -283,9 +291,27 @@ def main():
     utilization = 100.0 * (cell_area + macro_area) / core_area
     floor = float(settings["TQR_PLAN_UTILIZATION"]) - 2.0
     ceiling = float(settings["TQR_UTILIZATION_CEILING"])
+
+    # density of the cells in the core outside the macros and their halos, each halo clipped to the core
+    halo_um = float(settings["TQR_MACRO_HALO"])
+    covered = 0.0
+    placed_cells = 0
+    for component in components.values():
+        master = masters[component.master]
+        if master["class"].startswith("BLOCK"):
+            box = component_box(component, masters, units)
+            x0 = max(box[0] / micron - halo_um, core[0] / micron)
+            y0 = max(box[1] / micron - halo_um, core[1] / micron)
+            x1 = min(box[2] / micron + halo_um, core[2] / micron)
+            y1 = min(box[3] / micron + halo_um, core[3] / micron)
+            covered += max(0.0, x1 - x0) * max(0.0, y1 - y0)
+        elif not re.search(r"WELLTAP|ENDCAP|SPACER", master["class"]) and not re.match(r"(FILLER|DECAP)", component.master):
+            placed_cells += 1
+    density = 100.0 * cell_area / (core_area - covered)
     report.item("utilization", floor <= utilization <= ceiling,
-                f"{utilization:.1f}% ({cell_area:.0f} um2 cells, {macro_area:.0f} um2 macros), "
-                f"allowed {floor:.0f}% to {ceiling:.0f}%")
+                f"{utilization:.1f}% ({cell_area:.0f} um2 cells, {macro_area:.0f} um2 macros, core {core_area:.0f} um2), "
+                f"allowed {floor:.0f}% to {ceiling:.0f}%; {placed_cells} cells without taps and fill; "
+                f"density {density:.1f}% in the {core_area - covered:.0f} um2 outside macros and halos")
 
     # macros: places, orientations, grid and tracks
     halo = float(settings["TQR_MACRO_HALO"]) * micron
@@ -491,8 +517,10 @@ def main():
             elif pin["direction"] == "OUTPUT" and name not in ties and net is not None and len(nets[net]) > 1:
                 misused.append(f"{name}/{pin_name}")
     spare_flops = {name for name in spares if components[name].master.startswith("SDFH")}
-    report.item("spare cells", bool(ties) and not misused,
-                f"{len(spares)} cells named {prefix}*, {len(ties)} tie cells, {len(spare_flops)} flops, "
+    wanted_groups = int(settings["TQR_SPARE_GROUPS"])
+    report.item("spare cells", len(ties) == wanted_groups and not misused,
+                f"{len(spares)} cells named {prefix}*, {len(ties)} tie cells (groups; the part takes {wanted_groups}), "
+                f"{len(spare_flops)} flops, "
                 f"{len(misused)} pins not tied or in use {' '.join(misused[:3])}")
 
     # scan chains from scan_in to scan_out

@@ -3,21 +3,15 @@
 LAYOUT_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 # floorplan
-# The square outline was sized at 46% of cells and memories with a 2.16 um margin, and is fixed at RTL freeze.
-export DIE_AREA = 0 0 145.726 145.726
-export CORE_AREA = 2.16 2.16 143.532 143.37
-export TQR_PLAN_UTILIZATION = 46
+# Each part has its outline and plan figures in a file of its own: the mission's part (the default) or the compact part
+TQR_PART ?= mission
+include $(LAYOUT_SCRIPTS)/part_$(TQR_PART).mk
 export FOOTPRINT_TCL = $(LAYOUT_SCRIPTS)/pins.tcl
 export POST_FLOORPLAN_TCL = $(LAYOUT_SCRIPTS)/scan_swap.tcl
 
-# plan figures shared by the scripts and the floorplan check
-export TQR_CHANNEL_WIDTH = 24.0
-export TQR_BAND_HEIGHT = 15.12
+# plan figures shared by the scripts and the floorplan check, the same for both parts
 export TQR_MACRO_HALO = 2.16
 export TQR_PORT_REGISTER_REACH = 15.0
-# The outline is fixed, so the lane count's cells raise the utilization inside it. Nine lanes place at 64% and
-# route clean, and the ceiling of 70% still finds a netlist that has outgrown the outline.
-export TQR_UTILIZATION_CEILING = 70
 export TQR_SCAN_CHAINS = 24
 export TQR_SCAN_CHAIN_LIMIT = 500
 
@@ -33,6 +27,7 @@ export PDN_TCL = $(LAYOUT_SCRIPTS)/pdn.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_SCRIPTS)/first_placement.tcl
 export TQR_SPARE_PREFIX = spare_
 export TQR_SPARE_GRID = 7
+export TQR_SPARE_GROUPS = 35
 
 # placement
 export PRE_GLOBAL_PLACE_TCL = $(LAYOUT_SCRIPTS)/place.tcl

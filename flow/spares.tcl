@@ -87,10 +87,147 @@ proc free_span {segments y x width spans} {
   return {}
 }
 
-# Spread the groups over a square grid of the core, one at the centre of each cell of the grid
+# Find room for both rows of a group from the even height index lower, right of the target's left edge and clear of
+# the keep-outs; return the places or nothing
+proc group_places {lower target_x} {
+  upvar #0 spare_heights heights spare_segments segments spare_taken taken spare_rows group_rows \
+    spare_keep_outs keep_outs
+  set db [ord::get_db]
+  set places {}
+  foreach cells_of_row $group_rows y [lrange $heights $lower [expr {$lower + 1}]] {
+    if {$y eq ""} {
+      return {}
+    }
+    set width 0
+    foreach entry $cells_of_row {
+      set width [expr {$width + [[$db findMaster [lindex $entry 0]_ASAP7_75t_L] getWidth]}]
+    }
+    set place [free_span $segments $y [expr {$target_x - $width / 2}] $width $taken($y)]
+    if {$place eq ""} {
+      return {}
+    }
+    lassign $place row x
+    set top [[$row getBBox] yMax]
+    if {[overlaps $x $y [expr {$x + $width}] $top $keep_outs]} {
+      return {}
+    }
+    lappend places [list $row $x $y $width]
+  }
+  return $places
+}
+
+# Take a group's rows out of the free spans
+proc reserve {places} {
+  upvar #0 spare_taken taken
+  foreach place $places {
+    lassign $place row x y width
+    lappend taken($y) [list $x [expr {$x + $width}]]
+  }
+}
+
+set ::spare_heights $heights
+set ::spare_segments $segments
+set ::spare_rows $group_rows
+set ::spare_keep_outs $keep_outs
+foreach y $heights {
+  set ::spare_taken($y) $taken($y)
+}
+
+# Spread the groups over a square grid of the core, one at the centre of each cell of the grid. The groups take the
+# two heights nearest the target, the lower one of even index, so that every group has the same orientations.
 set grid $::env(TQR_SPARE_GRID)
+set wanted_groups $::env(TQR_SPARE_GROUPS)
 set pitch_x [expr {([$core xMax] - [$core xMin]) / double($grid)}]
 set pitch_y [expr {([$core yMax] - [$core yMin]) / double($grid)}]
+set blocked {}
+for {set column 0} {$column < $grid} {incr column} {
+  for {set line 0} {$line < $grid} {incr line} {
+    set target_x [expr {int([$core xMin] + ($column + 0.5) * $pitch_x)}]
+    set target_y [expr {int([$core yMin] + ($line + 0.5) * $pitch_y)}]
+    set lower 0
+    while {$lower < [llength $heights] - 2 && [lindex $heights [expr {$lower + 1}]] <= $target_y} {
+      incr lower
+    }
+    set lower [expr {$lower - ($lower % 2)}]
+    set places [group_places $lower $target_x]
+    if {[llength $places] == [llength $group_rows]} {
+      reserve $places
+      set placed_at($column,$line) $places
+      continue
+    }
+
+    # A point on a macro gets no group; one in a keep-out beside it may move
+    set inside 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        if {$target_x > [$box xMin] && $target_x < [$box xMax] && $target_y > [$box yMin] && $target_y < [$box yMax]} {
+          set inside 1
+        }
+      }
+    }
+    if {$inside} {
+      puts "spares: no group at grid point $column $line, which lies on a macro"
+    } else {
+      lappend blocked [list $column $line $lower $target_x]
+    }
+  }
+}
+
+# Search the row pairs outward from a blocked point's own for the nearest free one; return its places or nothing
+proc moved_places {lower target_x} {
+  upvar #0 spare_heights heights spare_rows group_rows
+  for {set step 2} {$step < [llength $heights]} {incr step 2} {
+    foreach candidate [list [expr {$lower - $step}] [expr {$lower + $step}]] {
+      if {$candidate >= 0 && $candidate + 1 < [llength $heights]} {
+        set places [group_places $candidate $target_x]
+        if {[llength $places] == [llength $group_rows]} {
+          return $places
+        }
+      }
+    }
+  }
+  return {}
+}
+
+# Where the grid leaves the part short of its groups, move the groups of the points beside a keep-out to the nearest
+# rows that are free, the shortest moves first
+set moves {}
+foreach point $blocked {
+  lassign $point column line lower target_x
+  set places [moved_places $lower $target_x]
+  if {$places ne ""} {
+    lappend moves [list [expr {abs([lindex $places 0 2] - [lindex $heights $lower])}] $column $line $lower $target_x]
+  }
+}
+set short [expr {$wanted_groups - [array size placed_at]}]
+foreach move [lsort -integer -index 0 $moves] {
+  lassign $move distance column line lower target_x
+  if {$short <= 0} {
+    puts "spares: no group at grid point $column $line, which lies by a macro, since the part has its groups"
+    continue
+  }
+  set places [moved_places $lower $target_x]
+  if {$places eq ""} {
+    continue
+  }
+  reserve $places
+  set placed_at($column,$line) $places
+  incr short -1
+  puts [format "spares: group of grid point %d %d moved %.2f um from a keep-out" $column $line \
+    [expr {abs([lindex $places 0 2] - [lindex $heights $lower]) / double($dbu)}]]
+}
+foreach point $blocked {
+  lassign $point column line
+  if {![info exists placed_at($column,$line)] && $short > 0} {
+    puts "spares: no group at grid point $column $line, which lies by a macro"
+  }
+}
+if {[array size placed_at] != $wanted_groups} {
+  error "spares: [array size placed_at] groups found room, where the part takes $wanted_groups"
+}
+
+# Create the groups in grid order, tie every input low, and hold each cell against removal, resizing and legalization
 set report [open $::env(REPORTS_DIR)/spare_cells.txt w]
 puts $report "group\tinstance\tmaster\tx_um\ty_um"
 set groups 0
@@ -98,46 +235,13 @@ set cells 0
 set area 0
 for {set column 0} {$column < $grid} {incr column} {
   for {set line 0} {$line < $grid} {incr line} {
-    set target_x [expr {int([$core xMin] + ($column + 0.5) * $pitch_x)}]
-    set target_y [expr {int([$core yMin] + ($line + 0.5) * $pitch_y)}]
-
-    # Take the two heights nearest the target, the lower one of even index, so that every group has the same
-    # orientations
-    set lower 0
-    while {$lower < [llength $heights] - 2 && [lindex $heights [expr {$lower + 1}]] <= $target_y} {
-      incr lower
-    }
-    set lower [expr {$lower - ($lower % 2)}]
-
-    # Find room for each row of the group right of its left edge, clear of the macros
-    set places {}
-    foreach cells_of_row $group_rows y [lrange $heights $lower [expr {$lower + 1}]] {
-      set width 0
-      foreach entry $cells_of_row {
-        set width [expr {$width + [[$db findMaster [lindex $entry 0]_ASAP7_75t_L] getWidth]}]
-      }
-      set place [free_span $segments $y [expr {$target_x - $width / 2}] $width $taken($y)]
-      if {$place eq ""} {
-        break
-      }
-      lassign $place row x
-      set top [[$row getBBox] yMax]
-      if {[overlaps $x $y [expr {$x + $width}] $top $keep_outs]} {
-        break
-      }
-      lappend places [list $row $x $y $width]
-    }
-    if {[llength $places] < [llength $group_rows]} {
-      puts "spares: no group at grid point $column $line, which lies by a macro"
+    if {![info exists placed_at($column,$line)]} {
       continue
     }
-
-    # Create the group, tie every input low, and hold each cell against removal, resizing and legalization
     set group [format %02d $groups]
     set tie_net [odb::dbNet_create $block ${prefix}${group}_tie_lo]
-    foreach place $places cells_of_row $group_rows {
+    foreach place $placed_at($column,$line) cells_of_row $group_rows {
       lassign $place row x y width
-      lappend taken($y) [list $x [expr {$x + $width}]]
       foreach entry $cells_of_row {
         lassign $entry cell kind
         set master [$db findMaster ${cell}_ASAP7_75t_L]

@@ -309,13 +309,19 @@ def main():
     parser = argparse.ArgumentParser(description="Print the figures of the hand-off views for the run record.")
     parser.add_argument("views", nargs="?", default=str(ROOT / "build/views"), help="folder of the built views")
     parser.add_argument("--limits", default=str(ROOT / "signoff/tqr.limits.toml"), help="the port budgets")
+    parser.add_argument("--bin", action="append", metavar="SDC=LIMITS",
+                        help="a speed bin's constraints in the views and the limits that give its period; "
+                             "default the mission's part's two bins")
     options = parser.parse_args()
     folder = Path(options.views)
     misses = []
+    bins = BINS
+    if options.bin:
+        bins = tuple(tuple(entry.split("=", 1)) for entry in options.bin)
 
     try:
         print(f"view_figures: reading {folder}", flush=True)
-        committed = ["tqr.lef", "tqr_ss.lib", "tqr_ff.lib", "tqr.sdc", "tqr_1200.sdc", "tqr_pin_order.csv"]
+        committed = ["tqr.lef", "tqr_ss.lib", "tqr_ff.lib"] + [name for name, _ in bins] + ["tqr_pin_order.csv"]
         rows = []
         for name in committed:
             first, good = header_line(folder / name)
@@ -327,7 +333,7 @@ def main():
 
         # each bin's constraints against its limits
         rows = []
-        for name, limits_path in BINS:
+        for name, limits_path in bins:
             figures = bin_constraints(folder / name, ROOT / limits_path)
             rows.append([name, f"{figures['period']:.1f}", f"{figures['limit']:.1f}", f"{figures['max_delay']:.1f}",
                          f"{figures['max_delay_limit']:.1f}"])

@@ -1,6 +1,7 @@
 # Sign-off of the TQR slice at the mission's clock
 
-include = ["signoff/tqr.limits.toml", "signoff/tqr_sources.toml", "signoff/tqr_common.toml"]
+include = ["signoff/tqr.limits.toml", "signoff/tqr_sources.toml", "signoff/tqr_common.toml",
+           "signoff/tqr_views.toml"]
 design = "design.json"
 
 # The layout is the final one, unless a run names another (CI checks the macros and the grid at global placement).

@@ -1,6 +1,7 @@
 # Sign-off of the TQR slice at the 1.2 GHz speed grade
 
-include = ["signoff/tqr_1200.limits.toml", "signoff/tqr_sources.toml", "signoff/tqr_common.toml"]
+include = ["signoff/tqr_1200.limits.toml", "signoff/tqr_sources.toml", "signoff/tqr_common.toml",
+           "signoff/tqr_views.toml"]
 design = "design.json"
 
 # The same layout as the mission's configuration, unless a run names another. The functional mode times it at the

@@ -75,29 +75,3 @@ scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["shift"]
 reason = "in scan shift, with scan_en free, the raw resets still reach only the two-stage synchronizer of their own clock, since no scan flop has an asynchronous reset"
-
-# Hand-off views of the one layout, which make views builds before both runs and make release-views copies into
-# views/. The bins share every view but the constraints, and each SDC is written at its own period.
-[[rebuilt]]
-committed = "views/tqr.lef"
-built = "build/views/tqr.lef"
-
-[[rebuilt]]
-committed = "views/tqr_ss.lib"
-built = "build/views/tqr_ss.lib"
-
-[[rebuilt]]
-committed = "views/tqr_ff.lib"
-built = "build/views/tqr_ff.lib"
-
-[[rebuilt]]
-committed = "views/tqr.sdc"
-built = "build/views/tqr.sdc"
-
-[[rebuilt]]
-committed = "views/tqr_1200.sdc"
-built = "build/views/tqr_1200.sdc"
-
-[[rebuilt]]
-committed = "views/tqr_pin_order.csv"
-built = "build/views/tqr_pin_order.csv"

@@ -7,6 +7,7 @@ CHECK_WORK ?= build/checks
 CHECK_LAYOUT ?= $(FINAL)
 CHECK_DESIGN ?= design.json
 CHECK_SYNTH ?= build/synth/$(TOP).v
+CHECK_PART ?= mission
 FINAL_NETLIST := $(CHECK_LAYOUT).v
 FINAL_DEF := $(CHECK_LAYOUT).def
 FINAL_SPEF := $(CHECK_LAYOUT).spef
@@ -30,8 +31,14 @@ endef
 own-checks: xcheck-rtl xcheck-synth xcheck-final scan-shift vt-share clock-tree clock-tree-bad floorplan-final \
             floorplan-final-bad
 
+# The compact part's layout and netlist, at the mission's period: the checks that read a layout or its netlist
+own-checks-compact:
+	$(MAKE) --no-print-directory -k TQR_CORE_PERIOD=943 CHECK_LAYOUT=$(COMPACT_FINAL) CHECK_SYNTH=$(COMPACT_SYNTH) \
+	    CHECK_WORK=build/checks/compact CHECK_PART=compact \
+	    xcheck-synth xcheck-final scan-shift vt-share clock-tree clock-tree-bad floorplan-final floorplan-final-bad
+
 # the bad inputs that need no layout
-own-checks-bad: xcheck-bad scan-shift-tiny scan-shift-bad scan-shift-spare-bad vt-share-bad
+own-checks-bad: xcheck-bad scan-shift-tiny scan-shift-bad scan-shift-spare-bad vt-share-bad qp-scale-bad
 
 # four-state reset check
 xcheck-rtl:
@@ -103,9 +110,9 @@ clock-tree-bad: $(FINAL_DEF)
 # floorplan, scan and routing layers of the final layout
 floorplan-final: $(FINAL_DEF)
 	@echo "== floorplan targets and routing layers of the final layout"
-	python3 flow/check_floorplan.py --routed $(FINAL_DEF)
+	python3 flow/check_floorplan.py --part $(CHECK_PART) --routed $(FINAL_DEF)
 
 # Plant the placed layout's faults and the routing faults in copies of the final DEF, each of which the check must fail
 floorplan-final-bad: $(FINAL_DEF)
 	@echo "== floorplan check on copies of the final layout with planted faults"
-	python3 tests/cases/floorplan_faults.py --routed $(FINAL_DEF)
+	python3 tests/cases/floorplan_faults.py --part $(CHECK_PART) --routed $(FINAL_DEF)

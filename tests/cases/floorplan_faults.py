@@ -38,6 +38,14 @@ def spares_removed(text):
     return re.sub(r"^\s*- spare_\S+ [^;]*;\n", "", text, flags=re.M)
 
 
+def spare_group_removed(text):
+    """Remove the last spare group, as a keep-out that dropped it would."""
+    groups = sorted(set(re.findall(r"^\s*- spare_(\d+)_\S+ ", text, flags=re.M)))
+    if not groups:
+        return text
+    return re.sub(rf"^\s*- spare_{groups[-1]}_\S+ [^;]*;\n", "", text, flags=re.M)
+
+
 def first_routed_net(text, extra):
     """Add a piece of route to the first routed signal net."""
     nets = text.index("\nNETS ")
@@ -76,6 +84,7 @@ FAULTS = [
     ("pin moved", move_pin, "FAIL pins"),
     ("design flop named as a spare", flop_as_spare, "FAIL spare cells"),
     ("spare cells removed", spares_removed, "FAIL spare cells"),
+    ("one spare group removed", spare_group_removed, "FAIL spare cells"),
 ]
 
 ROUTED_FAULTS = [
@@ -90,11 +99,12 @@ def main():
     parser = argparse.ArgumentParser(description="Plant faults in a layout and see the floorplan check fail on each.")
     parser.add_argument("def_file", help="placed or routed DEF")
     parser.add_argument("--routed", action="store_true", help="the DEF is routed: plant the routing faults too")
+    parser.add_argument("--part", default="mission", help="the part whose settings the check applies")
     arguments = parser.parse_args()
     with open(arguments.def_file) as text:
         good = text.read()
     faults = FAULTS + (ROUTED_FAULTS if arguments.routed else [])
-    check = [sys.executable, CHECK] + (["--routed"] if arguments.routed else [])
+    check = [sys.executable, CHECK, "--part", arguments.part] + (["--routed"] if arguments.routed else [])
     failures = 0
     with tempfile.TemporaryDirectory() as folder:
         for name, fault, expected in faults:
