@@ -54,8 +54,11 @@ set pred_width [expr {[[$pred getMaster] getWidth] / $dbu}]
 set bank_pitch [expr {$bank_height + $row_grid}]
 set column_height [expr {4 * $bank_pitch - $row_grid}]
 
-# bank columns, centred between the south edge and the north band
-set column_bottom [snap [expr {($core_y0 + $core_y1 - $band - $column_height) / 2.0}] $row_grid]
+# bank columns, centred between the south edge and the north band, less the part's shift to the south in whole grid
+# steps
+set column_shift [expr {[info exists ::env(TQR_COLUMN_SHIFT)] ? $::env(TQR_COLUMN_SHIFT) : 0.0}]
+set column_bottom [expr {[snap [expr {($core_y0 + $core_y1 - $band - $column_height) / 2.0}] $row_grid] - \
+  [snap [expr {$column_shift + 1e-6}] $row_grid]}]
 set forward_x [expr {$core_x0 + [snap [expr {$middle - $channel / 2.0 - $bank_width - $core_x0}] $site_grid]}]
 set inverse_x [expr {$core_x0 + [snap [expr {$middle + $channel / 2.0 - $core_x0 + $site_grid - 1e-6}] $site_grid]}]
 

@@ -181,3 +181,12 @@ puts "place: $placed port registers placed at their pins"
 if {[llength $skipped] > 0} {
   puts "place: ports without a register of their own: $skipped"
 }
+
+# Hold the pass-through band to a cell density of its own during global placement, where the part sets one, so that
+# logic of the units beside it leaves tracks to the bus that crosses it; band_release.tcl lifts it afterwards
+if {[info exists ::env(TQR_BAND_DENSITY)] && $::env(TQR_BAND_DENSITY) ne ""} {
+  set band_bottom [expr {[$core yMax] - round($::env(TQR_BAND_HEIGHT) * $dbu)}]
+  set band_blockage [odb::dbBlockage_create $block [$core xMin] $band_bottom [$core xMax] [$core yMax]]
+  $band_blockage setMaxDensity $::env(TQR_BAND_DENSITY)
+  puts "place: cells in the band held to $::env(TQR_BAND_DENSITY)% for global placement"
+}

@@ -31,6 +31,7 @@ export TQR_SPARE_GROUPS = 35
 
 # placement
 export PRE_GLOBAL_PLACE_TCL = $(LAYOUT_SCRIPTS)/place.tcl
+export POST_GLOBAL_PLACE_TCL = $(LAYOUT_SCRIPTS)/band_release.tcl
 export PLACE_DENSITY_LB_ADDON = 0.20
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
