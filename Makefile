@@ -71,7 +71,7 @@ flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 .PHONY: ci model cases engine-cases lint bench bench-engine synth floorplan place equivalence early check-floorplan \
         gds power-stages stage-timing port-timing memory-access memory-access-bad signoff power-sources views release-views release-1.0 release-1.1 release-1.2 views-match \
         release-2.0 synth-compact place-compact early-compact check-floorplan-compact gds-compact views-compact \
-        power-sources-compact own-checks-compact compact-trial \
+        power-sources-compact own-checks-compact compact-trial picture-compact \
         views-match-bad picture \
         clean clean-flow
 
@@ -380,6 +380,10 @@ views-match-bad: $(REFERENCE_VIEWS)/$(TOP).lef $(REFERENCE_VIEWS)/$(TOP)_pin_ord
 # layout picture of the README, drawn by OpenROAD from the final DEF
 picture: $(FINAL).def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL).def PICTURE_FILE=doc/images/$(TOP)_layout.png \
+	    openroad -exit -no_splash flow/picture.tcl
+
+picture-compact: $(COMPACT_FINAL).def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(COMPACT_FINAL).def PICTURE_FILE=doc/images/$(TOP)_compact_layout.png \
 	    openroad -exit -no_splash flow/picture.tcl
 
 # supply feed points of the drop analysis, from each part's final layout's M9 straps

@@ -59,3 +59,14 @@ signoff_11_release_2_0_grade,final,19.7,0,9.0,30,0,8798,59572
 signoff_12_release_2_0_mission,final,129.7,0,9.0,30,0,8798,59572
 signoff_13_clean_checkout,final,19.7,0,9.0,30,0,8798,59572
 release_04,final,19.7,0,9.0,30,0,8798,59572
+area_01_release_2_0,final,19.7,0,9.0,30,0,8888.7,62669
+compact_01_138_24,eco,22.07,0,9.28,11,0,,
+compact_01_136_08,eco,21.09,0,9.11,127,0,,
+compact_01_133_92,eco,10.96,0,9.25,110,0,,
+compact_01_138_24_density,eco,24.58,0,9.38,26,0,,
+compact_01_138_24_band50,eco,24.29,0,9.41,40,0,,
+compact_01_138_24_shift216,eco,21.98,0,8.83,52,0,,
+clock_02_mission_833,eco,17.66,0,9.03,25,0,,
+signoff_14_tqr_compact,final,26.5,0,8.7,11,0,8569.8,57257
+signoff_15_tqr_1200,final,22.0,0,8.8,25,0,8810.3,59527
+signoff_16_tqr,final,132.0,0,8.8,25,0,8810.3,59527
