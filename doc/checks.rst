@@ -8,8 +8,11 @@ share of SLVT cells, the clock tree's slew and port-register skew at each
 corner and mode, and the floorplan, scan and routing-layer targets on the
 final layout. A sixth holds the abstract's outline, pins and pin order to
 release 1.1's. The last is the floorplan check that CI runs on the placed
-layout, and the floorplan description explains it under "Checking a layout". Each check prints its progress, ends with a line that holds
-``PASS`` or ``FAIL``, and exits with one of these codes.
+layout, and the floorplan description explains it under "Checking a layout".
+A planted error in the scale tables shows that the bench's cases reach every
+QP (see "QP coverage of the bench" below). Each check prints its progress,
+ends with a line that holds ``PASS`` or ``FAIL``, and exits with one of these
+codes.
 
 .. list-table::
    :header-rows: 1
@@ -75,6 +78,10 @@ and names the planted fault.
    * - ``floorplan-final-bad``
      - floorplan check on copies with planted faults, each expecting a miss
      - the final DEF
+   * - ``qp-scale-bad``
+     - bench run ``splits`` on two RTL copies with a planted scale error,
+       each expecting ``BENCH FAIL``
+     - the RTL
    * - ``own-checks-bad``
      - every bad input that needs no layout
      - the RTL
@@ -294,3 +301,55 @@ build. ``make signoff`` runs it after the sign-off run.
 The bad input is release 1.1's abstract with ``desc_valid`` moved east by
 0.1 um, which ``make views-match-bad`` writes and which the check must
 report as ``pin desc_valid differs``.
+
+QP coverage of the bench
+------------------------
+
+The quantizer and the dequantizer each look up a scale by the unit's QP in
+a table of 80 entries (QP 0 to 79). A wrong entry changes only units at its
+own QP, and only those that quantize to at least one nonzero level, because
+a unit whose levels are all zero gives the same ``coef_`` and ``rec_`` beats
+with any scale. The bench can therefore find a wrong entry only if some
+legal unit at that QP has a nonzero level.
+
+Before release 2.1 the generated cases reached 64 of the 80 QPs with a
+legal unit (design review, row 84), and 61 with nonzero levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - QPs
+     - what the earlier cases gave them
+   * - 10, 60, 62 to 73, 77, 78
+     - no legal unit
+   * - 61, 75, 79
+     - only ``mix`` units whose levels are all zero
+
+The ``splits`` case now ends with 80 new 4 x 4 units, one at each QP from
+0 to 79, inter at even and intra at odd QPs. The generator
+(``model/gen_cases.py``) draws random content with residuals up to the full
+sample range and keeps the first draw whose levels differ from those that
+the next QP's scale gives (the previous QP's for QP 79). The sweep follows
+the split units, so the earlier units of the case, the workload and latency
+cases and the locked bench code are unchanged, and no bench run is added.
+
+The model test ``model/tests/test_qp_coverage.py``, which ``make model``
+runs, walks every legal unit of every case and checks for each QP that
+some unit at that QP has a nonzero level, and that with the QP's entry
+replaced by its neighbour's value some unit at that QP gives other levels on
+``coef_`` (quantizer's table) or other samples on ``rec_`` (dequantizer's
+table). On the cases before the sweep its three tests failed, and they pass
+at all 80 QPs with it. Note that neither the sweep nor the test asks that an
+entry wrong by one be seen, and at many QPs it is not.
+
+``make qp-scale-bad`` (``tests/cases/qp_scale.mk``) shows the sweep at work
+in the simulator. It copies the RTL, gives QP 66 the scale of QP 67 (49 for
+54 in the quantizer's table, then 42495 for 38968 in the dequantizer's),
+and runs the ``splits`` case on each copy with the four-state simulator. It
+passes only when both runs report ``BENCH FAIL``. The quantizer's copy
+fails on the ``coef_`` beats of the sweep's unit at QP 66, and the
+dequantizer's copy on ``rec_`` beats. With the earlier cases the
+quantizer's copy passes the bench and the target fails. To see this, set
+``QP_SCALE_CASES_ROOT`` to a folder whose ``tests/cases`` holds the earlier
+files. CI runs the target within ``own-checks-bad``.

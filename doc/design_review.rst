@@ -27,6 +27,9 @@ side-by-side simulation of the old and new RTL: the quantizer's queue
 (rows 79 to 82), the dequantizer's settings in the inverse operand
 register (rows 83 to 85) and the DST-VII table of the inverse lanes (rows
 86 to 90).
+The plan of release 2.1's compact part was reviewed before its floorplan
+was built, with the area and pin counts of its outline worked against
+release 2.0's layout (rows 91 to 96).
 Each finding below was fixed in the plan or stated, and each serious one
 has a test or run that covers it. No requirement was eased.
 
@@ -763,3 +766,65 @@ has a test or run that covers it. No requirement was eased.
      - Reworded: it needed the most SLVT cells (run ``timing_02``), and the
        figures name run ``timing_03``.
      - documents
+   * - 91
+     - The plan gave back pin margin in 1.08 um steps on every edge. The
+       prediction macro stands on the core's south edge, and its M4 pin
+       centres lie 0.060 + 0.048k um above its bottom. With a 2.16 um
+       margin they sit on the M4 tracks (offset 0.012 um, pitch 0.048 um),
+       and with 1.08 um all 139 pins lie 0.024 um off track, so the
+       floorplan check's macro track item fails and the router reaches
+       every pin off grid. A square core then gains about 290 um² a step,
+       not 580.
+     - serious
+     - The south margin moves only in 2.16 um steps unless the macro is
+       snapped to that grid, and the compact part keeps 2.16 um on every
+       edge. The floorplan check runs on each compact placement before a
+       trial is judged.
+     - ``make check-floorplan-compact`` in CI; the floorplan check on each
+       trial's placement (run ``compact_01``)
+   * - 92
+     - The 7 x 7 spare grid on a 133.92 um core puts its lowest groups at
+       11.72 um, inside the keep-out of bank 3 in each column (from
+       10.80 um), so the groups under both bank columns are dropped: 33
+       groups and 396 cells, every name from ``spare_12`` on shifted, and
+       the coefficient port registers about 19 um from a group.
+     - minor
+     - Every part takes 35 groups. A group blocked by a keep-out moves to
+       the nearest free pair of rows, and the flow stops if it can't reach
+       35. In the compact part grid points 2 0 and 4 0 move 1.08 um down.
+     - the floorplan check's ``spare cells`` item on both layouts, and its
+       planted fault with one group removed
+   * - 93
+     - The macro halos inside the core cover about 1,506 um², not 2,000,
+       so the density outside macros and halos is about 63% in release 2.0
+       and about 70% in the compact part, not 65% and 73%. The logic
+       regions lose about 14% of their area, because the channel and band
+       keep their size.
+     - minor
+     - Figures corrected in the plan. The floorplan check reports the
+       density, and the floorplan description says how its measure
+       differs from the area record's.
+     - run ``area_01``; the floorplan check's density on the compact
+       layout
+   * - 94
+     - Both sign-off configurations read one feed-point file made from the
+       mission's layout, and 7 of its 28 VSS points (y 143.379 um) lie
+       outside a 138.24 um die.
+     - minor
+     - Each part's feed points come from its own final layout.
+       ``make power-sources-compact`` writes
+       ``signoff/tqr_compact_sources.toml`` from the compact layout.
+     - IR drop check of ``tqr_compact`` in run ``signoff_14``
+   * - 95
+     - 190 + 294 + 257 + 257 is 998 signal pins, not 1,000.
+     - minor
+     - Corrected.
+     - none
+   * - 96
+     - Release 2.0's global route overflow at y 117 to 143 um lies mostly
+       inside the pass-through band (y 128.25 to 143.37 um), where the
+       north port registers also stand, not between the bank columns and
+       the band.
+     - minor
+     - The band's height and the congestion levers are judged together.
+     - global route of each compact trial (run ``compact_01``)

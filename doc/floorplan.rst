@@ -298,11 +298,16 @@ Spare cells
 The core holds 35 groups of spare cells, so that a later fix of the logic can
 be made in the metal layers alone. The groups stand at the centres of a 7 x 7
 grid over the core, about 20 um apart, so that every logic cell has a group
-within about 14 um. A grid point whose group would come within 4.32 um of a
-macro (its 2.16 um halo and as much again) gets no group, because the halo's
-edge fills with the macros' hold and clock buffers. That leaves 35 of the 49
-points. Each group takes two rows, about 2.9 um wide, and holds these LVT
-cells.
+within about 14 um. A group must stay 4.32 um clear of a macro (its
+2.16 um halo and as much again), because the halo's edge fills with the
+macros' hold and clock buffers. A grid point that lies on a macro gets no
+group. Every part takes exactly 35 groups (``TQR_SPARE_GROUPS``). Where the
+grid gives fewer, the groups of points that lie only in a keep-out are moved
+to the nearest pair of free rows, the shortest moves first, and the flow
+stops if it can't reach 35. In the mission's part the grid alone gives 35
+groups and none moves: 12 points lie on macros, and points 2 5 and 4 5 lie
+beside one and get no group. Each group takes two rows, about 2.9 um wide,
+and holds these LVT cells.
 
 .. list-table::
    :header-rows: 1
@@ -400,23 +405,184 @@ stage less of clock delay saves about half of them. Two levels early would
 reach the root and take these port registers 49 ps from the mean, against
 the limit of 30 ps.
 
+Compact part
+------------
+
+Release 2.1 adds a compact part beside the mission's part. It is the same
+RTL, with the same function, cycles, ports and pin order, laid out by the
+same scripts in a square die of 138.24 um, 10% smaller in area than the
+mission's, and signed off at 943 ps only. Each part keeps its outline and
+plan figures in a settings file of its own (``flow/part_mission.mk`` and
+``flow/part_compact.mk``), and ``TQR_PART`` chooses which one the flow
+reads. Flow variants whose names begin with ``compact`` lay out the compact
+part. You build it with ``make synth-compact``, ``place-compact`` and
+``gds-compact``, and check it with ``early-compact``,
+``check-floorplan-compact`` and ``own-checks-compact``.
+
+The compact part is synthesized at 943 ps, not at 833 ps as the mission's
+part is, so that it does not carry the cells that the faster clock costs.
+That netlist holds 47,040 cells and 6,950 um² of cell area, with 9.8% SLVT
+cells by count, against 48,586 cells and 7,097 um² at 833 ps (run
+``area_01``).
+
+Outline
+~~~~~~~
+
+The die may cover at most 90% of the mission's 21,236 um², which is
+19,112 um² or 138.246 um a side. The side is taken on the 2.16 um grid,
+64 steps, so the die is 138.24 um square (19,110.3 um²).
+
+The pin margin stays 2.16 um on every edge. The south margin can't move by
+less than 2.16 um, because the prediction macro stands on the core's south
+edge and its M4 pin centres lie 0.060 + 0.048k um above its bottom. With a
+margin of 2.16 um they sit on the M4 tracks (offset 0.012 um, pitch
+0.048 um), and with 1.08 um every one of its 139 pins lies 0.024 um off
+track, which fails the check's macro track item. Since the core is square
+and its south edge fixed, a larger core needs a smaller north margin,
+together with a smaller west or east one, and each 1.08 um step gives
+about 290 um² of core. The north margin can't give it, because it carries
+the wiring that overflows the band. Release 2.0 ran 4,466 um of signal wire
+in its 2.356 um north margin, and at 2.16 um the margin keeps 45 M4 and
+33 M6 tracks above the band. The west and east margins hold only the
+pass-through pins and their entry wires, and keep 2.16 um (run
+``area_01``).
+
+The core is therefore 133.92 um square (2,480 sites, 496 rows,
+17,934.6 um²), from (2.16, 2.16) to (136.08, 136.08) um.
+
+Channel and band
+~~~~~~~~~~~~~~~~
+
+Both keep the mission's sizes, 24 um and 15.12 um, so the logic regions
+lose about 14% of their area, not 10%. In release 2.0 the channel's wiring
+uses at most 30% of its tracks. Its width only moves cell area between the
+channel and the engine regions, because the free area of the core does not
+depend on it. The band's pins alone need 8.2 um of M6 tracks, and the 257
+pass-through nets already fill the M6 tracks at its middle, so a lower band
+would push the bus into the logic below it (run ``area_01``).
+
+.. list-table:: Floorplan figures of both parts (run ``area_01``)
+   :header-rows: 1
+
+   * - figure
+     - mission's part
+     - compact part
+   * - die
+     - 145.726 um, 21,236 um²
+     - 138.24 um, 19,110 um²
+   * - core
+     - 141.372 x 141.21 um, 19,963 um²
+     - 133.92 x 133.92 um, 17,935 um²
+   * - pin margins (west, south, east, north)
+     - 2.16, 2.16, 2.194, 2.356 um
+     - 2.16 um each
+   * - band
+     - y 128.25 to 143.37 um
+     - y 120.96 to 136.08 um
+   * - bank columns
+     - x 44.118 and 84.888 um, y 17.28 to 110.16 um
+     - x 40.392 and 81.162 um, y 15.12 to 108.00 um
+   * - residual and prediction memories
+     - (2.160, 82.080), (126.792, 2.160) um
+     - (2.160, 75.600), (119.340, 2.160) um
+   * - logic north of the bank columns
+     - 15.93 um high
+     - 10.80 um high
+   * - engine regions beside the columns
+     - 20.92 and 20.86 um wide
+     - 17.19 and 17.14 um wide
+   * - area outside the macros and their halos
+     - 14,164 um²
+     - 12,135 um²
+
+Utilization
+~~~~~~~~~~~
+
+The compact part's plan figure is 70%, and the floorplan check accepts 68%
+to 76% for it. The ceiling stays 6 points above the plan, so that a netlist
+that repair has grown beyond what the outline was sized for still fails.
+The check measures the cells without taps and fill. For the density it
+takes the core less each macro with its halo, counted one by one, so the
+2.16 um strips between stacked banks, whose halos overlap, are taken off
+twice (about 272 um²). Run ``area_01`` counts the taps among the cells and
+takes off the union of macros and halos, which gives slightly higher
+figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - final layout
+     - utilization
+     - density outside macros and halos
+     - measure
+   * - mission's part, release 2.0
+     - 65.6% (8,798 um² of cells)
+     - 63.3% of 13,891 um²
+     - floorplan check, on the layout of run ``signoff_11``
+   * - mission's part, release 2.0
+     - 66.0% (8,889 um² of cells)
+     - 62.8% of 14,164 um²
+     - run ``area_01``
+   * - compact part
+     - 71.7% (8,570 um² of cells)
+     - 72.2% of 11,863 um²
+     - floorplan check (run ``compact_01``)
+
+Spare cells and supply feed points
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the compact core the grid pitch is 19.13 um, and the lowest grid row
+lies at 11.72 um, inside the keep-out of bank 3 in each column, which
+begins at 10.80 um. Grid points 2 0 and 4 0 are therefore moved 1.08 um
+down, onto the rows at 10.26 and 10.53 um, which end at the keep-out.
+Their groups are ``spare_12`` and ``spare_21`` (run ``compact_01``). The same 14 points as in the
+mission's part get no group, so every group name belongs to the same grid
+point in both parts, and both keep 35 groups and 420 cells. The flow lists
+each part's spare cells in its ``spare_cells.txt``.
+
+The drop analysis of each part reads feed points taken from its own final
+layout's M9 straps, because 7 of the 28 VSS points of the mission's part
+(at y 143.379 um) lie outside the compact die. ``make power-sources-compact``
+writes ``signoff/tqr_compact_sources.toml`` from the compact final layout.
+The compact part's static drop is 0.89% (6.21 mV at bank ``u_inv_bank2``) on VDD and
+1.02% (7.11 mV at the prediction memory) on VSS (run ``signoff_14``).
+
+Outline trials
+~~~~~~~~~~~~~~
+
+The 138.24 um die is the smallest square tried whose global route overflow
+is near zero. Its layout ends the global route with 11 tracks over, each
+gcell one track over, nine of them in the band and two just below it, where
+the pass-through bus and the quantizer's own nets meet as in release 2.0.
+Detailed routing ends without a violation. Dies of 136.08 and 133.92 um
+route clean and meet timing in the flow, but leave 127 and 110 tracks of
+global route overflow, and a lower density aim at 138.24 um leaves 26, so
+none of them was kept (run ``compact_01``). The aim of no overflow stays
+open.
+
 Checking a layout
 -----------------
 
 ``flow/check_floorplan.py`` holds a placed or routed DEF to the targets on
-this page: a square core, a utilization from 44% to 70%, the macros'
-places, orientations, grid and tracks, no cell in a macro halo once the
-cells are legalized, every pin on its edge, span and layer, every port
-register within 15 um of its pin, the spare cells tied and unused, 24
+this page: a square core, a utilization from 2 points below the part's
+plan figure up to its ceiling (44% to 70% for the mission's part, 68% to
+76% for the compact part), the macros' places, orientations, grid and
+tracks, no cell in a macro halo once the cells are legalized, every pin on
+its edge, span and layer, every port register within 15 um of its pin,
+exactly 35 spare groups with every spare cell tied and unused, 24
 chains of at most 500 flops in one clock domain each that hold every flop
 but the spares, and the routing layers. Signal wires, their vias and the
 signal pins must stay on M1 to M7, and every wire above M7 must belong to a
 supply net. The layers of a via are read from the technology LEF or from
 the DEF's own via definitions, so that a via from M7 up to M8 counts as
 metal on M8. The check prints one line for each item and exits with 1 if
-any fails.
+any fails. Its utilization line also gives the count of placed cells and
+their density outside the macros and halos, which nothing limits. The
+option ``--part`` (``mission``, the default, or ``compact``) chooses the
+part whose settings apply.
 
-CI runs it on the placed DEF, which holds no signal wires yet. The own
+CI runs it on the placed DEF of each part, which holds no signal wires yet
+(``make check-floorplan`` and ``make check-floorplan-compact``). The own
 check ``floorplan-final`` runs it with ``--routed`` on the final DEF, where
 it also fails if no signal net carries a wire, because the layer items
 would then judge nothing.
@@ -425,6 +591,7 @@ would then judge nothing.
 
    python3 flow/check_floorplan.py build/flow/results/asap7/tqr/place/3_place.def
    python3 flow/check_floorplan.py --routed build/flow/results/asap7/tqr/base/6_final.def
+   python3 flow/check_floorplan.py --part compact build/flow/results/asap7/tqr/compact_place/3_place.def
 
 ``tests/cases/floorplan_faults.py`` makes faulty copies of a DEF and passes
 only if the check fails on each of them with the expected item.
@@ -445,6 +612,9 @@ only if the check fails on each of them with the expected item.
      - ``spare cells``
      - placed and final
    * - every spare cell and tie net removed
+     - ``spare cells``
+     - placed and final
+   * - the last spare group removed, as a keep-out that dropped it would
      - ``spare cells``
      - placed and final
    * - a signal wire on M8
