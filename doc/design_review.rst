@@ -717,8 +717,11 @@ has a test or run that covers it. No requirement was eased.
        the scale table at QP 10, 60, 62 to 73, 77 or 78 passes it.
      - minor
      - The tables are unchanged from release 1.2 and equal the model's.
-       With the benches locked, a case per QP is left for a later release.
-     - mutants; the model's table test
+       With the benches locked, a case per QP was left for a later release;
+       release 2.1 ends the generated splits case with a 4 x 4 unit at each
+       QP, the bench code unchanged.
+     - mutants; the model's table test; since release 2.1
+       ``model/tests/test_qp_coverage.py`` and ``make qp-scale-bad`` in CI
    * - 85
      - The stage-group report filed the new settings register under
        network selection, and the timing plan gave the inverse operand

@@ -1,6 +1,146 @@
 Release notes
 =============
 
+Release 2.1
+-----------
+
+Release 2.1 adds a compact part beside the mission's part. Both hold
+release 2.0's RTL and behave cycle for cycle as release 2.0 at every port;
+``ID`` still reads 0x54515202. What changed:
+
+* The compact part: the same RTL, synthesized at 943 ps, laid out by the
+  same scripts in a 138.24 um square die (19,110 um2 against the
+  specification's 19,112 um2, 90.0% of the mission's part) with the pins on
+  the same edges, layers and order and ``pt_out_`` bit k at the height of
+  ``pt_in_`` bit k. It is signed off at 943 ps only, by
+  ``signoff/tqr_compact.toml``, and its views are ``views/tqr_compact*``.
+  Each part's outline, utilization range and plan figures are in
+  ``flow/part_*.mk`` (floorplan description, *Compact part*).
+* Each memory clock gate has a tree buffer of its own, beside the driver of
+  the leaves nearest its macro and sized for the gate and its wire, so that
+  no tree net carries a load that the tree did not size it for (runs
+  ``clock_01`` and ``clock_02``). The mission's layout changed with it and
+  keeps release 1.2's outline, pins and pin order.
+* Both parts keep 35 spare groups: a group that a macro's keep-out blocks
+  moves to the nearest free rows, and the floorplan check counts the
+  groups. The mission's part's groups did not move.
+* The generated bench cases reach every QP with nonzero levels (the splits
+  case ends with a 4 x 4 unit at each QP), and ``make qp-scale-bad`` shows a
+  scale-table error at QP 66 failing the bench, which the old cases passed
+  (own checks, *QP coverage of the bench*).
+* Each part reads the supply feed points of its own final layout.
+* ``make signoff`` builds both layouts and signs off ``signoff/tqr.toml``,
+  ``signoff/tqr_1200.toml`` and ``signoff/tqr_compact.toml``, and
+  ``make release-2.0`` rebuilds release 2.0 from commit ``347a9c3``.
+
+The runs that decided the release are ``area_01`` (release 2.0's cells by
+kind, synthesis at both periods, the cause of its overflow, the compact
+plan's figures), ``compact_01`` (outline and setting trials),
+``clock_02`` (the memory gates' drivers), ``integration_02`` (insertion
+delay and port timing of both parts), and ``signoff_14`` to ``signoff_16``
+(the whole sign-off of the three configurations, ``SIGNOFF PASS``).
+
+Figures of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 18 18 16
+
+   * - figure
+     - mission's part, 833 ps (``signoff_15``)
+     - mission's part, 943 ps (``signoff_16``)
+     - compact part, 943 ps (``signoff_14``)
+     - target
+   * - sign-off verdict
+     - ``SIGNOFF PASS``
+     - ``SIGNOFF PASS``
+     - ``SIGNOFF PASS``
+     -
+   * - die
+     - 145.726 um square, 21,236 um2
+     - the same
+     - 138.24 um square, 19,110 um2
+     - compact: 19,112 um2 at most
+   * - setup slack at SS, hold slack at FF
+     - +22.0 ps, +8.8 ps
+     - +132.0 ps, +8.8 ps
+     - +26.5 ps, +8.7 ps
+     - 0, 0
+   * - ``power_mw`` at the workload, TT
+     - 51.18 mW
+     - 48.69 mW
+     - 48.24 mW
+     - 56.0
+   * - SLVT share of the cells
+     - 4.17%
+     - the same
+     - 4.12%
+     - 32%
+   * - static IR drop, worst rail
+     - 1.01%
+     - 0.99%
+     - 1.02%
+     - 3%
+   * - 16 x 16 forward side, 4 x 4 latency
+     - 928, 83 cycles
+     - 928, 83 cycles
+     - 928, 83 cycles
+     - exactly 928, 83
+   * - utilization, density outside macros and halos (floorplan check)
+     - 65.6%, 63.4%
+     - the same
+     - 71.7%, 72.2%
+     - 70% and 76% at most
+   * - placed cells, synthesized cells
+     - 59,527, 48,586
+     - the same
+     - 57,257, 47,040
+     -
+   * - scan chains and flops, spare groups and cells
+     - 24, 10,093; 35, 420
+     - the same
+     - 24, 10,093; 35, 420
+     - 500 a chain
+   * - memory clock pins from the flops' mean, SS
+     - -24.2 to -2.5 ps
+     - the same
+     - -27.4 to -6.9 ps
+     - 30 ps
+   * - global route overflow
+     - 25 tracks
+     - the same
+     - 11 tracks
+     - 0
+
+Known limits of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Global route overflow stays open in both parts: 25 tracks in the
+  mission's part and 11 in the compact part, detailed routing clean. Its
+  cause is the pass-through bus and the quantizer's logic in the same strip
+  under the north edge (run ``area_01``). Three attempts on the compact part
+  (lower placement density, the band held to 50%, the bank columns one
+  step south) each raised it (run ``compact_01``).
+* The compact part is not the smallest outline that detail-routes clean:
+  136.08 and 133.92 um squares did, with setup met in the flow, but with 127
+  and 110 tracks of global overflow, so they were not taken and not signed
+  off.
+* With their own drivers, the memory clock pins now arrive early: -24.2 to
+  -2.5 ps from the flops' mean at SS in the mission's part and -27.4 to
+  -6.9 ps in the compact part, 2.6 ps inside the clock-tree check's 30 ps
+  window (run ``clock_02``). A weaker driver did not center them.
+* A compact port register's clock (``u_input.orig_port[77]``) arrives
+  30.4 ps from the flops' mean at SS, against 27.4 ps in the mission's part
+  (limit 47 ps).
+* The QP sweep catches a scale taken from the next QP at every QP; an error
+  of one in a scale entry still passes the bench at many QPs (own checks,
+  *QP coverage of the bench*).
+* The known limits of release 2.0 below still hold, with 25 tracks of
+  overflow in place of 30, except the memory gate script, which is fixed,
+  and the bench's QP reach, which is now every QP (mutant 15 survives as
+  before).
+
 Release 2.0
 -----------
 
