@@ -2,22 +2,52 @@ Integration notes
 =================
 
 The TQR slice is delivered as a hard block, ``tqr``, for the encoder's top
-level, which places four of them. The block is a square of 145.726 um with
-ten SRAM macros inside. Every signal port is a pin on its outline, its two
-supplies are M9 straps, and you time it at the chip level from its Liberty
-views. What the block does at its ports is specified in the interface
-description.
+level, which places four of them. It holds ten SRAM macros. Every signal
+port is a pin on its outline, its two supplies are M9 straps, and you time it
+at the chip level from its Liberty views. What the block does at its ports is
+specified in the interface description.
 
-Release 2.0 is one layout, timed at the mission's core period of 943 ps and
-at the 1.2 GHz grade's 833 ps. Its clock insertion delay and port timing
-were measured on its final layout at both periods in run
-``integration_01``, and the tables of Clocks and Port budgets give those
-figures. The other figures on this page come from the layout of release
-1.2, run ``signoff_09``, which gave ``SIGNOFF PASS``, unless a table names
-another run. Release 2.0 keeps release 1.2's outline, pins and pin order,
-and its Liberty views in ``views/`` carry its own clock and port figures,
-which ``figures.txt`` of ``make views`` lists. Figures that depend on the
-layout carry their run in a table column and change with the next layout.
+Release 2.1 comes as two parts, laid out from the same RTL as release 2.0.
+Both have the same ports, function and cycles, and their pins stand on the
+same edges and layers and in the same order. The mission's part is a square
+of 145.726 um, timed at the mission's core period of 943 ps and at the
+1.2 GHz grade's 833 ps. The compact part is a square of 138.24 um
+(19,110.3 um2), timed at 943 ps only. Both parts are the module and the macro
+``tqr``, so a chip uses one part or the other, never both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 34 20
+
+   * - part
+     - outline
+     - core period
+     - views in ``views/``
+     - build outputs
+   * - mission's
+     - 145.726 um
+     - 943 ps, and 833 ps in the 1.2 GHz grade
+     - ``tqr.lef``, ``tqr_ss.lib``, ``tqr_ff.lib``, ``tqr.sdc``,
+       ``tqr_1200.sdc``, ``tqr_pin_order.csv``
+     - ``build/views/``, from ``make views``
+   * - compact
+     - 138.24 um
+     - 943 ps
+     - ``tqr_compact.lef``, ``tqr_compact_ss.lib``, ``tqr_compact_ff.lib``,
+       ``tqr_compact.sdc``, ``tqr_compact_pin_order.csv``
+     - ``build/views_compact/``, from ``make views-compact``
+
+The GDS, netlist, parasitics and scan chains of each part are build outputs
+only. The mission's part keeps release 1.2's outline, pins and pin order. Its
+layout was built again for release 2.1, because each memory clock gate now
+has a driver of its own (Memory clocks), and was signed off in runs
+``signoff_15`` (833 ps) and ``signoff_16`` (943 ps). The compact part was
+signed off in run ``signoff_14``. Run ``integration_02`` measured the clock
+insertion delay and port timing of both parts on these layouts. The
+sections up to Scan describe the mission's part, apart from Spare cells,
+which covers both, and Compact part gives what differs in the compact one.
+Every figure that depends on a layout carries its run in a table column or
+in the text.
 
 Release 1.2
 -----------
@@ -84,9 +114,9 @@ Instantiation
 
 Instantiate the module ``tqr``. It has no parameters. The MAC lane count of
 its two matrix engines is fixed when the block is built (``LANES`` in
-``rtl/tqr_pkg.sv``). The final netlist of release 2.0 has 9 lanes in each
-engine (run ``integration_01``), and the rates that the interface
-description gives are those of 9 lanes.
+``rtl/tqr_pkg.sv``). The final netlists of both parts of release 2.1 have
+9 lanes in each engine (run ``integration_02``), and the rates that the
+interface description gives are those of 9 lanes.
 
 .. list-table::
    :header-rows: 1
@@ -139,14 +169,18 @@ The netlist has no supply ports. Note that the coefficient and
 reconstruction outputs have no ready, so each of their sinks must take
 every beat that the block offers (interface description, Ports).
 
-``make views`` writes every file that you read into ``build/views/``, from
-the final layout, and runs the flow first where that layout is out of date.
-Each text view begins with a header line that names ``make views`` and the
-layout that it was written from. ``make release-views`` then copies the
-abstract, both Liberty views, the constraints and the pin order into
-``views/``, which the repository keeps. The GDS, netlist, parasitics and scan
-chains stay build outputs. The sign-off holds every copy in ``views/`` to the
-view that ``make views`` writes from the signed-off layout.
+``make views`` writes every file of the mission's part that you read into
+``build/views/``, from its final layout, and runs the flow first where that
+layout is out of date. ``make views-compact`` writes the compact part's
+views under the same names into ``build/views_compact/``, without
+``tqr_1200.sdc``. Each text view begins with a header line that names
+``make views`` and the layout that it was written from. ``make
+release-views`` then copies the abstract, both Liberty views, the
+constraints and the pin order of each part into ``views/``, which the
+repository keeps, the compact part's under names that begin with
+``tqr_compact``. The GDS, netlist, parasitics and scan chains stay build
+outputs. The sign-off holds every copy in ``views/`` to the view that ``make
+views`` writes from the signed-off layout.
 
 .. list-table::
    :header-rows: 1
@@ -176,8 +210,9 @@ view that ``make views`` writes from the signed-off layout.
      - one set for every corner, since ASAP7 has one set of extraction
        rules
    * - constraints
-     - ``tqr.sdc``
-     - the functional constraints as timed on the layout
+     - ``tqr.sdc``, ``tqr_1200.sdc``
+     - the functional constraints as timed on the layout, at 943 ps and at
+       833 ps
    * - constraints of the timing models
      - ``tqr_model.sdc``
      - the same without the port driving cells
@@ -201,6 +236,9 @@ their planned edges, and lists each port's arcs against its budget.
 
 Placement
 ---------
+
+This section gives the mission's part. The compact part's outline and pin
+spans are in Compact part.
 
 The outline runs from (0, 0) to (145.726, 145.726) um. The block's cells and
 memories lie in its core, from (2.16, 2.16) to (143.532, 143.37) um, so none
@@ -301,13 +339,13 @@ Clocks
      - M7
      - 943 ps, or 833 ps in the 1.2 GHz grade
      - rising
-     - 7.50 fF, 7.75 fF
+     - 7.91 fF, 8.15 fF
    * - ``cfg_clk``
      - south edge, x = 47.056 um
      - M7
      - 4 ns, asynchronous
      - rising
-     - 11.49 fF, 12.40 fF
+     - 11.43 fF, 12.34 fF
 
 Every port is sampled or launched on the rising edge of its clock. Declare
 the two clocks asynchronous in your constraints. The block handles every
@@ -315,9 +353,9 @@ crossing between them inside.
 
 The insertion delay below counts from the clock pin to the clock pins of the
 block's registers and memories, midway between early and late arrival. It
-was measured in an OpenROAD session for each corner on the final DEF of
-release 2.0, with the parasitics that sign-off extracted from it, the kit's
-libraries of that corner, and the functional constraints with their
+was measured in an OpenROAD session for each corner on the final DEF of the
+mission's part, with the parasitics that sign-off extracted from it, the
+kit's libraries of that corner, and the functional constraints with their
 derates. Each clock pin was driven by an ideal source at the slew that the
 constraints' BUFx4 driver gives there. The tree does not depend on the core
 period, and sessions at 943 and 833 ps gave the same latencies. The pin
@@ -336,51 +374,109 @@ capacitance above was read from the Liberty views of the same layout
      - run
    * - ``core_clk``
      - SS
-     - 33 ps
-     - 162.9, 190.6, 212.6 ps
-     - 177.9 to 200.0 ps
-     - integration_01
+     - 33.8 ps
+     - 163.6, 191.0, 213.4 ps
+     - 167.6 to 191.3 ps
+     - integration_02
    * - ``core_clk``
      - FF
-     - 17 ps
-     - 102.8, 120.0, 140.1 ps
-     - 110.9 to 132.8 ps
-     - integration_01
+     - 17.4 ps
+     - 103.3, 120.4, 140.3 ps
+     - 105.2 to 126.6 ps
+     - integration_02
    * - ``cfg_clk``
      - SS
-     - 44 ps
-     - 75.1, 76.7, 77.8 ps
+     - 43.7 ps
+     - 75.4, 76.9, 78.0 ps
      -
-     - integration_01
+     - integration_02
    * - ``cfg_clk``
      - FF
-     - 23 ps
-     - 46.3, 48.9, 50.7 ps
+     - 23.1 ps
+     - 46.4, 49.1, 50.9 ps
      -
-     - integration_01
+     - integration_02
+
+The flops are reached within 0.8 ps of release 2.0's figures (run
+``integration_01``). The memories are reached 6 to 10 ps earlier than in
+release 2.0, which gave 177.9 to 200.0 ps at SS and 110.9 to 132.8 ps at FF,
+because each memory clock gate now has a driver of its own (Memory clocks).
 
 Balance your tree so that the clock reaches the block's clock pins one mean
 insertion delay ahead of your registers that exchange data with the block.
 The port budgets below assume that the block's registers and yours see the
 same edge. The Liberty views hold this delay in the clock pins'
-clock-tree-path tables. They were written at an ideal edge of zero slew,
-so their means at SS are 7 to 10 ps shorter than the table above
-(``core_clk`` 183.9 ps, ``cfg_clk`` 67.6 ps). The project's
-own clock tree check (own sign-off checks, Clock tree figures) also counts
-the BUFx4 in front of the pin, so its means in run ``integration_01`` are
-larger by 10.9 ps (SS) and 5.2 ps (FF) for ``core_clk``, and by 14.5 ps and
-6.7 ps for ``cfg_clk``, whose pin loads the BUFx4 more. The same check
-found every port register's clock within 27.8 ps of the mean at SS and
-17.3 ps at FF.
+clock-tree-path tables. They were written at an ideal edge of zero slew, so
+their means at SS are 7.5 ps (``core_clk``, 183.5 ps) and 9.0 ps
+(``cfg_clk``, 67.9 ps) shorter than the table above. With the constraints'
+BUFx4 in front of the pin, as sign-off and the project's own clock tree
+check (own sign-off checks, Clock tree figures) count it, the means are
+202.0 ps (``core_clk``) and 91.3 ps (``cfg_clk``) at SS, and 125.6 ps and
+55.7 ps at FF (run ``integration_02``). Sign-off counts the port registers'
+offsets from these means.
 
-The ``core_clk`` flops spread over 49.7 ps at SS, against 20.3 ps in
-release 1.0 (run ``signoff_05``), because the first stages of the
-pass-through and the north inputs are clocked one tree level early, to need
-fewer hold buffers at their pins. These registers make up 301 of the 400
-earliest flops. The mean is 8.4 ps shorter than in release 1.0. The
-``cfg_clk`` flops are reached 13.0 ps later at SS than in release 1.0, and
-that pin loads 2.9 fF more. Run ``integration_01`` did not trace which part
-of the tree adds the delay.
+The ``core_clk`` flops spread over 49.8 ps at SS, as in release 2.0, because
+the first stages of the pass-through and the north inputs are clocked one
+tree level early, to need fewer hold buffers at their pins. In release 2.0
+these registers made up 301 of the 400 earliest flops (run
+``integration_01``). The ``cfg_clk`` pin drives seven tree buffers
+directly, and therefore loads 11.43 fF and sees a slew of 43.7 ps at SS.
+
+Memory clocks
+~~~~~~~~~~~~~
+
+Each memory macro is clocked through a clock gate of its own, enabled by
+its ``ce``. In release 2.1 each gate also has a tree buffer of its own
+(``clkbuf_memory_<wrapper>``, for example ``clkbuf_memory_u_fwd_bank0``),
+placed beside the driver of the nearest register leaf buffers and fed from
+the same net, so that no tree net carries a load that it was not sized for
+(run ``clock_02``). The project's own clock tree check holds each memory
+clock pin within 30 ps of the flops' mean, and sign-off holds the port
+registers and the clock pins' slew to its own limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - mission's part
+     - compact part
+     - run
+   * - memory clock pins from the flops' mean, SS (own clock tree check,
+       the flow's parasitics)
+     - -24.2 to -2.5 ps
+     - -27.4 to -6.9 ps
+     - clock_02
+   * - memory clock pins from the flops' mean, FF (same check)
+     - -15.3 to +4.1 ps
+     - -16.5 to -4.0 ps
+     - clock_02
+   * - memory clock pins from the flops' mean, SS (sign-off's parasitics,
+       BUFx4 in front of the pin)
+     - -23.4 to +0.3 ps
+     - -27.0 to -5.7 ps
+     - integration_02
+   * - memory clock pins from the flops' mean, FF (same sessions)
+     - -15.2 to +6.2 ps
+     - -16.5 to -3.3 ps
+     - integration_02
+   * - port registers, farthest ``core_clk`` arrival from the mean, SS and
+       FF (sign-off)
+     - 27.4 ps, 17.1 ps
+     - 30.4 ps, 17.5 ps
+     - signoff_15, signoff_14
+   * - worst slew at a register clock pin, TT (sign-off, limit 60 ps)
+     - 31.4 ps
+     - 29.8 ps
+     - signoff_15, signoff_14
+
+Sign-off's limit for the port registers' offset is 41.7 ps at 833 ps and
+47.2 ps at 943 ps. Run ``signoff_16`` gave the same
+port register offset and clock pin slew for the mission's part as run
+``signoff_15``. In release 2.0 the own clock tree check found the port
+registers within 27.8 ps of the mean at SS (run ``integration_01``). The
+compact part's earliest memory pin is 2.6 ps inside the own check's 30 ps
+limit.
 
 Port budgets
 ------------
@@ -462,7 +558,7 @@ the grade's core period, in both bins.
 Port timing
 ~~~~~~~~~~~
 
-Run ``integration_01`` timed every signal port of release 2.0's final layout
+Run ``integration_02`` timed every signal port of the mission's final layout
 against these budgets, at SS and FF and at both core periods. The sessions
 were set up as for the insertion delay, but kept the constraints' BUFx4 on
 every input, the clock pins included, and 10 fF on every output. Each figure
@@ -470,106 +566,126 @@ is the worst bit of its group. The block's use is the block's side less the
 worst setup slack, so it counts the path inside the block, the register's
 setup time or clock-to-output delay, the 28 ps of setup uncertainty and the
 offset of the port register's clock from the mean. It does not depend on the
-period.
+period. The column for release 2.0 gives its block's use (run
+``integration_01``) where it differs by more than 5 ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 16 16 12 12
+   :widths: 26 12 12 14 14 10 12
 
    * - ports
      - block's use, SS
+     - release 2.0
      - setup slack, SS, 943 ps
      - setup slack, SS, 833 ps
      - hold slack, FF
      - run
    * - inputs ``desc_*``, ``smp_*``
-     - 235.6 ps
-     - +327.4 ps
-     - +217.4 ps
-     - +11.2 ps
-     - integration_01
+     - 235.9 ps
+     -
+     - +327.1 ps
+     - +217.1 ps
+     - +10.7 ps
+     - integration_02
    * - outputs ``desc_ready``, ``smp_ready``
+     - 231.0 ps
      - 225.7 ps
-     - +337.3 ps
-     - +227.3 ps
-     - +66.9 ps
-     - integration_01
+     - +332.0 ps
+     - +222.0 ps
+     - +57.6 ps
+     - integration_02
    * - outputs ``coef_*``
+     - 239.3 ps
      - 245.0 ps
-     - +183.0 ps
-     - +73.0 ps
-     - +47.3 ps
-     - integration_01
+     - +188.7 ps
+     - +78.7 ps
+     - +47.5 ps
+     - integration_02
    * - outputs ``rec_*``
+     - 210.9 ps
      - 227.4 ps
-     - +290.6 ps
-     - +180.6 ps
-     - +48.1 ps
-     - integration_01
+     - +307.1 ps
+     - +197.1 ps
+     - +45.4 ps
+     - integration_02
    * - inputs ``pt_in_*``
+     - 239.6 ps
      - 261.6 ps
-     - +211.4 ps
-     - +101.4 ps
-     - +15.9 ps
-     - integration_01
+     - +233.4 ps
+     - +123.4 ps
+     - +14.6 ps
+     - integration_02
    * - outputs ``pt_out_*``
-     - 250.0 ps
-     - +223.0 ps
-     - +113.0 ps
-     - +54.3 ps
-     - integration_01
+     - 249.1 ps
+     -
+     - +223.9 ps
+     - +113.9 ps
+     - +54.0 ps
+     - integration_02
    * - inputs ``cfg_*``
      - 138.4 ps
+     -
      - +2,261.6 ps
      - +2,261.6 ps
-     - +10.4 ps
-     - integration_01
+     - +10.5 ps
+     - integration_02
    * - outputs ``cfg_*``
-     - 176.6 ps
-     - +2,223.4 ps
-     - +2,223.4 ps
-     - +47.1 ps
-     - integration_01
+     - 177.0 ps
+     -
+     - +2,223.0 ps
+     - +2,223.0 ps
+     - +47.0 ps
+     - integration_02
    * - ``scan_in[23:1]``
+     - 316.4 ps
      - 280.3 ps
-     - +285.5 ps
-     - +219.5 ps
-     - +37.0 ps
-     - integration_01
+     - +249.4 ps
+     - +183.4 ps
+     - +38.6 ps
+     - integration_02
    * - ``scan_out[23:1]``
+     - 367.0 ps
      - 394.6 ps
-     - +171.2 ps
-     - +105.2 ps
-     - +60.6 ps
-     - integration_01
+     - +198.8 ps
+     - +132.8 ps
+     - +58.9 ps
+     - integration_02
    * - ``scan_in[0]``
-     - 180.3 ps
-     - +2,219.7 ps
-     - +2,219.7 ps
-     - +34.5 ps
-     - integration_01
-   * - ``scan_out[0]``
      - 180.2 ps
+     -
      - +2,219.8 ps
      - +2,219.8 ps
-     - +58.1 ps
-     - integration_01
+     - +34.4 ps
+     - integration_02
+   * - ``scan_out[0]``
+     - 188.4 ps
+     - 180.2 ps
+     - +2,211.6 ps
+     - +2,211.6 ps
+     - +61.3 ps
+     - integration_02
    * - ``scan_en``, scan shift mode
+     - 478.7 ps
      - 483.8 ps
-     - +5,516.2 ps
-     - +5,516.2 ps
-     - +33.7 ps
-     - integration_01
+     - +5,521.3 ps
+     - +5,521.3 ps
+     - +46.1 ps
+     - integration_02
 
 Setup is worst at SS and hold at FF for every group. The tightest port is
-``coef_error`` at 833 ps, which leaves 73.0 ps of the block's 318 ps. Hold
-does not depend on the period, so its slack is the same in both bins. The
-functional constraints hold ``scan_en`` at 0, so it is timed in the scan
-shift mode alone, against its 4 ns budget on both clocks. The inputs
-``cfg_addr[1:0]``, ``cfg_wdata[15:9]`` and ``cfg_wdata[31:25]`` have no
-timed path, and are left out of the register port's rows.
+``coef_error`` at 833 ps, which leaves 78.7 ps of the block's 318 ps
+(release 2.0: 73.0 ps), and it is also the tightest at 943 ps, with
++188.7 ps. Hold does not depend on the period, so its slack is the same in
+both bins. The hold slack changed by more than 5 ps in two rows only: the
+ready outputs fell from +66.9 ps to +57.6 ps and ``scan_en`` rose from
++33.7 ps to +46.1 ps. The layout was placed and routed again for release
+2.1, so the worst bit of a group can lie on another path than in release
+2.0. The functional constraints hold ``scan_en`` at 0, so it is timed in
+the scan shift mode alone, against its 4 ns budget on both clocks. The
+inputs ``cfg_addr[1:0]``, ``cfg_wdata[15:9]`` and ``cfg_wdata[31:25]`` have
+no timed path, and are left out of the register port's rows.
 
-Hold is met at every port. The least hold slack is +10.4 ps at FF, on
+Hold is met at every port. The least hold slack is +10.5 ps at FF, on
 ``cfg_wdata[7]``, against the minimum budget of 0 from the mean clock
 arrival with the constraints' BUFx4 driving the port. The flow times the
 scan inputs' hold 20 ps harder than sign-off does, because the first flop
@@ -681,42 +797,45 @@ holds, and the analysis must be run again with your positions.
      - worst at
      - run
    * - ``VDD``
-     - 6.12 mV, 0.87%
+     - 6.06 mV, 0.87%
      - 29%
      - 2.13%
      - ``u_inv_bank2``
-     - signoff_09
+     - signoff_16
    * - ``VSS``
-     - 6.99 mV, 1.00%
+     - 6.92 mV, 0.99%
      - 33%
-     - 2.00%
+     - 2.01%
      - ``u_pred_mem``
-     - signoff_09
+     - signoff_16
 
 The drop was analysed at 0.70 V, the kit's typical supply, with the power of
-the sustained workload, 48.3 mW at TT, in which each 128x64 memory counts
-2.5 mW and each 256x64 memory 4 mW as the specification gives, on top of
-what the kit's memory model charges while its gated clock runs (run
-``signoff_09``). The power by group is in the power description.
+the sustained workload at 943 ps, 48.7 mW at TT, in which each 128x64 memory
+counts 2.5 mW and each 256x64 memory 4 mW as the specification gives, on top
+of what the kit's memory model charges while its gated clock runs (run
+``signoff_16``). At 833 ps the workload takes 51.2 mW, and the drop is
+0.90% (6.31 mV, at the clock buffer ``clkbuf_leaf_23_core_clk``) on ``VDD`` and
+1.01% (7.09 mV, at ``u_pred_mem``) on ``VSS`` (run ``signoff_15``). The
+power by group is in the power description.
 Your share is the drop from your bumps to the block's straps at the feed
 points.
 
 Spare cells
 -----------
 
-The slice carries 420 spare cells in 35 groups for a later change that
-alters only the metal layers. The groups sit at the centres of a 7 x 7 grid
-over the core, about 20 um apart, and none lies within 4.32 um of a memory
-macro. Every spare cell is LVT and its name begins with ``spare_``, followed
-by the group number (``00`` to ``34``, column by column from the south-west
-corner) and the kind.
+Each part carries 420 spare cells in 35 groups, ``spare_00`` to
+``spare_34``, for a later change that alters only the metal layers. The
+groups sit at the centres of a 7 x 7 grid over the core, about 20 um apart,
+and none lies within 4.32 um of a memory macro. Every spare cell is LVT and
+its name begins with ``spare_``, followed by the group number (``00`` to
+``34``, column by column from the south-west corner) and the kind.
 
 .. list-table::
    :header-rows: 1
 
    * - cell
      - per group
-     - in all
+     - in each part
      - instance
    * - ``TIELOx1``
      - 1
@@ -755,9 +874,176 @@ corner) and the kind.
      - 35
      - ``spare_NN_flop``
 
-The spares take 47.5 um2 (0.24% of the core) and leak about 0.44 uW at the
-typical corner. The flow lists every spare with its master and place in
-``spare_cells.txt`` among its reports.
+The spares take 47.5 um2 in each part (0.24% of the mission's core and
+0.26% of the compact core) and leak about 0.44 uW at the typical corner. The
+flow lists every spare with its master and place in ``spare_cells.txt``
+among each part's reports (``build/flow/reports/asap7/tqr/base/`` and
+``build/flow/reports/asap7/tqr/compact/``).
+
+The table gives each group's grid point (column, then row, from the
+south-west corner) and the place of its tie cell in block coordinates, as
+``spare_cells.txt`` gives it. Each group fills two rows, the tie cell and
+the seven cells after it in the lower one and the other four in the upper
+one. The same 14 grid points get no group in both parts, so every group name
+belongs to the same grid point in both. The mission's groups stand exactly
+where release 2.0 had them: the 420 spare cells of its final layout have the
+same masters and places as in release 2.0's (run ``integration_02``, against
+the layout of runs ``signoff_11`` and ``integration_01``). In the compact
+part the lowest grid row falls inside the keep-out of bank 3 in each column,
+so the groups of grid points 2 0 and 4 0, ``spare_12`` and ``spare_21``, are
+moved 1.08 um down, onto the rows that end at the keep-out (run
+``compact_01``). The lower row of ``spare_34`` in the compact part begins
+1.566 um east of its column, past a tap cell that stands in the way.
+
+.. list-table:: Tie cell of each spare group, x and y (um)
+   :header-rows: 1
+   :widths: 22 18 30 30
+
+   * - group
+     - grid point
+     - mission's part
+     - compact part
+   * - ``spare_00``
+     - 0 0
+     - 11.178, 11.880
+     - 10.692, 11.340
+   * - ``spare_01``
+     - 0 1
+     - 11.178, 32.400
+     - 10.692, 30.780
+   * - ``spare_02``
+     - 0 2
+     - 11.178, 52.380
+     - 10.692, 49.680
+   * - ``spare_03``
+     - 0 3
+     - 11.178, 72.360
+     - 10.692, 69.120
+   * - ``spare_04``
+     - 0 6
+     - 11.178, 132.840
+     - 10.692, 126.360
+   * - ``spare_05``
+     - 1 0
+     - 31.374, 11.880
+     - 29.808, 11.340
+   * - ``spare_06``
+     - 1 1
+     - 31.374, 32.400
+     - 29.808, 30.780
+   * - ``spare_07``
+     - 1 2
+     - 31.374, 52.380
+     - 29.808, 49.680
+   * - ``spare_08``
+     - 1 3
+     - 31.374, 72.360
+     - 29.808, 69.120
+   * - ``spare_09``
+     - 1 4
+     - 31.374, 92.880
+     - 29.808, 88.020
+   * - ``spare_10``
+     - 1 5
+     - 31.374, 112.860
+     - 29.808, 106.920
+   * - ``spare_11``
+     - 1 6
+     - 31.374, 132.840
+     - 29.808, 126.360
+   * - ``spare_12``
+     - 2 0
+     - 51.570, 11.880
+     - 48.924, 10.260
+   * - ``spare_13``
+     - 2 6
+     - 51.570, 132.840
+     - 48.924, 126.360
+   * - ``spare_14``
+     - 3 0
+     - 71.766, 11.880
+     - 68.040, 11.340
+   * - ``spare_15``
+     - 3 1
+     - 71.766, 32.400
+     - 68.040, 30.780
+   * - ``spare_16``
+     - 3 2
+     - 71.766, 52.380
+     - 68.040, 49.680
+   * - ``spare_17``
+     - 3 3
+     - 71.766, 72.360
+     - 68.040, 69.120
+   * - ``spare_18``
+     - 3 4
+     - 71.766, 92.880
+     - 68.040, 88.020
+   * - ``spare_19``
+     - 3 5
+     - 71.766, 112.860
+     - 68.040, 106.920
+   * - ``spare_20``
+     - 3 6
+     - 71.766, 132.840
+     - 68.040, 126.360
+   * - ``spare_21``
+     - 4 0
+     - 91.962, 11.880
+     - 87.210, 10.260
+   * - ``spare_22``
+     - 4 6
+     - 91.962, 132.840
+     - 87.210, 126.360
+   * - ``spare_23``
+     - 5 0
+     - 112.158, 11.880
+     - 106.326, 11.340
+   * - ``spare_24``
+     - 5 1
+     - 112.158, 32.400
+     - 106.326, 30.780
+   * - ``spare_25``
+     - 5 2
+     - 112.158, 52.380
+     - 106.326, 49.680
+   * - ``spare_26``
+     - 5 3
+     - 112.158, 72.360
+     - 106.326, 69.120
+   * - ``spare_27``
+     - 5 4
+     - 112.158, 92.880
+     - 106.326, 88.020
+   * - ``spare_28``
+     - 5 5
+     - 112.158, 112.860
+     - 106.326, 106.920
+   * - ``spare_29``
+     - 5 6
+     - 112.158, 132.840
+     - 106.326, 126.360
+   * - ``spare_30``
+     - 6 2
+     - 132.354, 52.380
+     - 125.442, 49.680
+   * - ``spare_31``
+     - 6 3
+     - 132.354, 72.360
+     - 125.442, 69.120
+   * - ``spare_32``
+     - 6 4
+     - 132.354, 92.880
+     - 125.442, 88.020
+   * - ``spare_33``
+     - 6 5
+     - 132.354, 112.860
+     - 125.442, 106.920
+   * - ``spare_34``
+     - 6 6
+     - 132.354, 132.840
+     - 127.008, 126.360
+
 
 Every input of a group, the flop's clock, data, scan input and scan enable
 included, is tied low by the group's ``TIELOx1`` on the net
@@ -835,29 +1121,342 @@ between the clocks.
      - ``cfg_clk``
      - 209
      - inverted
-     - signoff_09
+     - integration_02
    * - 1 to 22
      - ``core_clk``
      - 430
      - true
-     - signoff_09
+     - integration_02
    * - 23
      - ``core_clk``
-     - 417
-     - inverted
-     - signoff_09
+     - 424
+     - true
+     - integration_02
 
 The SDFH has only an inverted output (QN), and each flop's scan input is
 the QN of the flop before it, so every stage inverts. A bit that
 ``scan_in[i]`` holds at a rising edge reaches ``scan_out[i]`` after the
 L-th edge, counting that edge as the first, where L is the chain's length.
-It leaves inverted when L is odd and true when L is even, so chains 0 and 23
-invert and chains 1 to 22 do not. Inside a chain the bit stands inverted in every
-second flop, which you need when you load or read a pattern.
-``tqr_scan_chains.tsv`` gives each chain's order. The lengths were counted in
-that file of the layout of run ``signoff_09``, and the project's scan shift
-check on the final netlist of the same layout found the same lengths and
-inversions. The 35 spare flops are on no chain (Spare cells).
+It leaves inverted when L is odd and true when L is even, so chain 0
+inverts and chains 1 to 23 do not. Inside a chain the bit stands inverted
+in every second flop, which you need when you load or read a pattern.
+``tqr_scan_chains.tsv`` gives each chain's order, which differs between the
+two parts. The lengths are the same in both parts. They were counted in that
+file of each part's final layout (run ``integration_02``), and the
+project's scan shift check on each part's final netlist found the same
+lengths and inversions. Release 2.0's layout had the same lengths, and
+release 1.2 had 417 flops on chain 23, inverted (run ``signoff_09``). The
+35 spare flops of each part are on no chain (Spare cells).
+
+Compact part
+------------
+
+The compact part is release 2.0's RTL synthesized at 943 ps and laid out by
+the same scripts in a square die of 138.24 um (floorplan description,
+Compact part). You instantiate, clock, reset and scan it exactly as the
+mission's part, and everything above holds for it except the figures that
+this section replaces.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The outline runs from (0, 0) to (138.24, 138.24) um, and the core from
+(2.16, 2.16) to (136.08, 136.08) um, so no cell or memory comes nearer than
+2.16 um to the outline. ``tqr_compact_pin_order.csv`` has the same 998 rows
+as ``tqr_pin_order.csv``, with the same edge, order, port, direction and
+layer in every row. Only the positions differ, because the pins were spread
+over the shorter edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 34 10 12
+
+   * - edge
+     - span (um)
+     - ports
+     - pins
+     - layers
+   * - north
+     - x = 21.0 to 117.3
+     - ``desc_*``, ``smp_*``
+     - 190
+     - M5, M7
+   * - south, west third
+     - x = 1.2 to 44.6
+     - ``scan_*``, ``cfg_*``, both resets, ``cfg_clk`` at the east end
+     - 127
+     - M5, M7
+   * - south, middle third
+     - x = 46.4 to 91.9
+     - ``coef_*``, with ``core_clk`` at x = 69.136
+     - 76
+     - M5, M7
+   * - south, east third
+     - x = 93.3 to 116.1
+     - ``rec_*``
+     - 91
+     - M5, M7
+   * - west
+     - y = 121.0 to 136.0
+     - ``pt_in_*``
+     - 257
+     - M4, M6
+   * - east
+     - y = 121.0 to 136.0
+     - ``pt_out_*``
+     - 257
+     - M4, M6
+
+Bit k of ``pt_out_*`` stands at the height of bit k of ``pt_in_*`` and on
+the same layer, so compact slices placed side by side in one row abut with
+the bus running straight through. Run ``integration_02`` compared all 257
+pairs in ``tqr_compact.lef``. The west and east pins are as dense as the
+mission's, 257 pins in 15.07 um. Abutting two slices has not been checked
+for DRC or timing. The abstract obstructs M1 to M9 over the whole outline,
+and Placement applies to it unchanged.
+
+Supply
+~~~~~~
+
+The supply pins are M9 straps as in the mission's part, on the same pitch
+and offset from the core's west edge. The shorter core holds 25 ``VSS``
+straps and 24 ``VDD`` straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 14 14 30
+
+   * - net
+     - strap centres, x (um)
+     - width
+     - pitch
+     - extent, y (um)
+   * - ``VSS``
+     - 4.16 + 5.4 n, n = 0 to 24
+     - 1.6 um
+     - 5.4 um
+     - 2.151 to 136.089
+   * - ``VDD``
+     - 6.86 + 5.4 n, n = 0 to 23
+     - 1.6 um
+     - 5.4 um
+     - 2.151 to 136.089
+
+If you place the block with its x axis mirrored, the straps lie at
+138.24 um minus these positions. The drop analysis assumes the mission's
+bump grid, centred on the compact block, and feeds each rail at points taken
+from the compact layout's own straps, because 7 of the mission's 28 ``VSS``
+points lie outside the compact die. ``make power-sources-compact`` writes
+them to ``signoff/tqr_compact_sources.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 40 24
+
+   * - rail
+     - bump centres, x and y (um)
+     - straps fed, x (um)
+     - feed points
+   * - ``VDD``
+     - 19.12, 69.12, 119.12
+     - 12.26, 17.66, 23.06, 66.26, 71.66, 77.06, 114.86, 120.26, 125.66
+     - 27, at the bumps' y
+   * - ``VSS``
+     - -5.88, 44.12, 94.12, 144.12
+     - 36.56, 41.96, 47.36, 90.56, 95.96, 101.36
+     - 24, at the bumps' y, or at a strap end for a bump past the outline
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 20 20 14 16
+
+   * - rail
+     - block's drop
+     - share of 3%
+     - left to your grid
+     - worst at
+     - run
+   * - ``VDD``
+     - 6.21 mV, 0.89%
+     - 30%
+     - 2.11%
+     - ``u_inv_bank2``
+     - signoff_14
+   * - ``VSS``
+     - 7.11 mV, 1.02%
+     - 34%
+     - 1.98%
+     - ``u_pred_mem``
+     - signoff_14
+
+The drop was analysed as for the mission's part, with the workload's
+48.2 mW at TT at 943 ps (run ``signoff_14``). If your bumps lie elsewhere,
+the analysis must be run again with your positions.
+
+Timing
+~~~~~~
+
+Time the compact part from ``tqr_compact_ss.lib`` and
+``tqr_compact_ff.lib``, with ``tqr_compact.sdc`` at 943 ps and the port
+budgets of the 943 ps column of Port budgets. The compact part was
+synthesized, laid out and signed off at 943 ps only. It has no 833 ps bin,
+so you must not use it in the 1.2 GHz grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 8 18 12 26
+
+   * - clock
+     - pin
+     - layer
+     - functional period
+     - active edge
+     - pin capacitance, SS and FF
+   * - ``core_clk``
+     - south edge, x = 69.136 um
+     - M7
+     - 943 ps
+     - rising
+     - 8.09 fF, 8.33 fF
+   * - ``cfg_clk``
+     - south edge, x = 44.560 um
+     - M7
+     - 4 ns, asynchronous
+     - rising
+     - 2.43 fF, 2.68 fF
+
+The insertion delay and port timing were measured as for the mission's
+part, on the compact final DEF with the parasitics of run ``signoff_14``,
+and the pin capacitance was read from ``figures.txt`` of ``make
+views-compact``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 12 30 22 16
+
+   * - clock
+     - corner
+     - pin slew
+     - flops (least, mean, largest)
+     - memories
+     - run
+   * - ``core_clk``
+     - SS
+     - 34.4 ps
+     - 165.1, 195.5, 213.3 ps
+     - 168.5 to 189.8 ps
+     - integration_02
+   * - ``core_clk``
+     - FF
+     - 17.6 ps
+     - 103.1, 120.6, 130.6 ps
+     - 104.2 to 117.3 ps
+     - integration_02
+   * - ``cfg_clk``
+     - SS
+     - 16.0 ps
+     - 59.6, 63.3, 72.7 ps
+     -
+     - integration_02
+   * - ``cfg_clk``
+     - FF
+     - 8.6 ps
+     - 37.1, 39.4, 44.9 ps
+     -
+     - integration_02
+
+The Liberty views' means at an ideal edge are 187.5 ps (``core_clk``) and
+60.4 ps (``cfg_clk``) at SS. With the constraints' BUFx4 in front of the
+pin, the means are 207.0 ps and 66.7 ps at SS, and 126.1 ps and 41.3 ps at
+FF (run ``integration_02``), the same as sign-off's in run ``signoff_14``.
+The compact ``cfg_clk`` pin drives a single root buffer, where the
+mission's drives seven tree buffers. Its pin therefore loads 2.43 fF, and
+its flops are reached 13.6 ps earlier at SS than in the mission's part, but
+spread over 13.1 ps instead of 2.6 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 18 16 16
+
+   * - ports
+     - block's use, SS
+     - setup slack, SS, 943 ps
+     - hold slack, FF
+     - run
+   * - inputs ``desc_*``, ``smp_*``
+     - 230.3 ps
+     - +332.7 ps
+     - +14.7 ps
+     - integration_02
+   * - outputs ``desc_ready``, ``smp_ready``
+     - 242.1 ps
+     - +320.9 ps
+     - +74.7 ps
+     - integration_02
+   * - outputs ``coef_*``
+     - 188.4 ps
+     - +239.6 ps
+     - +45.5 ps
+     - integration_02
+   * - outputs ``rec_*``
+     - 246.3 ps
+     - +271.7 ps
+     - +41.2 ps
+     - integration_02
+   * - inputs ``pt_in_*``
+     - 237.5 ps
+     - +235.5 ps
+     - +17.1 ps
+     - integration_02
+   * - outputs ``pt_out_*``
+     - 241.7 ps
+     - +231.3 ps
+     - +53.4 ps
+     - integration_02
+   * - inputs ``cfg_*``
+     - 135.7 ps
+     - +2,264.3 ps
+     - +10.1 ps
+     - integration_02
+   * - outputs ``cfg_*``
+     - 165.8 ps
+     - +2,234.2 ps
+     - +47.8 ps
+     - integration_02
+   * - ``scan_in[23:1]``
+     - 310.9 ps
+     - +254.9 ps
+     - +39.1 ps
+     - integration_02
+   * - ``scan_out[23:1]``
+     - 392.6 ps
+     - +173.2 ps
+     - +61.8 ps
+     - integration_02
+   * - ``scan_in[0]``
+     - 168.7 ps
+     - +2,231.3 ps
+     - +32.5 ps
+     - integration_02
+   * - ``scan_out[0]``
+     - 193.4 ps
+     - +2,206.6 ps
+     - +65.2 ps
+     - integration_02
+   * - ``scan_en``, scan shift mode
+     - 542.7 ps
+     - +5,457.3 ps
+     - +43.6 ps
+     - integration_02
+
+Setup is worst at SS and hold at FF for every group. The tightest port is
+``scan_out[23]``, with +173.2 ps of the block's 565.8 ps, and among the
+functional ports ``pt_out_data[31]``, with +231.3 ps. The least hold slack
+is +10.1 ps at FF, on ``cfg_req``. The same register port inputs as in the
+mission's part have no timed path. Against the mission's part at 943 ps the
+block's use differs by more than 20 ps in four rows: ``coef_*`` uses
+50.9 ps less, and ``rec_*`` 35.4 ps, ``scan_out[23:1]`` 25.6 ps and
+``scan_en`` 64.0 ps more.
 
 Estimates
 ---------
@@ -867,13 +1466,13 @@ use it at both corners with a 10% derate each way, so these figures are
 estimates:
 
 * the timing of every path into or out of a memory, at every corner,
-* the memories' clock arrival in the insertion delay table, since their
-  clock pin load comes from the same view,
+* the memories' clock arrival in the insertion delay tables and in Memory
+  clocks, since their clock pin load comes from the same view,
 * the block's power and its drop on each rail, which count the memories at
   the power of the specification.
 
 The port arcs of the Liberty views do not pass through a memory, because
 every output is driven by a flop and every input meets a flop before any
 memory. The flops' insertion delay does not rest on the memories either,
-since each memory clock pin has a clock gate of its own in place of a
-leaf buffer.
+since each memory clock pin has a clock gate of its own, with a driver of
+its own, in place of a leaf buffer.
