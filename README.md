@@ -47,7 +47,10 @@ documents only). It keeps release 2.0's RTL, cycle for cycle, and brings:
 `signoff_14` (compact), `signoff_15` (mission, 833 ps) and `signoff_16`
 (mission, 943 ps), runs/signoff_14_release_2_1.rst. From a clean checkout,
 `make signoff` builds both layouts and their views, signs off the three
-configurations and runs the own checks of both layouts; [[clean run]]
+configurations and runs the own checks of both layouts. On a clean
+checkout of `ed8da4c` it gave `SIGNOFF PASS` for all three with every own
+check passing, in 57 minutes, with both layouts byte for byte those of the
+runs above (run `signoff_17`).
 
 ### The mission's part
 
