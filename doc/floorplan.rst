@@ -392,7 +392,11 @@ built, and each then gets a clock buffer of its own, fed from the net that
 drives the nearest register leaf, so that the memories are clocked with the
 registers around them. A memory clock pin loads as much as 40 flop clock
 pins, so sharing a leaf with flops made that leaf the slowest of the tree
-(see the run record of the memory clock buffers). On the first
+(see the run record of the memory clock buffers). The clock gates of
+release 1.2 took those buffers' place on the net above the leaf, which
+loaded that net beyond what the tree had sized it for (run ``clock_01``);
+since release 2.1 each gate has a tree buffer of its own, beside the
+leaves' driver and fed from the same net (run ``clock_02``). On the first
 netlist the clock reaches the port registers 215 ps after the pin at the
 slow corner and 133 ps after it at the fast corner, and every port register
 lies within 13 ps of their mean at both corners.

@@ -730,12 +730,16 @@ square at 46% utilization of cells and memories, the forward banks stand
 west and the inverse banks east of a 24 um channel that holds
 ``u_network``, the residual memory sits in the north-west corner and the
 prediction memory in the south-east corner, and the pass-through runs in a
-15 um band along the north edge.
+15 um band along the north edge. The compact part of release 2.1 keeps this
+plan, its channel and its band in a 138.24 um square die at 943 ps, with
+the same pins on the same edges, layers and order (floorplan description,
+*Compact part*).
 
 The core clock enters at the middle of the south edge and its root wire
 runs up the channel. Each memory's clock gate hangs on the register tree
-in place of a leaf buffer, so that the macros are balanced with the
-registers, and the port registers are
+in place of a leaf buffer, driven by a tree buffer of its own beside the
+leaves' driver, so that the macros are balanced with the registers, and
+the port registers are
 placed at their pins.
 
 Timing plan
