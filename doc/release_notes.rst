@@ -38,7 +38,11 @@ kind, synthesis at both periods, the cause of its overflow, the compact
 plan's figures), ``compact_01`` (outline and setting trials),
 ``clock_02`` (the memory gates' drivers), ``integration_02`` (insertion
 delay and port timing of both parts), and ``signoff_14`` to ``signoff_16``
-(the whole sign-off of the three configurations, ``SIGNOFF PASS``).
+(the whole sign-off of the three configurations, ``SIGNOFF PASS``),
+``signoff_17`` (``make signoff`` on a clean checkout of ``ed8da4c``,
+``SIGNOFF PASS`` in all three configurations with every own check passing)
+and ``release_05`` (the release sign-off of the three configurations,
+``SIGNOFF PASS`` with nothing open).
 
 Figures of release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~

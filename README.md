@@ -50,7 +50,9 @@ documents only). It keeps release 2.0's RTL, cycle for cycle, and brings:
 configurations and runs the own checks of both layouts. On a clean
 checkout of `ed8da4c` it gave `SIGNOFF PASS` for all three with every own
 check passing, in 57 minutes, with both layouts byte for byte those of the
-runs above (run `signoff_17`).
+runs above (run `signoff_17`). `signoff run ... --release` on each of
+`signoff/tqr_compact.toml`, `signoff/tqr_1200.toml` and `signoff/tqr.toml`
+in that checkout gave `SIGNOFF PASS` with nothing open (run `release_05`).
 
 ### The mission's part
 
