@@ -41,6 +41,9 @@ $(COMPACT_FINAL).def $(COMPACT_FINAL).v $(COMPACT_FINAL).spef: $(COMPACT_FINAL).
 # own sign-off checks
 include signoff/checks/checks.mk
 
+# a row's questions answered from the committed views: the Liberty's latency and hold, and the pins' tracks
+include signoff/checks/row_views.mk
+
 # memory accesses of the power workload
 include tests/power/memory_access.mk
 

@@ -406,9 +406,11 @@ Balance your tree so that the clock reaches the block's clock pins one mean
 insertion delay ahead of your registers that exchange data with the block.
 The port budgets below assume that the block's registers and yours see the
 same edge. The Liberty views hold this delay in the clock pins'
-clock-tree-path tables. They were written at an ideal edge of zero slew, so
-their means at SS are 7.5 ps (``core_clk``, 183.5 ps) and 9.0 ps
-(``cfg_clk``, 67.9 ps) shorter than the table above. With the constraints'
+clock-tree-path tables, indexed by the pin slew (Slices in a row). The
+sessions that wrote the views drove each clock pin with an ideal edge of
+zero slew and found the registers' mean at SS 7.5 ps (``core_clk``,
+183.5 ps) and 9.0 ps (``cfg_clk``, 67.9 ps) earlier than the table above
+(``figures.txt``). With the constraints'
 BUFx4 in front of the pin, as sign-off and the project's own clock tree
 check (own sign-off checks, Clock tree figures) count it, the means are
 202.0 ps (``core_clk``) and 91.3 ps (``cfg_clk``) at SS, and 125.6 ps and
@@ -1365,8 +1367,9 @@ views-compact``.
      -
      - integration_02
 
-The Liberty views' means at an ideal edge are 187.5 ps (``core_clk``) and
-60.4 ps (``cfg_clk``) at SS. With the constraints' BUFx4 in front of the
+At an ideal edge of zero slew, the sessions that wrote the views found the
+registers' mean at 187.5 ps (``core_clk``) and 60.4 ps (``cfg_clk``) at SS
+(``figures.txt``). With the constraints' BUFx4 in front of the
 pin, the means are 207.0 ps and 66.7 ps at SS, and 126.1 ps and 41.3 ps at
 FF (run ``integration_02``), the same as sign-off's in run ``signoff_14``.
 The compact ``cfg_clk`` pin drives a single root buffer, where the
@@ -1476,3 +1479,282 @@ every output is driven by a flop and every input meets a flop before any
 memory. The flops' insertion delay does not rest on the memories either,
 since each memory clock pin has a clock gate of its own, with a driver of
 its own, in place of a leaf buffer.
+
+Slices in a row
+---------------
+
+The encoder places four slices side by side in one row, at x = i times the
+row pitch (i = 0 to 3) and at one y, and the pass-through bus runs from
+``pt_out_*`` of each slice into ``pt_in_*`` of its east neighbour. You time
+each slice from the Liberty views of its part and place it from its
+abstract. The figures below are computed from the committed views, so they
+hold for both parts of release 2.1 as signed off. ``make liberty-figures``
+recomputes the latency and hold figures from the Liberty views and fails
+where one differs from this section. ``make pin-tracks`` places both parts
+at the row pitches below and fails on any pin off its track.
+
+Latency and hold at the pin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each clock pin of the Liberty views carries two clock-tree-path tables, the
+earliest (``min_clock_tree_path``) and the latest
+(``max_clock_tree_path``) rising arrival at the block's registers, indexed
+by the slew at the pin. The latency below is the midpoint of the two, read
+at the pin slew that the constraints' BUFx4 gives the pin (Clocks, and
+Compact part, run ``integration_02``). Both clocks are active on the rising
+edge, so only the rising tables are read. Balance your tree so that the
+clock reaches each slice's clock pin one latency ahead of your registers
+that exchange data with that slice. The views hold no mean arrival, so
+this midpoint stands in for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 10 12 16 16 18
+
+   * - part
+     - clock
+     - corner
+     - pin slew
+     - earliest
+     - latest
+     - latency
+   * - mission's
+     - ``core_clk``
+     - SS
+     - 33.8 ps
+     - 159.9 ps
+     - 217.8 ps
+     - 188.9 ps
+   * - mission's
+     - ``core_clk``
+     - FF
+     - 17.4 ps
+     - 101.0 ps
+     - 142.3 ps
+     - 121.7 ps
+   * - mission's
+     - ``cfg_clk``
+     - SS
+     - 43.7 ps
+     - 73.7 ps
+     - 79.6 ps
+     - 76.7 ps
+   * - mission's
+     - ``cfg_clk``
+     - FF
+     - 23.1 ps
+     - 45.5 ps
+     - 51.8 ps
+     - 48.6 ps
+   * - compact
+     - ``core_clk``
+     - SS
+     - 34.4 ps
+     - 160.1 ps
+     - 219.2 ps
+     - 189.7 ps
+   * - compact
+     - ``core_clk``
+     - FF
+     - 17.6 ps
+     - 100.2 ps
+     - 132.4 ps
+     - 116.3 ps
+   * - compact
+     - ``cfg_clk``
+     - SS
+     - 16.0 ps
+     - 58.1 ps
+     - 75.5 ps
+     - 66.8 ps
+   * - compact
+     - ``cfg_clk``
+     - FF
+     - 8.6 ps
+     - 36.4 ps
+     - 46.3 ps
+     - 41.4 ps
+
+The registers do not spread evenly between the earliest and the latest
+arrival, so their mean, which the port budgets count from, differs from the
+latency by up to 2.1 ps in the mission's part and 5.8 ps in the compact part
+(Clocks, and Compact part). Sign-off's means are larger again, because
+sign-off drives each pin through the constraints' BUFx4 and adds the part
+of the buffer's delay that its load causes. For ``core_clk`` of the
+mission's part, sign-off's 202.0 ps at SS is the latency of 188.9 ps, plus
+2.1 ps to the registers' mean of 191.0 ps, plus 11.0 ps in the buffer. Its
+125.6 ps at FF is the latency of 121.7 ps, less 1.3 ps to the mean of
+120.4 ps, plus 5.2 ps in the buffer. A driver of yours adds its own delay in
+the same way, so you must count it on your side of the pin.
+
+A register of yours that is clocked at the slice's clock pin, and not one
+latency ahead of it, must hold its data at each input pin for the hold
+requirement below after the clock edge at that pin. The figures are the
+views' ``hold_rising`` constraints, the larger of the rising and the falling
+data edge, read at the pin slew of the table above and at a data slew of
+0 ps. Every hold table of both parts falls as the data slew grows, so the
+figures bound the requirement at any data slew. Each row gives the input of
+the group with the largest requirement. A negative requirement lets the
+data change before the clock edge. ``scan_en`` and the resets have no hold
+constraint in the views, because the functional constraints hold
+``scan_en`` at 0 and the resets are asynchronous at their pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 12 12 16 12 18
+
+   * - part
+     - inputs
+     - clock
+     - hold at SS
+     - set at SS by
+     - hold at FF
+     - set at FF by
+   * - mission's
+     - ``desc_*``
+     - ``core_clk``
+     - 138.3 ps
+     - ``desc_width[0]``
+     - 93.9 ps
+     - ``desc_width[0]``
+   * - mission's
+     - ``smp_*``
+     - ``core_clk``
+     - 114.5 ps
+     - ``smp_valid``
+     - 83.5 ps
+     - ``smp_valid``
+   * - mission's
+     - ``pt_in_*``
+     - ``core_clk``
+     - 122.6 ps
+     - ``pt_in_data[225]``
+     - 90.6 ps
+     - ``pt_in_data[125]``
+   * - mission's
+     - ``cfg_*``
+     - ``cfg_clk``
+     - 31.6 ps
+     - ``cfg_wdata[7]``
+     - 28.9 ps
+     - ``cfg_wdata[7]``
+   * - mission's
+     - ``scan_in[23:1]``
+     - ``core_clk``
+     - 113.5 ps
+     - ``scan_in[21]``
+     - 72.5 ps
+     - ``scan_in[21]``
+   * - mission's
+     - ``scan_in[0]``
+     - ``cfg_clk``
+     - -10.1 ps
+     - ``scan_in[0]``
+     - 4.5 ps
+     - ``scan_in[0]``
+   * - compact
+     - ``desc_*``
+     - ``core_clk``
+     - 129.6 ps
+     - ``desc_tag[4]``
+     - 89.2 ps
+     - ``desc_tag[4]``
+   * - compact
+     - ``smp_*``
+     - ``core_clk``
+     - 132.5 ps
+     - ``smp_pred[31]``
+     - 90.3 ps
+     - ``smp_pred[31]``
+   * - compact
+     - ``pt_in_*``
+     - ``core_clk``
+     - 131.6 ps
+     - ``pt_in_data[202]``
+     - 89.9 ps
+     - ``pt_in_data[202]``
+   * - compact
+     - ``cfg_*``
+     - ``cfg_clk``
+     - 18.6 ps
+     - ``cfg_req``
+     - 19.6 ps
+     - ``cfg_req``
+   * - compact
+     - ``scan_in[23:1]``
+     - ``core_clk``
+     - 106.6 ps
+     - ``scan_in[19]``
+     - 68.8 ps
+     - ``scan_in[17]``
+   * - compact
+     - ``scan_in[0]``
+     - ``cfg_clk``
+     - -19.6 ps
+     - ``scan_in[0]``
+     - -2.6 ps
+     - ``scan_in[0]``
+
+When your register is clocked one latency ahead of the slice's pin, its
+hold counts from the registers' mean arrival instead, with a minimum budget
+of 0 (Port budgets), and Port timing gives the slack of each group.
+
+Placement grid
+~~~~~~~~~~~~~~
+
+Your router reaches each pin on the pin's own layer from outside the block
+(Placement), so each pin must lie on a routing track of its layer. A pin is
+on a track when its centre line lies on a track of its layer in the layer's
+routing direction. The tracks are those of the flow's ASAP7 platform,
+counted from your die's origin. M4 and M6 run in x, on tracks every
+0.048 um from y = 0.012 um and every 0.064 um from y = 0.016 um. M5 and M7
+run in y, on tracks at the same pitches and offsets in x. Every pin of both
+parts is on its track when the block is placed at the origin. It stays on
+its track when you place the block at a multiple of 0.192 um in x and in y,
+the least common multiple of the two pitches. If your flow also keeps
+blocks on the standard-cell site grid (0.054 um by 0.27 um), the steps are
+1.728 um in x and 8.64 um in y.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - mission's part
+     - compact part
+   * - width
+     - 145.726 um
+     - 138.24 um
+   * - placement step on the tracks, x and y
+     - 0.192 um, 0.192 um
+     - 0.192 um, 0.192 um
+   * - placement step on the tracks and the site grid, x and y
+     - 1.728 um, 8.64 um
+     - 1.728 um, 8.64 um
+   * - slices abutted at the width
+     - off the tracks
+     - on the tracks and the site grid
+   * - row pitch on the tracks, gap between slices
+     - 145.728 um, 0.002 um
+     - 138.24 um, none
+   * - row pitch on the tracks and the site grid, gap between slices
+     - 146.88 um, 1.154 um
+     - 138.24 um, none
+   * - pin layers, north and south edges
+     - M5, M7
+     - M5, M7
+   * - pin layers, west and east edges
+     - M4, M6
+     - M4, M6
+
+The mission's width of 145.726 um is no multiple of 0.192 um. Abutted
+slices 1 to 3 would put the 484 pins on the north and south edges 0.002,
+0.004 and 0.006 um off their M5 and M7 tracks. Place the mission's slices
+at a pitch of 145.728 um, or at 146.88 um if your flow keeps blocks on the
+site grid. The pass-through pins of neighbouring slices then face each
+other across the gap on the same layer and at the same height. The compact
+part's 138.24 um is a multiple of both x steps, so compact slices abut.
+The row's y must be a multiple of the y step as well. At y = 4.32 um, which
+is on the site rows but is no multiple of 0.064 um, each of the 256 M6 pins
+on the west and east edges lies 0.032 um, half a track, off. Slices with a
+gap or abutted have not been checked for DRC (Placement).
