@@ -30,6 +30,11 @@ register (rows 83 to 85) and the DST-VII table of the inverse lanes (rows
 The plan of release 2.1's compact part was reviewed before its floorplan
 was built, with the area and pin counts of its outline worked against
 release 2.0's layout (rows 91 to 96).
+Release 2.2 was planned first as a level of its own that would harden a row
+of four slices. Its review worked the row's budgets, supply, ports, run
+times and die through that plan, and the plan was withdrawn (rows 97 to
+103). The release answers the row's questions from each part's own views
+instead.
 Each finding below was fixed in the plan or stated, and each serious one
 has a test or run that covers it. No requirement was eased.
 
@@ -831,3 +836,76 @@ has a test or run that covers it. No requirement was eased.
      - minor
      - The band's height and the congestion levers are judged together.
      - global route of each compact trial (run ``compact_01``)
+   * - 97
+     - The row's budgets counted from the clock at the slices' pins, but the
+       slice's budgets and Liberty count from its registers' mean arrival,
+       202.0 ps (SS) and 125.6 ps (FF) after the pin. A row input with a
+       minimum delay of 0 reaches the slice 10 to 15 ps after the pin,
+       against hold requirements at FF of up to 90.5 ps (``desc_width[0]``),
+       87.2 ps (``pt_in_data``) and 80.0 ps (``smp_valid``), so every input
+       misses hold by 21 to 86 ps. At SS ``coef_error`` leaves 402.6 ps
+       after the pin against 400 ps. Sign-off's mean arrival leaves out
+       registers inside hardened blocks, so a level with none of its own
+       counts from the clock port.
+     - serious
+     - Row level withdrawn. The integration notes give each part's latency
+       after the clock pin per clock and corner, as the Liberty's
+       clock-tree path states it, and the inputs' hold requirement at the
+       pin, which a neighbour clocked at the pin must meet.
+     - ``make liberty-figures`` (CI, and ``make signoff``) holds the notes'
+       table to the committed Liberty of each part, and
+       ``make liberty-figures-bad`` shows it failing on a changed figure and
+       on a changed Liberty table
+   * - 98
+     - The slice's only supply pins are its M9 straps inside an abstract
+       that obstructs M1 to M9, so no row metal below the Pad layer reaches
+       them. The row's own rails would float, its clock buffers would have
+       no supply, and LVS would see each supply in five pieces.
+     - serious
+     - Row level withdrawn. The integration notes state that the slice is
+       fed only from the Pad layer.
+     - none, since no row level is built
+   * - 99
+     - A row at the slice's 145.726 um pitch on a 50 um bump grid moves the
+       grid 45.726 um (modulo 50) a slice, so slices 1 to 3 see bumps 4.27,
+       8.55 and 12.82 um east of the analysed positions, and the drop
+       analysis holds for slice 0 alone.
+     - serious
+     - The sign-off's drop analysis runs for each part at each of the four
+       phases, with feed points that ``signoff/power_sources.py`` derives
+       for that phase, and the notes give the drop at each phase.
+     - run ``ir_02`` (``make ir-phases``)
+   * - 100
+     - The sign-off's electrical item asks for a buffer or pad at each port
+       that switches, and the plan wired 2,438 switching row ports straight
+       to slice pins. Buffers would fill about 76% of the 2.16 um west and
+       east margins.
+     - serious
+     - Row level withdrawn.
+     - none, since no row level is built
+   * - 101
+     - With four slices in every simulation and mutants over every module,
+       the row's bench would take about 40 to 68 minutes and its mutants 55
+       to 100 minutes, against CI's 20 minutes, and the row's DRC about four
+       times the slice's 1,355 to 1,390 s.
+     - serious
+     - Row level withdrawn. The timing across an abutment is checked by an
+       own flat-timing script of four copies of each part instead.
+     - none, since no row level is built
+   * - 102
+     - With the slices at y = 4.32 um, every M6 pass-through pin lies half
+       a track (0.032 um) off the row's M6 tracks (pitch 0.064 um, offset
+       0.016 um, 4.32 / 0.064 = 67.5).
+     - minor
+     - The integration notes give the placement steps at which every pin of
+       each part lies on its tracks (8.64 um in y on the site grid).
+     - ``make pin-tracks`` (CI, and ``make signoff``) on each part's
+       abstract at the four row positions, and ``make pin-tracks-bad`` with
+       a row at y = 4.32 um
+   * - 103
+     - The die was fixed at the abutted 587.224 um before the trial that
+       decided abutment, and the fallback of 2.16 um between slices needs
+       593.704 x 152.206 um.
+     - minor
+     - Row level withdrawn.
+     - none, since no row level is built
