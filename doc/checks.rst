@@ -79,8 +79,9 @@ and names the planted fault.
      - floorplan check on copies with planted faults, each expecting a miss
      - the final DEF
    * - ``qp-scale-bad``
-     - bench run ``splits`` on two RTL copies with a planted scale error,
-       each expecting ``BENCH FAIL``
+     - bench run ``splits`` on eight RTL copies, each with a planted scale
+       error (QP 66 given QP 67's entry in each table, and six entries
+       changed by one at QPs 15, 51 and 74), each expecting ``BENCH FAIL``
      - the RTL
    * - ``own-checks-bad``
      - every bad input that needs no layout
@@ -340,16 +341,146 @@ some unit at that QP has a nonzero level, and that with the QP's entry
 replaced by its neighbour's value some unit at that QP gives other levels on
 ``coef_`` (quantizer's table) or other samples on ``rec_`` (dequantizer's
 table). On the cases before the sweep its three tests failed, and they pass
-at all 80 QPs with it. Note that neither the sweep nor the test asks that an
-entry wrong by one be seen, and at many QPs it is not.
+at all 80 QPs with it.
 
-``make qp-scale-bad`` (``tests/cases/qp_scale.mk``) shows the sweep at work
-in the simulator. It copies the RTL, gives QP 66 the scale of QP 67 (49 for
-54 in the quantizer's table, then 42495 for 38968 in the dequantizer's),
-and runs the ``splits`` case on each copy with the four-state simulator. It
-passes only when both runs report ``BENCH FAIL``. The quantizer's copy
-fails on the ``coef_`` beats of the sweep's unit at QP 66, and the
-dequantizer's copy on ``rec_`` beats. With the earlier cases the
-quantizer's copy passes the bench and the target fails. To see this, set
-``QP_SCALE_CASES_ROOT`` to a folder whose ``tests/cases`` holds the earlier
-files. CI runs the target within ``own-checks-bad``.
+Entries changed by one
+~~~~~~~~~~~~~~~~~~~~~~
+
+An entry that is off by one (scale + 1 or - 1) is much harder to see. In the
+quantizer it changes a level only where the coefficient's magnitude times
+the scale lies within that magnitude of a multiple of the divisor 2^S. In
+the dequantizer it changes a dequantized value only where the level times
+the scale lies within the level of a rounding boundary, and that value
+changes a reconstructed sample only where the inverse transform's rounding
+is close to a boundary as well. The random units of release 2.1 caught such
+an entry at 30 to 54 of the 80 QPs in the model, depending on table and sign
+(see the table below).
+
+Release 2.2 adds units that are drawn for these faults. After the QP sweep,
+the generator replays every legal unit of the ``splits`` case with each
+entry changed by one each way, using the model, and adds a unit at every QP
+where a fault still passes. The unit is built from a small random texture
+(residuals of -8 to 8) and four movable coefficients. In a DCT-II unit, a
+residual with the signs of the kernel row at half the size, across, down or
+both, moves the DC coefficient or one of three others by exactly 32 for each
+step of its amplitude and leaves every other coefficient as it is. The
+generator gives each fault one of these coefficients (one coefficient can
+serve several faults) and takes the nearest steps at which the model's
+``quantize`` gives another level with the entry changed, or ``dequantize``
+another value. It then spends the rest of the residual range on the lowest
+odd frequencies, first on a fixed grid and then at random, and keeps the
+first unit for which the whole model shows every fault on ``coef_`` or
+``rec_``. This last step is needed because at a high QP the texture
+quantizes to zero and the movable coefficients alone rarely bring a sample
+to a rounding boundary.
+
+A unit is 4 x 4 where the residual range allows, else 8 x 4. Its prediction
+is (1023 - r) / 2 for a residual r, which keeps both samples in range. At
+QPs 74, 76, 77 and 78 the faults of both tables need more range than one
+unit has, and each table gets a unit of its own (4 x 4, 8 x 4 or 8 x 8). The
+additions, from run qp_02, are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - ``splits`` case
+     - release 2.1
+     - release 2.2
+   * - units
+     - 176
+     - 246 (66 QPs get 61 units of 4 x 4, 7 of 8 x 4 and 2 of 8 x 8)
+   * - sample, ``coef_`` and ``rec_`` beats
+     - 610, 3,620, 3,730
+     - 776, 3,952, 3,896
+   * - simulated core cycles of the run
+     - 73,633
+     - 76,165
+
+The dequantizer's entry at QPs 16, 32, 40 and 48 is 65535, the largest
+value that its 16 bits hold, so the RTL has no +1 fault there. In the
+model, 65536 would change a dequantized value only at the clip limit of
+-32768, which a 4 x 4 unit can't reach at QP 16. No unit is drawn for these
+four faults, the model test allows exactly these misses, and the sweep
+reports them as ``not storable`` without running them.
+
+The model test ``test_every_entry_changed_by_one_shows`` checks each table
+and sign at every QP, and fails unless the QPs where no unit shows the fault
+are exactly those listed above (none, or the four for the dequantizer's +1).
+On the release 2.1 cases its four tests failed.
+
+.. list-table:: QPs at which an entry changed by one changes the outputs (run qp_02)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - cases
+     - quantizer + 1
+     - quantizer - 1
+     - dequantizer + 1
+     - dequantizer - 1
+   * - release 2.1, model, every case
+     - 42
+     - 54
+     - 35 of 76
+     - 30
+   * - release 2.1, simulator, ``splits``
+     - 39
+     - 51
+     - 35 of 76
+     - 29
+   * - release 2.2, model, every case
+     - 80
+     - 80
+     - 76 of 76
+     - 80
+   * - release 2.2, simulator, ``splits``
+     - 80
+     - 80
+     - 76 of 76
+     - 80
+
+Faults in the simulator
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/cases/qp_scale.mk`` plants the faults in a copy of the RTL under
+``build/checks/qp_scale/`` and runs the bench's ``splits`` case on the copy
+with the four-state simulator (``tools/check_sim.sh``). The RTL and the
+bench are never changed. An awk program finds the table by its declaration
+and changes the entry of one QP (rows of 8 QPs below the declaration). It
+refuses a value that the entry's bits can't hold, and such a fault is
+reported as ``not storable`` and not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - make target
+     - runs
+   * - ``qp-scale-bad``
+     - In CI, within ``own-checks-bad``. Eight runs, each of which must
+       report ``BENCH FAIL``: QP 66 with the scale of QP 67 in each table
+       (49 for 54 in the quantizer's table, then 42495 for 38968 in the
+       dequantizer's), then QP 15 (quantizer + 1, dequantizer - 1), QP 51
+       (quantizer - 1, dequantizer + 1) and QP 74 (quantizer + 1,
+       dequantizer - 1). Each of the last six passes the bench with the
+       release 2.1 cases. About 10 s.
+   * - ``qp-scale-fault``
+     - One entry changed by one, chosen with ``QP_SCALE_TABLE``
+       (``quant`` or ``dequant``), ``QP_SCALE_QP`` (0 to 79) and
+       ``QP_SCALE_SIGN`` (``plus`` or ``minus``). Fails unless the bench
+       fails.
+   * - ``qp-scale-sweep``
+     - Outside CI. Every entry of both tables changed by one each way, 320
+       faults, 8 at a time. Writes ``build/checks/qp_scale/sweep.tsv`` with
+       the table, QP, sign, entry, changed value and verdict (``caught``,
+       ``passed``, ``no verdict`` or ``not storable``) of each fault, and
+       fails if any fault passes the bench or gives no verdict. About 130 s
+       on a shared machine.
+
+With the release 2.2 cases the sweep reports 316 faults caught and 4 not
+storable. To run any of these targets on other cases, set
+``QP_SCALE_CASES_ROOT`` to a folder whose ``tests/cases`` holds them and
+``QP_SCALE_WORK`` to an absolute work folder. You can write the case files
+of an earlier commit there with ``git show``. With
+the release 2.1 cases the sweep fails, with 154 faults caught and 162
+passed, and ``qp-scale-bad`` fails at its third run.

@@ -1,8 +1,10 @@
 # TQR bench case generator
 
 import argparse
+import itertools
 import random
 import sys
+from contextlib import contextmanager
 from pathlib import Path
 
 from model import tables
@@ -160,6 +162,18 @@ def case_splits():
     for qp in range(tables.QP_MAX + 1):
         fields = dict(intra=qp % 2, qp=qp)
         stream.new(4, 4, find_qp_unit(rng, **fields), **fields)
+
+    # Add a unit at each QP where an entry changed by one still passes the units above. Its
+    # coefficients sit at the decision points of that entry, so that every such fault of either
+    # table changes coef_ or rec_. Where one unit lacks the residual range for all the faults,
+    # each table gets a unit of its own.
+    shown = shown_faults(stream)
+    for qp in range(tables.QP_MAX + 1):
+        missing = [fault for fault in scale_faults(qp) if (qp,) + fault not in shown]
+        if missing:
+            fields = dict(intra=qp % 2, qp=qp)
+            for width, height, content in find_scale_units(rng, missing, **fields):
+                stream.new(width, height, content, **fields)
     return stream
 
 
@@ -170,6 +184,241 @@ def find_qp_unit(rng, qp, **fields):
         if trial(4, 4, content, qp=qp, **fields).levels != trial(4, 4, content, qp=neighbour, **fields).levels:
             return content
     raise RuntimeError(f"no 4x4 content tells QP {qp} from QP {neighbour}")
+
+
+# Scale entries changed by one
+
+# Entry widths of the RTL's scale tables. An entry at the top of its range has no +1 fault,
+# because the RTL can't hold the value.
+SCALE_BITS = {"QUANT_SCALE": 14, "DEQUANT_SCALE": 16}
+SCALE_OUTPUT = {"QUANT_SCALE": "levels", "DEQUANT_SCALE": "reconstruction"}
+
+SCALE_SHAPES = ((4, 4), (8, 4), (8, 8))
+SCALE_TEXTURE = 8
+SCALE_TRIES = 2
+SCALE_CHECKS = 240
+SCALE_FILLS = 16
+SCALE_GRID = 8
+
+
+def scale_faults(qp):
+    faults = []
+    for name, bits in SCALE_BITS.items():
+        for step in (1, -1):
+            if 0 < getattr(tables, name)[qp] + step < 1 << bits:
+                faults.append((name, step))
+    return faults
+
+
+@contextmanager
+def changed_entry(name, qp, step):
+    table = getattr(tables, name)
+    table[qp] += step
+    try:
+        yield
+    finally:
+        table[qp] -= step
+
+
+def shows_faults(descriptor, original, prediction, faults):
+    """List the faults that change the unit's levels (quantizer) or reconstruction (dequantizer)."""
+    right = M.process_unit(descriptor, original, prediction)
+    shown = []
+    for name, step in faults:
+        output = SCALE_OUTPUT[name]
+        with changed_entry(name, descriptor.qp, step):
+            wrong = M.process_unit(descriptor, original, prediction)
+        if getattr(wrong, output) != getattr(right, output):
+            shown.append((name, step))
+    return shown
+
+
+def legal_units(stream):
+    """Yield each legal unit of a stream with the samples that the slice holds for it."""
+    held = None
+    beat_index = 0
+    for descriptor in stream.descriptors:
+        held_size = None if held is None else held[0]
+        code = M.legality_code(descriptor, held_size)
+        beats = []
+        if not descriptor.reuse:
+            beats = stream.beats[beat_index:beat_index + descriptor.beats]
+            beat_index += descriptor.beats
+        if code:
+            continue
+        if not descriptor.reuse:
+            size = (descriptor.width_code, descriptor.height_code)
+            held = (size,) + M.beats_to_unit(beats, descriptor.width, descriptor.height)
+        yield descriptor, held[1], held[2]
+
+
+def shown_faults(stream):
+    shown = set()
+    for descriptor, original, prediction in legal_units(stream):
+        for name, step in shows_faults(descriptor, original, prediction, scale_faults(descriptor.qp)):
+            shown.add((descriptor.qp, name, step))
+    return shown
+
+
+def fault_mask(value, descriptor, width, height, faults, dequantized_masks):
+    """Mark the faults for which one coefficient gives another level, or another dequantized value."""
+    qp = descriptor.qp
+    level = M.quantize([[value]], descriptor, width, height)[0][0][0]
+    mask = 0
+    for index, (name, step) in enumerate(faults):
+        if name == "QUANT_SCALE":
+            with changed_entry(name, qp, step):
+                if M.quantize([[value]], descriptor, width, height)[0][0][0] != level:
+                    mask |= 1 << index
+
+    # The dequantizer's faults depend on the level alone
+    if level not in dequantized_masks:
+        dequantized = M.dequantize([[level]], qp, width, height)[0][0]
+        level_mask = 0
+        for index, (name, step) in enumerate(faults):
+            if name == "DEQUANT_SCALE":
+                with changed_entry(name, qp, step):
+                    if M.dequantize([[level]], qp, width, height)[0][0] != dequantized:
+                        level_mask |= 1 << index
+        dequantized_masks[level] = level_mask
+    return mask | dequantized_masks[level]
+
+
+def kernel_signs(size, frequency):
+    return [1 if weight > 0 else -1 for weight in tables.DCT2[size][frequency]]
+
+
+def content_from_residual(residual):
+    prediction = [[(tables.SAMPLE_MAX - value) // 2 for value in row] for row in residual]
+    original = [[guess + value for guess, value in zip(guess_row, row)]
+                for guess_row, row in zip(prediction, residual)]
+    return original, prediction
+
+
+def find_scale_units(rng, faults, qp, intra):
+    """Draw one unit at qp for all faults, or else one for each table."""
+    tables_apart = [[fault for fault in faults if fault[0] == name] for name in SCALE_BITS]
+    for parts, shapes in (([faults], SCALE_SHAPES[:2]), (tables_apart, SCALE_SHAPES)):
+        units = [find_scale_unit(rng, part, qp, intra, shapes) for part in parts if part]
+        if all(units):
+            return units
+    raise RuntimeError(f"no unit at QP {qp} shows {faults}")
+
+
+def find_scale_unit(rng, faults, qp, intra, shapes):
+    for width, height in shapes:
+        descriptor = M.Descriptor(CODE[width], CODE[height], intra=intra, qp=qp)
+        for _ in range(SCALE_TRIES):
+            content = place_scale_unit(rng, descriptor, faults)
+            if content:
+                return width, height, content
+    return None
+
+
+def place_scale_unit(rng, descriptor, faults):
+    width = descriptor.width
+    height = descriptor.height
+    limit = tables.SAMPLE_MAX
+
+    # Draw a small texture, which sets the fine part of every coefficient
+    texture = [[rng.randrange(-SCALE_TEXTURE, SCALE_TEXTURE + 1) for _ in range(width)] for _ in range(height)]
+    base = M.process_unit(descriptor, *content_from_residual(texture)).coefficients
+
+    # The DCT-II row at half the size is +32 or -32 at every sample. A residual with the signs of
+    # that row, across, down or both, moves one coefficient by exactly 32 per step and leaves the
+    # others as they are, so four coefficients can be placed independently.
+    across = kernel_signs(width, width // 2)
+    down = kernel_signs(height, height // 2)
+    movable = [
+        (0, 0, [[1] * width for _ in range(height)]),
+        (0, width // 2, [[across[x] for x in range(width)] for _ in range(height)]),
+        (height // 2, 0, [[down[y]] * width for y in range(height)]),
+        (height // 2, width // 2, [[down[y] * across[x] for x in range(width)] for y in range(height)]),
+    ]
+
+    # Find the steps that put a movable coefficient at the decision points of the faults in need,
+    # nearest first
+    reach = limit - SCALE_TEXTURE
+    steps = sorted(range(-reach, reach + 1), key=abs)
+    marks = [{} for _ in movable]
+    nearest = {}
+    dequantized_masks = {}
+
+    def nearest_steps(position, need):
+        if (position, need) not in nearest:
+            row, column, _ = movable[position]
+            found = []
+            for step in steps:
+                if step not in marks[position]:
+                    marks[position][step] = fault_mask(base[row][column] + 32 * step, descriptor, width, height, faults,
+                                                        dequantized_masks)
+                if marks[position][step] & need == need:
+                    found.append(step)
+                    if len(found) == 4:
+                        break
+            nearest[(position, need)] = found
+        return nearest[(position, need)]
+
+    # Give each fault a movable coefficient. One coefficient can't sit at both of the quantizer's decision
+    # points, which would take a magnitude of half the divisor 2^S or more, so those owners
+    # are skipped.
+    both_signs = {index for index, (name, _) in enumerate(faults) if name == "QUANT_SCALE"}
+    settings = {}
+    for owners in itertools.product(range(len(movable)), repeat=len(faults)):
+        if len(both_signs) == 2 and len({owners[index] for index in both_signs}) == 1:
+            continue
+        choices = []
+        for position in range(len(movable)):
+            need = sum(1 << index for index, owner in enumerate(owners) if owner == position)
+            choices.append(nearest_steps(position, need) if need else [0])
+        free = tuple(position for position in range(len(movable)) if position not in owners)
+        for setting in itertools.product(*choices):
+            settings[setting] = free
+
+    # Spend the spare range on coefficients at the lowest odd frequencies, across and down, and on
+    # the free movable ones, to move the inverse transform's rounding. At a high QP the texture quantizes
+    # to zero, and the movable coefficients alone may never bring a sample to a rounding boundary.
+    across_odd = kernel_signs(width, 1)
+    down_odd = kernel_signs(height, 1)
+    patterns = [pattern for _, _, pattern in movable]
+    patterns.append([across_odd] * height)
+    patterns.append([[down_odd[y]] * width for y in range(height)])
+    checks = 0
+    for setting in sorted(settings, key=lambda chosen: (sum(map(abs, chosen)), chosen)):
+        spare = limit - SCALE_TEXTURE - sum(map(abs, setting))
+        if spare < 0:
+            continue
+        for tuning in tunings(rng, spare, settings[setting], len(movable)):
+            amounts = [amount + extra for amount, extra in zip(list(setting) + [0, 0], tuning)]
+            residual = [[texture[y][x] + sum(amount * pattern[y][x] for amount, pattern in zip(amounts, patterns))
+                         for x in range(width)] for y in range(height)]
+            if max(abs(value) for row in residual for value in row) > limit:
+                continue
+            content = content_from_residual(residual)
+            if len(shows_faults(descriptor, *content, faults)) == len(faults):
+                return content
+            checks += 1
+            if checks == SCALE_CHECKS:
+                return None
+    return None
+
+
+def tunings(rng, spare, free, count):
+    """Yield extra steps for the movable and the two odd coefficients: none, then a grid of each odd
+    coefficient alone and of both, then random ones over the free movable coefficients as well."""
+    yield [0] * (count + 2)
+    grid = sorted({spare * index // SCALE_GRID for index in range(-SCALE_GRID, SCALE_GRID + 1)} - {0})
+    for across, down in itertools.chain(((value, 0) for value in grid), ((0, value) for value in grid),
+                                        itertools.product(grid[::2], grid[::2])):
+        yield [0] * count + [across, down]
+    free = list(free) + [count, count + 1]
+    for _ in range(SCALE_FILLS):
+        extra = [0] * (count + 2)
+        left = spare
+        for position in rng.sample(free, len(free)):
+            extra[position] = rng.randint(-left, left)
+            left -= abs(extra[position])
+        yield extra
 
 
 def find_unit(rng, width, height, make, predicate, **fields):

@@ -73,3 +73,4 @@ signoff_16_tqr,final,132.0,0,8.8,25,0,8810.3,59527
 integration_02_release_2_1,final,,,,,,,
 signoff_17_clean_checkout,final,22.0,0,8.8,25,0,8810.3,59527
 release_05,final,22.0,0,8.8,25,0,8810.3,59527
+qp_02_scale_entries,bench,,,,,,,

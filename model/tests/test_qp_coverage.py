@@ -10,25 +10,7 @@ from model import tables
 from model import tqr_model as M
 
 QPS = range(tables.QP_MAX + 1)
-
-
-def legal_units(stream):
-    """Yield each legal unit of a case with the residual source that the slice holds for it."""
-    held = None
-    beat_index = 0
-    for descriptor in stream.descriptors:
-        held_size = None if held is None else held[0]
-        code = M.legality_code(descriptor, held_size)
-        beats = []
-        if not descriptor.reuse:
-            beats = stream.beats[beat_index:beat_index + descriptor.beats]
-            beat_index += descriptor.beats
-        if code:
-            continue
-        if not descriptor.reuse:
-            size = (descriptor.width_code, descriptor.height_code)
-            held = (size,) + M.beats_to_unit(beats, descriptor.width, descriptor.height)
-        yield descriptor, held[1], held[2]
+legal_units = gen_cases.legal_units
 
 
 @lru_cache(maxsize=None)
@@ -85,3 +67,31 @@ def test_every_scale_error_shows(table_name, output):
     unseen = [qp for qp in QPS if shows(units_by_qp()[qp], table, qp, output) is None]
     print(f"{table_name}: a neighbour's entry shows at {len(QPS) - len(unseen)} of {len(QPS)} QPs")
     assert not unseen, f"a wrong {table_name} entry changes no {output} at QP {unseen}"
+
+
+# An entry changed by one must show as well. The dequantizer's entry 65535 is the largest that its
+# 16 bits hold, so it has no +1 fault, and those QPs are the only misses allowed.
+UNSTORABLE = {("DEQUANT_SCALE", 1): [16, 32, 40, 48], ("DEQUANT_SCALE", -1): [],
+              ("QUANT_SCALE", 1): [], ("QUANT_SCALE", -1): []}
+
+
+def shows_step(units, table, qp, step, output):
+    for name, descriptor, original, prediction in units:
+        right = getattr(M.process_unit(descriptor, original, prediction), output)
+        with wrong_entry(table, qp, table[qp] + step):
+            wrong = getattr(M.process_unit(descriptor, original, prediction), output)
+        if wrong != right:
+            return name
+    return None
+
+
+@pytest.mark.parametrize("step", [1, -1])
+@pytest.mark.parametrize("table_name, output", [("QUANT_SCALE", "levels"), ("DEQUANT_SCALE", "reconstruction")])
+def test_every_entry_changed_by_one_shows(table_name, output, step):
+    table = getattr(tables, table_name)
+    allowed = UNSTORABLE[(table_name, step)]
+    assert all(table[qp] + step == 1 << 16 for qp in allowed), f"{table_name} {allowed} are not at 65535"
+
+    unseen = [qp for qp in QPS if shows_step(units_by_qp()[qp], table, qp, step, output) is None]
+    print(f"{table_name} {step:+d}: shows at {len(QPS) - len(unseen)} of {len(QPS)} QPs, misses {unseen}")
+    assert unseen == allowed, f"{table_name} {step:+d} changes no {output} at QP {unseen}, allowed {allowed}"
