@@ -396,6 +396,41 @@ power-sources: $(FINAL).gds
 power-sources-compact: $(COMPACT_FINAL).gds
 	python3 signoff/power_sources.py $(COMPACT_FINAL).def signoff/tqr_compact_sources.toml --target power-sources-compact
 
+# Static drop of each slice of a row of four on the chip's 50 um bump grid. Slice i of a row at the part's pitch sees
+# the grid moved by i pitches, so each phase gets feed points of its own and the sign-off's drop analysis runs at each,
+# the committed feed points unchanged. Outside make signoff: each run repeats the workload on the final netlist.
+# make ir-phases [IR_PHASE_CONFIGS=tqr_1200 IR_PITCH_MISSION=146.88 IR_PHASE_WORK=build/ir_phases_146]
+IR_PHASE_WORK ?= build/ir_phases
+IR_PHASES := 0 1 2 3
+IR_PHASE_CONFIGS ?= $(TOP) $(TOP)_1200 $(TOP)_compact
+IR_PITCH_MISSION ?=
+IR_PITCH_COMPACT ?=
+IR_PHASE_RUNS := $(foreach config,$(IR_PHASE_CONFIGS),$(foreach phase,$(IR_PHASES),$(config)_$(phase)))
+
+.PHONY: ir-phases
+
+# One phase: configuration, phase, final layout and row pitch. The sign-off run gets its own folder, since a run
+# empties its folder first.
+define ir-phase
+$(IR_PHASE_WORK)/$(1)_$(2)/report.json: $(3).gds signoff/power_sources.py signoff/$(1).toml
+	@mkdir -p $(IR_PHASE_WORK)
+	python3 signoff/power_sources.py $(3).def $(IR_PHASE_WORK)/$(1)_$(2)_sources.toml --target ir-phases \
+	    --slice $(2) $(if $(4),--pitch $(4))
+	signoff run signoff/$(1).toml -j 2 --only ir -D sources=$(IR_PHASE_WORK)/$(1)_$(2)_sources.toml \
+	    --out $(IR_PHASE_WORK)/$(1)_$(2) > $(IR_PHASE_WORK)/$(1)_$(2).log 2>&1 || { tail -20 $(IR_PHASE_WORK)/$(1)_$(2).log; exit 1; }
+	@echo "ir-phases: $(1) slice $(2): $$$$(tail -n 1 $(IR_PHASE_WORK)/$(1)_$(2).log)"
+endef
+
+$(foreach phase,$(IR_PHASES),\
+    $(eval $(call ir-phase,$(TOP),$(phase),$(FINAL),$(IR_PITCH_MISSION))) \
+    $(eval $(call ir-phase,$(TOP)_1200,$(phase),$(FINAL),$(IR_PITCH_MISSION))) \
+    $(eval $(call ir-phase,$(TOP)_compact,$(phase),$(COMPACT_FINAL),$(IR_PITCH_COMPACT))))
+
+ir-phases: $(IR_PHASE_RUNS:%=$(IR_PHASE_WORK)/%/report.json)
+	@echo "== static drop at the four row phases"
+	python3 signoff/ir_phase_table.py $(foreach run,$(IR_PHASE_RUNS),$(run)=$(IR_PHASE_WORK)/$(run)) \
+	    | tee $(IR_PHASE_WORK)/phases.tsv
+
 # Setup slack of every endpoint by stage group at one core period, on the final layout with the sign-off run's slow
 # parasitics: make stage-timing STAGE_PERIOD=833 STAGE_PARASITICS=build/signoff/tqr_1200/parasitics/SS.spef
 STAGE_PERIOD ?= 833

@@ -1292,8 +1292,10 @@ them to ``signoff/tqr_compact_sources.toml``.
      - signoff_14
 
 The drop was analysed as for the mission's part, with the workload's
-48.2 mW at TT at 943 ps (run ``signoff_14``). If your bumps lie elsewhere,
-the analysis must be run again with your positions.
+48.2 mW at TT at 943 ps (run ``signoff_14``). In a row, slice 2 sees
+1.09% on ``VDD``, which sets the block's share (Slices in a row, Supply of
+a row). If your bumps lie elsewhere, the analysis must be run again with
+your positions.
 
 Timing
 ~~~~~~
@@ -1698,6 +1700,136 @@ constraint in the views, because the functional constraints hold
 When your register is clocked one latency ahead of the slice's pin, its
 hold counts from the registers' mean arrival instead, with a minimum budget
 of 0 (Port budgets), and Port timing gives the slack of each group.
+
+Supply of a row
+~~~~~~~~~~~~~~~
+
+The abstract obstructs M1 to M9 over the whole outline, so no metal of yours
+below the Pad layer can reach the slice's M9 straps. Each slice is fed only
+from the Pad layer, through the bumps above it, and a row has no supply
+path from one slice to the next.
+
+The drop analysis of each part (Supply) centres the 50 um bump grid on the
+slice. In a row of slices at a pitch p, slice i stands i times p east of
+slice 0, so it sees the grid moved east by (-i p) modulo 50 um. At the
+mission's 145.726 um that is 4.274 um a slice, and at the compact part's
+138.24 um it is 11.76 um a slice. ``make ir-phases`` derives the feed points
+of each slice with ``signoff/power_sources.py --slice i`` and runs the
+sign-off's drop analysis at each, with the committed feed points left as
+they are. The mission's part was analysed with the workload of each speed
+bin, and at 146.88 um too, the row pitch on the site grid (Placement grid).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 14 14 14 14 16
+
+   * - part, core period
+     - slice
+     - grid moved east
+     - feed points, ``VDD`` and ``VSS``
+     - ``VDD`` drop
+     - ``VSS`` drop
+     - run
+   * - mission's, 943 ps
+     - 0
+     - 0
+     - 24, 28
+     - 0.87%
+     - 0.99%
+     - ir_02
+   * - mission's, 943 ps
+     - 1
+     - 4.274 um
+     - 27, 32
+     - 0.80%
+     - 0.88%
+     - ir_02
+   * - mission's, 943 ps
+     - 2
+     - 8.548 um
+     - 27, 32
+     - 0.87%
+     - 0.82%
+     - ir_02
+   * - mission's, 943 ps
+     - 3
+     - 12.822 um
+     - 27, 36
+     - 0.88%
+     - 0.81%
+     - ir_02
+   * - mission's, 833 ps
+     - 0
+     - 0
+     - 24, 28
+     - 0.90%
+     - 1.01%
+     - ir_02
+   * - mission's, 833 ps
+     - 1
+     - 4.274 um
+     - 27, 32
+     - 0.87%
+     - 0.89%
+     - ir_02
+   * - mission's, 833 ps
+     - 2
+     - 8.548 um
+     - 27, 32
+     - 0.91%
+     - 0.89%
+     - ir_02
+   * - mission's, 833 ps
+     - 3
+     - 12.822 um
+     - 27, 36
+     - 0.92%
+     - 0.88%
+     - ir_02
+   * - compact, 943 ps
+     - 0
+     - 0
+     - 27, 24
+     - 0.89%
+     - 1.02%
+     - ir_02
+   * - compact, 943 ps
+     - 1
+     - 11.76 um
+     - 24, 32
+     - 0.85%
+     - 0.90%
+     - ir_02
+   * - compact, 943 ps
+     - 2
+     - 23.52 um
+     - 18, 32
+     - 1.09%
+     - 0.89%
+     - ir_02
+   * - compact, 943 ps
+     - 3
+     - 35.28 um
+     - 24, 36
+     - 0.91%
+     - 0.82%
+     - ir_02
+
+At the mission's row pitch of 146.88 um on the site grid the grid moves
+3.12 um a slice, and slices 1 to 3 at 833 ps see 0.87% to 0.91% on
+``VDD`` and 0.85% to 0.95% on ``VSS`` (run ``ir_02``).
+
+The worst drop of the mission's part is slice 0's, 1.01% on ``VSS`` at
+833 ps, so the share that Supply leaves to the block holds for every slice
+of its row. In the compact part, slice 2 sees only 18 ``VDD`` feed points,
+because the grid puts its ``VDD`` bumps between strap groups, and its
+``VDD`` drop of 1.09% (7.65 mV, at ``u_pred_mem``) exceeds slice 0's
+1.02%. Leave the compact block 1.09% of each rail, 36% of the 3%, and keep
+the other 1.91% for your grid and bumps. A pitch that put every slice at the
+analysed phase would be a multiple of 50 um, and no such pitch below
+600 um keeps the pins on their tracks, so the share covers the worst phase
+instead. If your bumps lie elsewhere, the analysis must be run again with
+your positions.
 
 Placement grid
 ~~~~~~~~~~~~~~

@@ -74,3 +74,4 @@ integration_02_release_2_1,final,,,,,,,
 signoff_17_clean_checkout,final,22.0,0,8.8,25,0,8810.3,59527
 release_05,final,22.0,0,8.8,25,0,8810.3,59527
 qp_02_scale_entries,bench,,,,,,,
+ir_02_row_phases,final,,,,,,,

@@ -1,12 +1,14 @@
 # Sign-off of the TQR slice at the mission's clock
 
-include = ["signoff/tqr.limits.toml", "signoff/tqr_sources.toml", "signoff/tqr_common.toml",
+include = ["signoff/tqr.limits.toml", "$sources", "signoff/tqr_common.toml",
            "signoff/tqr_views.toml"]
 design = "design.json"
 
 # The layout is the final one, unless a run names another (CI checks the macros and the grid at global placement).
 # The functional mode times it at the mission's core period in ps.
 [vars]
+# supply feed points; make ir-phases names a row phase's own
+sources = "signoff/tqr_sources.toml"
 layout = "build/flow/results/asap7/tqr/base/6_final"
 core_period = "943"
 

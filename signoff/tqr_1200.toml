@@ -1,12 +1,14 @@
 # Sign-off of the TQR slice at the 1.2 GHz speed grade
 
-include = ["signoff/tqr_1200.limits.toml", "signoff/tqr_sources.toml", "signoff/tqr_common.toml",
+include = ["signoff/tqr_1200.limits.toml", "$sources", "signoff/tqr_common.toml",
            "signoff/tqr_views.toml"]
 design = "design.json"
 
 # The same layout as the mission's configuration, unless a run names another. The functional mode times it at the
 # grade's core period in ps.
 [vars]
+# supply feed points; make ir-phases names a row phase's own
+sources = "signoff/tqr_sources.toml"
 layout = "build/flow/results/asap7/tqr/base/6_final"
 core_period = "833"
 

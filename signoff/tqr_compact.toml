@@ -1,11 +1,13 @@
 # Sign-off of the TQR slice's compact part at the mission's clock
 
-include = ["signoff/tqr_compact.limits.toml", "signoff/tqr_compact_sources.toml", "signoff/tqr_common.toml"]
+include = ["signoff/tqr_compact.limits.toml", "$sources", "signoff/tqr_common.toml"]
 design = "design.json"
 
 # The compact part's final layout, unless a run names another (CI checks the macros and the grid at global
 # placement). The functional mode times it at the mission's core period in ps, at which it was synthesized.
 [vars]
+# supply feed points; make ir-phases names a row phase's own
+sources = "signoff/tqr_compact_sources.toml"
 layout = "build/flow/results/asap7/tqr/compact/6_final"
 core_period = "943"
 
