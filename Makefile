@@ -22,6 +22,9 @@ CELL_MODELS = $(wildcard tb/models/*.sv)
 
 include tools/tools.mk
 
+# flat timing of four slices in a row, from each part's hand-off netlist and parasitics
+include signoff/checks/row.mk
+
 # Global placement for CI and the full layout go to variants of their own, so that neither disturbs the other
 FLOW_WORK := $(CURDIR)/build/flow
 PLACED := $(FLOW_WORK)/results/asap7/$(TOP)/place/3_place
@@ -257,7 +260,8 @@ $(COMPACT_FINAL).gds: $(COMPACT_INPUTS)
 SIGNOFF_CONFIGS := $(TOP) $(TOP)_1200 $(TOP)_compact
 SIGNOFF_FAILED := build/signoff/failed.txt
 
-# The compact part follows the mission's: its layout and views, its run, then the own checks of both layouts
+# The compact part follows the mission's: its layout and views, its run, then the own checks of both layouts and of a
+# row of each part's slices
 signoff: views views-compact
 	@mkdir -p $(dir $(SIGNOFF_FAILED)) && rm -f $(SIGNOFF_FAILED)
 	@for config in $(SIGNOFF_CONFIGS); do \
@@ -265,7 +269,7 @@ signoff: views views-compact
 	    signoff run signoff/$$config.toml -j $(JOBS) || echo "signoff/$$config.toml" >> $(SIGNOFF_FAILED); \
 	done
 	$(MAKE) --no-print-directory -k -o views -o views-compact own-checks own-checks-compact views-match views-match-bad \
-	    || echo "own checks" >> $(SIGNOFF_FAILED)
+	    row-views-checks row-timing row-timing-bad || echo "own checks" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed: $$(paste -sd ' ' $(SIGNOFF_FAILED))"; exit 1; fi
 	@echo "make signoff: the three sign-off runs and the own checks passed"
 

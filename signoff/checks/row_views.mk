@@ -12,8 +12,11 @@ ROW_KIT := --tracks $(ASAP7)/openRoad/make_tracks.tcl --tech-lef $(ASAP7)/lef/as
 MISSION_ROW_PITCH := 145.728
 MISSION_SITE_ROW_PITCH := 146.88
 
-.PHONY: liberty-figures liberty-figures-bad liberty-figures-bad-notes liberty-figures-bad-liberty pin-tracks \
-        pin-tracks-bad
+.PHONY: row-views-checks liberty-figures liberty-figures-bad liberty-figures-bad-notes liberty-figures-bad-liberty \
+        pin-tracks pin-tracks-bad
+
+# every check of this file, each with its bad input
+row-views-checks: liberty-figures liberty-figures-bad pin-tracks pin-tracks-bad
 
 # Keep the logs of the bad inputs with the rest of this build folder
 liberty-figures-bad-notes liberty-figures-bad-liberty pin-tracks-bad: CHECK_WORK := $(ROW_VIEWS_WORK)
