@@ -7,7 +7,8 @@ four-state simulation of the resets, a scan shift through every chain, the
 share of SLVT cells, the clock tree's slew and port-register skew at each
 corner and mode, and the floorplan, scan and routing-layer targets on the
 final layout. A sixth holds the abstract's outline, pins and pin order to
-release 1.1's. The last is the floorplan check that CI runs on the placed
+release 1.1's. Three more answer the questions of a row of four slices
+(see "A row of slices" below). The last is the floorplan check that CI runs on the placed
 layout, and the floorplan description explains it under "Checking a layout".
 A planted error in the scale tables shows that the bench's cases reach every
 QP (see "QP coverage of the bench" below). Each check prints its progress,
@@ -83,6 +84,23 @@ and names the planted fault.
        error (QP 66 given QP 67's entry in each table, and six entries
        changed by one at QPs 15, 51 and 74), each expecting ``BENCH FAIL``
      - the RTL
+   * - ``liberty-figures``, ``liberty-figures-bad``
+     - the latency and input hold figures of the integration notes against
+       the Liberty views, then against a copy of the notes and a copy of a
+       view with one figure changed, each expecting a miss
+     - the committed views
+   * - ``pin-tracks``, ``pin-tracks-bad``
+     - every pin of each part's abstract on its routing track at the four
+       row positions, then a row at y = 4.32 um, expecting a miss
+     - the committed views
+   * - ``row-timing``
+     - flat timing of four slices of each part in a row, at zero skew and at
+       the skew budget each way
+     - both parts' hand-off netlists and parasitics
+   * - ``row-timing-bad``
+     - the row at a skew beyond the budget, with two bus bits crossed, and
+       with the slices' parasitics unjoined, each expecting a miss
+     - the mission's part's netlist and parasitics
    * - ``own-checks-bad``
      - every bad input that needs no layout
      - the RTL
@@ -484,3 +502,38 @@ storable. To run any of these targets on other cases, set
 of an earlier commit there with ``git show``. With
 the release 2.1 cases the sweep fails, with 154 faults caught and 162
 passed, and ``qp-scale-bad`` fails at its third run.
+
+A row of slices
+---------------
+
+Three checks answer an integrator's questions about four slices in a row
+from each part's own views, and the integration notes give their figures
+(Slices in a row).
+
+``signoff/checks/row_netlist.py`` writes a row of four instances of a part
+from its hand-off netlist, with ``pt_out_`` bit k of each slice joined to
+``pt_in_`` bit k of the next, and fails unless each joined pair meets on
+the abstract at the same height and on the same layer. It also writes one
+parasitics file of the row in which each joined net carries the wire of
+both slices, because the timer does not join two files read with
+``read_spef -path`` at a hierarchical pin. ``signoff/checks/row_timing.tcl``
+reads the row with ``signoff/checks/row_func.sdc`` or ``row_shift.sdc``,
+which restate each slice's constraints with its own clocks, and times it at
+each skew that it is given. It fails on any warning while reading the
+parasitics, on a driver that misses a load, on a net between slices whose
+wire differs by more than 1% from the sum of its two halves, on an endpoint
+with neither a clock check nor a path-delay bound, and on negative slack
+anywhere in the row. ``make row-timing`` runs 15 sessions (three parts and
+periods, three corners, and scan shift of each part), six at a time, in
+about 11 minutes, and ``make row-sweep`` searches the largest skew each way
+(run ``row_01``).
+
+``signoff/checks/liberty_figures.py`` recomputes every figure of the notes'
+latency and hold tables from the four Liberty views and fails where one
+differs by more than its last digit, or where a table, row or Liberty group
+can't be read. ``signoff/checks/pin_tracks.py`` reads a part's abstract, the
+platform's track definitions and the kit's site, finds the placement steps
+at which every pin lies on a track of its layer, and fails on any pin off
+its track at the block's origin or at the four row positions that it is
+given. Both run in seconds, in CI (``make row-views-checks``) and in
+``make signoff``.

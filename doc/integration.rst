@@ -7,7 +7,10 @@ port is a pin on its outline, its two supplies are M9 straps, and you time it
 at the chip level from its Liberty views. What the block does at its ports is
 specified in the interface description.
 
-Release 2.1 comes as two parts, laid out from the same RTL as release 2.0.
+Release 2.2 delivers the two parts of release 2.1 unchanged, layouts,
+netlists and views alike, and adds what you need to place four slices in a
+row (Slices in a row). Release 2.1 came as two parts, laid out from the
+same RTL as release 2.0.
 Both have the same ports, function and cycles, and their pins stand on the
 same edges and layers and in the same order. The mission's part is a square
 of 145.726 um, timed at the mission's core period of 943 ps and at the
@@ -310,8 +313,9 @@ header line and a line of column names.
 
 Neighboring pins alternate between the two layers of their edge. Each
 ``pt_out_*`` pin stands at the height of its ``pt_in_*`` twin, so the bus
-runs straight through slices placed side by side in one row. Abutting two
-slices has not been checked for DRC or timing.
+runs straight through slices placed side by side in one row. The timing
+across an abutment, the placement grid and the supply of a row are given in
+Slices in a row. Abutting two slices has not been checked for DRC.
 
 The abstract obstructs M1 to M9 over the whole outline. Your router can
 therefore route no signal over the block, and reaches every pin from
@@ -1213,8 +1217,9 @@ Bit k of ``pt_out_*`` stands at the height of bit k of ``pt_in_*`` and on
 the same layer, so compact slices placed side by side in one row abut with
 the bus running straight through. Run ``integration_02`` compared all 257
 pairs in ``tqr_compact.lef``. The west and east pins are as dense as the
-mission's, 257 pins in 15.07 um. Abutting two slices has not been checked
-for DRC or timing. The abstract obstructs M1 to M9 over the whole outline,
+mission's, 257 pins in 15.07 um. Abutting two slices has been checked for
+timing (Slices in a row) but not for DRC. The abstract obstructs M1 to M9
+over the whole outline,
 and Placement applies to it unchanged.
 
 Supply
@@ -1489,11 +1494,93 @@ The encoder places four slices side by side in one row, at x = i times the
 row pitch (i = 0 to 3) and at one y, and the pass-through bus runs from
 ``pt_out_*`` of each slice into ``pt_in_*`` of its east neighbour. You time
 each slice from the Liberty views of its part and place it from its
-abstract. The figures below are computed from the committed views, so they
-hold for both parts of release 2.1 as signed off. ``make liberty-figures``
-recomputes the latency and hold figures from the Liberty views and fails
-where one differs from this section. ``make pin-tracks`` places both parts
-at the row pitches below and fails on any pin off its track.
+abstract. The figures below come from each part's own views and layout,
+which release 2.2 keeps as release 2.1 signed them off. ``make row-timing``
+times four abutted slices of each part flat, ``make liberty-figures``
+recomputes the latency and hold figures below from the Liberty views and
+fails where one differs from this section, and ``make pin-tracks`` places
+both parts at the row pitches below and fails on any pin off its track.
+``make signoff`` runs all three. No row is built as a level of its own.
+
+Timing across an abutment
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``row_01`` timed four abutted slices of each part flat in OpenSTA, from
+the part's hand-off netlist and parasitics, with ``pt_out_`` bit k of slice
+i joined to ``pt_in_`` bit k of slice i+1 and the two halves of each joined
+net's wire meeting at one node. Each slice kept its own constraints, with
+its own clocks driven through the BUFx4 at its own pins, 5% OCV on the
+whole clock and data path, 28 ps setup and 8 ps hold uncertainty, and its
+budgets counted from its own registers' mean arrival. The slices' trees
+share no path. The bus leaves a register of the west slice and enters a
+register of the east slice, so a lagging east clock costs hold and a
+leading one costs setup.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 16 16 14
+
+   * - part, core period
+     - setup at SS
+     - hold at FF
+     - hold at TT
+     - hold at SS
+     - run
+   * - mission's, 943 ps
+     - +563.1 ps
+     - +70.8 ps
+     - +99.8 ps
+     - +152.1 ps
+     - row_01
+   * - mission's, 833 ps
+     - +453.1 ps
+     - +70.8 ps
+     - +99.8 ps
+     - +152.1 ps
+     - row_01
+   * - compact, 943 ps
+     - +563.0 ps
+     - +70.2 ps
+     - +96.0 ps
+     - +143.4 ps
+     - row_01
+
+These are the worst paths between slices at zero skew, in the functional
+mode. Scan shift times the same paths at 10 ns, with the same hold and more
+than 9.6 ns of setup. The worst hold bit is ``pt_in_data[161]`` of either
+part, and without uncertainty and OCV its slack is 95.9 ps in the mission's
+part. Between slices the hold holds up to a lag of 70 ps of the east
+neighbour's clock, and setup up to a lead of 453 ps (mission's part at
+833 ps), 563 ps (mission's part at 943 ps) or 563 ps (compact part).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - part
+     - east clock lags by at most
+     - east clock leads by at most
+     - least slack at the budget
+   * - mission's
+     - 50 ps
+     - 430 ps
+     - +20.8 ps hold at FF, +23.1 ps setup at SS (833 ps)
+   * - compact
+     - 50 ps
+     - 540 ps
+     - +20.2 ps hold at FF, +23.0 ps setup at SS
+
+Build your clock tree so that the clock pins of neighbouring slices arrive
+within this budget of each other, at every corner. The budget is the
+largest passing skew less a margin of 20 ps, rounded down to 5 ps, and the
+margin is yours to spend on what the run leaves out: the variation of your
+own tree between the slices' pins, and the short wire that joins the pins
+at a row pitch above the part's width (up to 1.154 um, Placement grid).
+``make row-timing`` times every part, period, corner and mode at zero skew
+and at each budget, and fails on negative slack, on an endpoint without a
+check and on a net between slices without parasitics. The slack within
+each slice equals its own sign-off's, within the 4 ps between the flow's
+and the sign-off's extraction.
 
 Latency and hold at the pin
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1889,4 +1976,5 @@ part's 138.24 um is a multiple of both x steps, so compact slices abut.
 The row's y must be a multiple of the y step as well. At y = 4.32 um, which
 is on the site rows but is no multiple of 0.064 um, each of the 256 M6 pins
 on the west and east edges lies 0.032 um, half a track, off. Slices with a
-gap or abutted have not been checked for DRC (Placement).
+gap or abutted have not been checked for DRC, since the sign-off reads one
+block's GDS (Placement).
