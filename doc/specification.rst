@@ -742,6 +742,15 @@ leaves' driver, so that the macros are balanced with the registers, and
 the port registers are
 placed at their pins.
 
+The encoder places four slices side by side in one row, each fed from the
+Pad layer above it and clocked at its own pins. The pass-through bus leaves
+a register at the east edge of one slice and enters a register at the west
+edge of the next, so the path across an abutment is one full core cycle
+from register to register. Each side's budget of 470 ps leaves the path
+about 560 ps of setup slack at 943 ps, and the two slices' trees share no
+clock path, so the skew between their clock pins must stay within the
+budget that the integration notes give (*Slices in a row*).
+
 Timing plan
 -----------
 
