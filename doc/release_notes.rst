@@ -1,6 +1,74 @@
 Release notes
 =============
 
+Release 2.2
+-----------
+
+Release 2.2 keeps both parts of release 2.1 as they are: the RTL, both
+layouts and netlists, and every view in ``views/``. It answers the
+questions of an integrator who places four slices in a row, from each
+part's own views, and tightens the bench's scale-table cases. What changed:
+
+* ``make row-timing`` times four abutted slices of each part flat, from the
+  part's hand-off netlist and parasitics (run ``row_01``). Between slices at
+  zero skew the mission's part has +563.1 ps of setup at 943 ps and
+  +453.1 ps at 833 ps (SS), +70.8 ps of hold at FF and +99.8 ps at TT; the
+  compact part +563.0, +70.2 and +96.0 ps. The east neighbour's clock pin
+  may lag by 50 ps and lead by 430 ps (mission's part) or 540 ps (compact
+  part). The integration notes give these budgets.
+* The integration notes give each part's clock latency after the pin and
+  each input group's hold requirement at the pin, from the Liberty views,
+  and ``make liberty-figures`` fails where they differ.
+* The sign-off's drop analysis ran at the four bump phases of a row of each
+  part (run ``ir_02``). The worst phase is 1.01% in the mission's part and
+  1.09% in the compact part (slice 2, ``VDD``), which is now the compact
+  block's share of the 3%.
+* ``make pin-tracks`` gives the placement grid: 0.192 um on the tracks, or
+  1.728 um in x and 8.64 um in y on the site grid too. Compact slices abut
+  on it; the mission's slices need a pitch of 145.728 or 146.88 um.
+* The splits case gains 70 units at the quantizer's decision points, and a
+  scale entry changed by one fails the bench at every QP in both tables,
+  except the four dequantizer entries that already hold 65535 (run
+  ``qp_02``). ``make qp-scale-bad`` plants six such faults in CI, and
+  ``make qp-scale-sweep`` all 316 that the RTL can hold.
+* Each configuration takes its feed points from a variable, ``sources``,
+  whose default is the committed file.
+* ``make release-2.1`` rebuilds release 2.1 from commit ``ed8da4c``.
+
+The runs that decided the release are ``row_01`` (timing across an
+abutment, and the skew budgets), ``ir_02`` (the drop at each bump phase),
+``qp_02`` (scale entries changed by one) and ``signoff_18``: on a clean
+checkout of ``849e79d``, ``make signoff`` gave ``SIGNOFF PASS`` for the
+three configurations with every own check passing, the row checks
+included, and both layouts, netlists and views equal to release 2.1's.
+Every figure of release 2.1 below stands, but the bench's coverage, which
+rose to 100.00% of lines and 99.80% of branches with the new units.
+``signoff run ... --release`` on each configuration in that checkout gave
+``SIGNOFF PASS`` with nothing open (run ``release_06``).
+
+Known limits of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Abutting slices has not been checked for DRC or LVS. The sign-off reads
+  one block's GDS, and no run judges the facing pins and edges of two
+  slices.
+* The row timing joins the pins of neighbouring slices at one node, as at a
+  pitch equal to the part's width. The mission's part needs a pitch of
+  145.728 or 146.88 um to keep its pins on the tracks, so its pins are
+  joined by a wire of up to 1.154 um that the run leaves out; the skew
+  budget's 20 ps margin covers it.
+* The skew between slices is an ideal source latency at each clock pin.
+  The integrator's tree, crosstalk and slices at different corners are not
+  modelled.
+* The drop analysis of a row is static and feeds each slice only at its own
+  straps under its own bumps, with the typical-only memory model, so each
+  figure is an estimate.
+* The latency in the notes is the midpoint of the Liberty's earliest and
+  latest clock-tree paths, which differs from the registers' mean by up to
+  2.1 ps in the mission's part and 5.8 ps in the compact part.
+* The known limits of release 2.1 below still hold, except the bench's
+  scale entries, which are now caught when changed by one.
+
 Release 2.1
 -----------
 

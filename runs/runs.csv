@@ -77,3 +77,4 @@ qp_02_scale_entries,bench,,,,,,,
 ir_02_row_phases,final,,,,,,,
 row_01_abutment_timing,final,17.9,0,9.0,,,,
 signoff_18_clean_checkout,final,22.0,0,8.8,25,0,8810.3,59527
+release_06,final,22.0,0,8.8,25,0,8810.3,59527

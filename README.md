@@ -14,49 +14,81 @@ in two parts: the mission's part, signed off at 833 ps (1.2 GHz) and at
 
 ![Layout of the mission's part: residual memory north-west, forward banks west and inverse banks east of the central channel, prediction memory south-east, pass-through band along the north edge](doc/images/tqr_layout.png)
 
-## Release 2.1
+## Release 2.2
 
-Release 2.1 is built from commit `ed8da4c` (later commits are records and
-documents only). It keeps release 2.0's RTL, cycle for cycle, and brings:
+Release 2.2 is built from commit `849e79d` (later commits are records and
+documents only). Both parts, their layouts, netlists and committed views are
+release 2.1's, byte for byte, and both stay signed off as in release 2.1.
+The release answers an integrator's questions about a row of four slices
+from each part's own views, and tightens the bench's scale-table cases:
 
-- **The compact part**, for the SoC's cost-down version that runs its slices
-  at 1.06 GHz: the same RTL, ports and pin order, synthesized at 943 ps and
-  laid out by the same scripts in a square die of 138.24 um (19,110 um2,
-  90.0% of the mission's 21,236 um2), with the pins on the same edges,
-  layers and order and `pt_out_` bit k at the height of `pt_in_` bit k.
-  `signoff/tqr_compact.toml` signs it off at 943 ps against the locked
-  limits of `signoff/tqr_compact.limits.toml`. Its outline, margins, channel
-  and band were derived from the measured cells and wires of release 2.0
-  (run `area_01`, doc/floorplan.rst) and chosen by trials at global route
-  (run `compact_01`).
-- **The memory clock gates' own drivers.** The post-tree script hung each
-  gate on a tree net sized without it (run `clock_01`); each gate now has a
-  tree buffer of its own beside the leaves' driver (run `clock_02`). The
-  mission's layout changed with it and was signed off again at both clocks;
-  its outline, pins and pin order still equal release 1.2's
-  (`make views-match`).
-- **Every QP in the bench.** The splits case ends with a 4x4 unit at each of
-  the 80 QPs (61 were reached with nonzero levels before), and
-  `make qp-scale-bad` shows that a wrong scale at QP 66, which the old cases
-  passed, now fails the bench (doc/checks.rst).
-- **35 spare groups in both parts**: a group that a keep-out blocks moves to
-  the nearest free rows, and the floorplan check counts the groups.
-- `make release-2.0` rebuilds release 2.0 from commit `347a9c3`.
+- **Timing across an abutment.** `make row-timing` times four abutted
+  slices of each part flat, from the part's hand-off netlist and parasitics,
+  with each slice's own constraints, 5% OCV on every clock path from its own
+  pin, and a set skew between neighbours' clocks. It fails on negative
+  slack, an unconstrained endpoint or a net between slices without both
+  slices' wire (run `row_01`).
+- **Latency and hold at the pin.** The integration notes give each part's
+  clock latency after the pin and each input group's hold requirement at
+  the pin, and `make liberty-figures` holds them to the committed Liberty
+  views.
+- **Supply of a row.** The sign-off's drop analysis ran at the four bump
+  phases that a row of each part sees (`make ir-phases`, run `ir_02`).
+- **Pins on the integrator's tracks.** `make pin-tracks` finds the placement
+  grid of each part and places four slices on it.
+- **Scale entries changed by one.** The splits case gains 70 units whose
+  coefficients lie at the quantizer's decision points, so that an entry of
+  either scale table changed by one at any QP fails the bench. Before, the
+  bench caught such an entry at only 29 to 51 of the 80 QPs, by table and
+  sign (run `qp_02`, doc/checks.rst).
+- `make release-2.1` rebuilds release 2.1 from commit `ed8da4c`.
 
-`signoff run` gave `SIGNOFF PASS` for all three configurations: runs
-`signoff_14` (compact), `signoff_15` (mission, 833 ps) and `signoff_16`
-(mission, 943 ps), runs/signoff_14_release_2_1.rst. From a clean checkout,
-`make signoff` builds both layouts and their views, signs off the three
-configurations and runs the own checks of both layouts. On a clean
-checkout of `ed8da4c` it gave `SIGNOFF PASS` for all three with every own
-check passing, in 57 minutes, with both layouts byte for byte those of the
-runs above (run `signoff_17`). `signoff run ... --release` on each of
-`signoff/tqr_compact.toml`, `signoff/tqr_1200.toml` and `signoff/tqr.toml`
-in that checkout gave `SIGNOFF PASS` with nothing open (run `release_05`).
+No row is built as a level of its own, because the review of that plan
+withdrew it (doc/design_review.rst, rows 97 to 103).
+
+From a clean checkout of `849e79d`, `make signoff` built both layouts and
+their views, which equal release 2.1's byte for byte (the GDS apart from its
+time stamps), and gave `SIGNOFF PASS` for `signoff/tqr.toml`,
+`signoff/tqr_1200.toml` and `signoff/tqr_compact.toml` with every own check
+passing, the row checks included, in 78 minutes (run `signoff_18`).
+`signoff run ... --release` on each of the three configurations in that
+checkout gave `SIGNOFF PASS` with nothing open (run `release_06`).
+
+### A row of four slices
+
+| question | mission's part | compact part | run |
+|---|---|---|---|
+| skew budget between neighbouring clock pins | east lags by 50 ps at most, leads by 430 ps at most | lags by 50 ps, leads by 540 ps | `row_01` |
+| setup between slices at SS, zero skew | +563.1 ps at 943 ps, +453.1 ps at 833 ps | +563.0 ps | `row_01` |
+| hold between slices at FF and TT, zero skew | +70.8 ps, +99.8 ps | +70.2 ps, +96.0 ps | `row_01` |
+| worst static drop over the four bump phases | 1.01% (slice 0, VSS, 833 ps) | 1.09% (slice 2, VDD) | `ir_02` |
+| placement grid, on the tracks and the site grid | 1.728 um in x, 8.64 um in y; row pitch 146.88 um (145.728 um on the tracks alone) | 1.728 um, 8.64 um; abutted at 138.24 um | `make pin-tracks` |
+| `core_clk` latency after the pin, SS and FF | 188.9 ps, 121.7 ps | 189.7 ps, 116.3 ps | `make liberty-figures` |
+| largest input hold at the pin, FF | 93.9 ps (`desc_width[0]`) | 90.3 ps (`smp_pred[31]`) | `make liberty-figures` |
+
+Some lines of `make signoff` in run `signoff_18`:
+
+```
+liberty figures: every figure of the notes agrees with the Liberty views
+pin tracks: every pin of tqr is on its track at the origin and at the 4 row positions
+row timing mission_833_SS_func: pass
+row timing compact_943_FF_func: pass
+row-timing-bad-skew: the bad input gave the expected miss
+make signoff: the three sign-off runs and the own checks passed
+```
+
+The budget is the largest skew at which setup and hold between slices
+still pass, less 20 ps. Abutment has not been checked for DRC, since the
+sign-off reads one block's GDS. The integration notes (doc/integration.rst,
+Slices in a row) give the figures in full.
 
 ### The mission's part
 
-| target | required | 2.1 at 833 ps | 2.1 at 943 ps | 2.0 at 833 ps |
+Release 2.2 signs off release 2.1's layout unchanged, so every figure but
+the coverage is release 2.1's (runs `signoff_15` and `signoff_16`, again in
+run `signoff_18`).
+
+| target | required | 2.2 at 833 ps | 2.2 at 943 ps | 2.0 at 833 ps |
 |---|---|---|---|---|
 | core clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps | setup slack at least 0 | +22.0 ps | +132.0 ps | +19.7 ps |
 | hold at FF (and SS, TT), 8 ps | at least 0 | +8.8 ps | +8.8 ps | +9.0 ps |
@@ -75,11 +107,11 @@ in that checkout gave `SIGNOFF PASS` with nothing open (run `release_05`).
 | global route overflow | none | 25 tracks, detailed route clean (open) | the same | 30 tracks |
 | placed cells | about 50,000 | 59,527 (48,586 synthesized) | the same | 59,572 |
 | DRC, LVS, routing | clean | 0 markers beyond a stock block's, 0 router violations | the same | the same |
-| coverage, mutants | 90%, 85% and 70% | 99.85% lines, 99.60% branches; 29 of 30 and 17 of 20 | the same | the same |
+| coverage, mutants | 90%, 85% and 70% | 100.00% lines, 99.80% branches (`signoff_18`; 2.1: 99.85%, 99.60%); 29 of 30 and 17 of 20 | the same | 99.85%, 99.60%; the same |
 
 ### The compact part
 
-| target | required | compact part at 943 ps (`signoff_14`) |
+| target | required | compact part at 943 ps (`signoff_14`, again in `signoff_18`) |
 |---|---|---|
 | die area | at most 19,112 um2 | 19,110.3 um2 (138.24 um square); 90.0% of release 2.0's 21,236 um2 |
 | core | | 133.92 um square, 17,934.6 um2; 2.16 um pin margin on every edge |
@@ -95,7 +127,7 @@ in that checkout gave `SIGNOFF PASS` with nothing open (run `release_05`).
 | global route overflow | none | 11 tracks (open), detailed route clean |
 | cells | | 57,257 placed, 47,040 synthesized |
 | chains, spares | 24 chains, 500 flops at most; 35 groups | 24 chains, 10,093 flops; 35 groups, 420 cells |
-| coverage, mutants | 90%, 85% and 70% | 99.85%, 99.60%; 29 of 30 and 17 of 20 |
+| coverage, mutants | 90%, 85% and 70% | 100.00%, 99.80% (`signoff_18`); 29 of 30 and 17 of 20 |
 
 ![Layout of the compact part: the same plan in a 138.24 um square](doc/images/tqr_compact_layout.png)
 
@@ -126,6 +158,7 @@ noticed and left is in the release notes.
 
 | release | commit | what it is | rebuilt by |
 |---|---|---|---|
+| 2.1 | `ed8da4c` | the compact part (138.24 um square, 943 ps) beside the mission's part, each memory clock gate with a tree buffer of its own, a bench unit at every QP, 35 spare groups in both parts (runs `signoff_14` to `signoff_17`, `release_05`) | `make release-2.1` |
 | 2.0 | `347a9c3` | the 1.2 GHz grade: release 1.2 closed at 833 ps with three stages rebalanced, signed off at 833 and 943 ps (runs `signoff_11` to `signoff_13`, `release_04`) | `make release-2.0` |
 | 1.2 | `af82304` | register file revision 2 at 943 ps with memory and register clock gates, 48.34 mW; the low-leakage part | `make release-1.2` |
 | 1.1 | `99c4f0f` | revision 2 of the register file as a functional ECO on the routed database of release 1.0 (doc/eco.rst) | `make release-1.1` |
@@ -171,11 +204,12 @@ release 2.0's measured cells (doc/floorplan.rst).
 
 You need the sign-off command `signoff`, the synthesis, place-and-route,
 simulation and equivalence tools of tools/README.rst, OpenROAD-flow-scripts
-with its ASAP7 platform, OpenROAD, Verilator and Python 3 with pytest.
+with its ASAP7 platform, OpenROAD, OpenSTA, Verilator and Python 3 with pytest.
 
 The test command is `make ci`. It runs the model tests, lint, the bench with
 coverage and mutants, the engine bench at 6 to 10 lanes, synthesis, the
-four-state reset check, the own checks on their bad inputs, the flow
+four-state reset check, the own checks on their bad inputs, the Liberty and
+pin-track checks of the committed views, the flow
 through detailed placement, the equivalence check of the placed netlist,
 the early sign-off runs of both configurations and the floorplan checks,
 then the compact part's synthesis, placement, early sign-off and floorplan
@@ -187,16 +221,19 @@ runs each step.
 | `make synth` | synthesizes the RTL into `build/synth/tqr.v` |
 | `make place` | runs the floorplan and placement |
 | `make gds` | runs the flow to routing, the Vt recovery and timing ECO stages, and the final GDS |
-| `make signoff` | builds both parts' layouts and views, runs the whole sign-off of the mission's part at 943 and at 833 ps and of the compact part at 943 ps, and the own checks of both layouts |
+| `make signoff` | builds both parts' layouts and views, runs the whole sign-off of the mission's part at 943 and at 833 ps and of the compact part at 943 ps, the own checks of both layouts, and the row checks |
+| `make row-timing`, `make row-sweep` | time four abutted slices of each part at the skew budget, or search the largest skew each way |
+| `make liberty-figures`, `make pin-tracks` | hold the integration notes' latency and hold figures to the Liberty views, and place each part's pins on the tracks in a row |
+| `make ir-phases` | runs the sign-off's drop analysis at the four bump phases of a row of each part |
 | `make synth-compact`, `make place-compact`, `make gds-compact`, `make views-compact` | the compact part's synthesis at 943 ps, placement, layout and views |
 | `make compact-trial` | lays out the compact part's netlist in another outline or with another setting, up to the timing ECO |
-| `make release-1.0`, `make release-1.1`, `make release-1.2`, `make release-2.0` | rebuild and sign off an earlier release in a worktree of its commit |
+| `make release-1.0`, `make release-1.1`, `make release-1.2`, `make release-2.0`, `make release-2.1` | rebuild and sign off an earlier release in a worktree of its commit |
 | `make views` | writes the mission's part's hand-off views into `build/views` |
 | `make views-match` | holds the built abstract's outline, pins and pin order to release 1.2's |
 | `make stage-timing`, `make port-timing` | setup slack by stage group, and insertion delay and port timing at both clocks |
 | `make memory-access` | counts the memories' accesses at the power workload |
 | `make release-views` | copies the views that the repository keeps into `views/` |
-| `make qp-scale-bad` | plants a scale-table error at QP 66, which the bench must catch |
+| `make qp-scale-bad`, `make qp-scale-sweep` | plant scale-table errors that the bench must catch: eight in CI, every entry changed by one in the sweep |
 | `make picture`, `make picture-compact` | draw the layout pictures above |
 
 | folder | content |
@@ -209,7 +246,7 @@ runs each step.
 | `tests/` | bench cases from the model, the own checks' benches and bad inputs |
 | `constraints/` | SDC of the functional and scan shift modes; the functional core period comes from `TQR_CORE_PERIOD` |
 | `flow/` | flow settings, each part's outline and plan figures (`part_mission.mk`, `part_compact.mk`), and the floorplan, grid, scan, spare-cell, clock, route, recovery, ECO, view, power-breakdown and timing-table scripts |
-| `signoff/` | sign-off configurations (`tqr`, `tqr_1200`, `tqr_compact`), locked limits, feed points of each part, own check scripts |
+| `signoff/` | sign-off configurations (`tqr`, `tqr_1200`, `tqr_compact`), locked limits, feed points of each part, own check scripts, and the row checks with their constraints |
 | `tools/` | everything that names a tool, with versions |
 | `runs/` | run table and run records |
 
@@ -224,6 +261,7 @@ runs each step.
 - The drop analysis feeds each rail at assumed chip bump positions on the M9
   straps (signoff/power_sources.py), and the memories count at the powers of
   the specification plus the kit's model.
-- Release 2.1's benches are release 1.2's, locked; hold assertions in the RTL
+- Release 2.2's benches are release 1.2's, locked; hold assertions in the RTL
   check the register gates in every bench run. The generated cases changed
-  (the QP sweep), not the bench code.
+  (the QP sweep of release 2.1 and the decision-point units of release 2.2),
+  not the bench code.
