@@ -567,6 +567,49 @@ def case_illegal():
     stream.reuse(8, 4, intra=1, qp=30)
     stream.reuse(4, 4, intra=1, implicit=1, qp=22)
 
+    # Rejected 32x32 unit, then eight reuses and a new unit while its beats drain. The seven rejected
+    # reuses ahead of it fill the ring, so that it is accepted only as the 8x8 unit leaves and its error
+    # beats leave while nearly all its sample beats are still to be taken.
+    stream.new(8, 8, unit(8, 8), intra=1, qp=30)
+    stream.reuse(8, 8, split_kind=M.SPLIT_RESERVED, qp=30)
+    stream.reuse(8, 8, split_kind=M.SPLIT_QUARTER, split_dir=M.SPLIT_HORIZONTAL, qp=30)
+    stream.reuse(8, 8, qp=80)
+    stream.reuse(8, 8, intra=1, implicit=1, split_kind=M.SPLIT_HALF, qp=30)
+    stream.reuse(8, 8, intra=0, implicit=1, qp=30)
+    stream.reuse(16, 8, qp=30)
+    stream.reuse(8, 4, qp=30)
+    stream.new(32, 32, unit(32, 32), qp=90)
+    for index, (kind, direction, position) in enumerate(legal_splits(8, 8) * 2):
+        stream.reuse(8, 8, split_kind=kind, split_dir=direction, split_pos=position, intra=index % 2,
+                     qp=10 + 5 * index)
+    stream.new(4, 4, unit(4, 4), intra=1, qp=20)
+
+    # Ten rejected new units in a row, then a legal one
+    for index in range(10):
+        height = 8 if index % 2 else 16
+        stream.new(16, height, unit(16, height), split_kind=M.SPLIT_RESERVED, qp=30)
+    stream.new(8, 8, unit(8, 8), intra=1, qp=20)
+
+    # Two of each code in a row between legal units. Code 6 needs no held unit, so it comes only at the
+    # start. The rejected new units are large, so that their beats still drain after the 16x8 unit leaves.
+    stream.new(16, 8, unit(16, 8), intra=1, qp=28)
+    stream.new(32, 32, unit(32, 32), split_kind=M.SPLIT_RESERVED, qp=30)
+    stream.new(16, 32, unit(16, 32), split_kind=M.SPLIT_RESERVED, qp=30)
+    stream.new(8, 32, unit(8, 32), split_kind=M.SPLIT_QUARTER, split_dir=M.SPLIT_VERTICAL, qp=30)
+    stream.new(32, 8, unit(32, 8), split_kind=M.SPLIT_QUARTER, split_dir=M.SPLIT_HORIZONTAL, qp=30)
+    stream.new(32, 32, unit(32, 32), intra=1, qp=80)
+    stream.new(32, 16, unit(32, 16), qp=127)
+    stream.new(16, 32, unit(16, 32), intra=1, implicit=1, split_kind=M.SPLIT_HALF, qp=30)
+    stream.new(32, 32, unit(32, 32), intra=1, implicit=1, split_kind=M.SPLIT_QUARTER, qp=30)
+    stream.new(32, 32, unit(32, 32), intra=1, implicit=1, qp=30)
+    stream.new(16, 16, unit(16, 16), intra=0, implicit=1, qp=30)
+    stream.reuse(8, 16, qp=30)
+    stream.reuse(16, 16, intra=1, qp=30)
+    stream.reuse(16, 8, split_kind=M.SPLIT_HALF, split_dir=M.SPLIT_VERTICAL, split_pos=1, intra=1, qp=36)
+    stream.new(8, 16, unit(8, 16), intra=0, qp=32)
+    stream.reuse(8, 16, split_kind=M.SPLIT_QUARTER, split_dir=M.SPLIT_HORIZONTAL, split_pos=1, qp=26)
+    stream.new(4, 4, unit(4, 4), intra=1, implicit=1, qp=24)
+
     # Several faults at once give the lowest code
     stream.reuse(32, 32, split_kind=M.SPLIT_RESERVED, qp=100)
     stream.new(4, 4, unit(4, 4), split_kind=M.SPLIT_HALF, qp=90, implicit=1)
