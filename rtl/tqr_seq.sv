@@ -339,8 +339,8 @@ module tqr_seq
         end
       end
 
-      // Mark the unit whose beats are all written
-      if (smp_unit_valid && smp_unit_done && !smp_unit_drain) begin
+      // Mark the new unit whose beats are all taken: written, or drained for a rejected unit
+      if (smp_unit_valid && smp_unit_done) begin
         entry_sampled[sample_index] <= 1'b1;
       end
 
@@ -625,10 +625,14 @@ module tqr_seq
   end
 
   // Hand units to reconstruction in unit order: a legal unit once its first pass has started,
-  // a rejected unit once its error beat has left on coef_
+  // a rejected unit once its error beat has left on coef_ and, for a new unit, its last sample beat has
+  // been drained. A unit retires only after every earlier one, so the sample queue never falls behind head
+  // and its pointer stays among the eight entries that the ring holds.
   assign recon_index = recon_pointer[2:0];
   assign recon_pending = (recon_pointer != tail);
-  assign recon_ok = entry[recon_index].error ? (error_beats != 4'd0) : entry_first_started[recon_index];
+  assign recon_ok = entry[recon_index].error ?
+                    (error_beats != 4'd0 && (entry[recon_index].reuse || entry_sampled[recon_index])) :
+                    entry_first_started[recon_index];
   assign hand_error = !unit_valid && recon_pending && recon_ok && entry[recon_index].error;
 
   always_ff @(posedge clk) begin
@@ -688,6 +692,8 @@ module tqr_seq
     if (rst_n_sync) begin
       assert (!(desc_push && count == 4'd8));
       assert (!(retire && count == 4'd0));
+      assert (!(retire && sample_pointer == head));
+      assert (4'(sample_pointer - head) <= count);
       assert (!(smp_unit_done && !smp_unit_valid));
       assert (!(row_start && entry[fwd_index].reuse && !entry_based[fwd_index]));
       assert (!((first_start || second_start) && inv_moved));
