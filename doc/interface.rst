@@ -252,12 +252,17 @@ Descriptors
 -----------
 
 A descriptor is taken in a cycle in which ``desc_valid`` and
-``desc_ready`` are both high. The slice holds up to eight descriptors
-between acceptance and the last output beat of their units, and
-``desc_ready`` is low while all eight are in use, during a core reset, and
-after a core reset until the core holds the register settings (see
-*Resets*). Units are processed and leave strictly in the order of their
-descriptors.
+``desc_ready`` are both high. ``desc_valid`` may fall, and the fields may
+change, in any cycle before the descriptor is taken. The slice holds up to
+eight descriptors between acceptance and the last output beat of their
+units. Outside a core reset, ``desc_ready`` is high in a cycle exactly
+when, in the cycle before, the core held the register settings (see
+*Resets*) and at most six descriptors were in use, or seven were and
+``desc_ready`` was low. A descriptor counts as in use from the cycle after
+the one in which it is taken up to the cycle of its last ``rec_`` beat. So
+``desc_ready`` is low while all eight are in use, and high at most every
+other cycle while seven are. Units are processed and leave strictly in the
+order of their descriptors.
 
 The unit is ``W`` x ``H`` samples, with ``W`` and ``H`` from the width and
 height codes. A split selects a region of the unit:
@@ -337,8 +342,12 @@ lowest failing code is counted. A rejected new unit still has its
 ``W*H/8`` sample beats taken and discarded. A rejected reuse has none.
 Each rejected descriptor gives exactly one beat on ``coef_*`` and one on
 ``rec_*``, in its place in the unit order, with ``_last`` and ``_error``
-set, its tag, and zero data. It increments ``ERR_COUNT`` and sets
-``ERR_FLAG``. A rejected descriptor never changes the held unit.
+set, its tag, and zero data. A rejected new unit's ``coef_`` error beat can
+leave before its discarded beats have all been taken, but its ``rec_``
+error beat leaves only after the last of them has been taken. The rejection
+is counted at the second ``core_clk`` edge after the edge at which the
+descriptor is taken, which increments ``ERR_COUNT`` and sets ``ERR_FLAG``.
+A rejected descriptor never changes the held unit.
 
 The settings that a unit uses (``CONTROL``, ``DEADZONE``) are the core's
 copy at the cycle in which its descriptor is accepted. A register write
@@ -348,27 +357,30 @@ Sample beats
 ------------
 
 A sample beat is taken in a cycle in which ``smp_valid`` and ``smp_ready``
-are both high. Beats belong to the new units in descriptor order. A unit's
-beats cover the unit in raster order, 8 samples a beat. For ``W`` of 8 or
-more, a beat is 8 consecutive samples of one row, ``x`` = ``8j`` to
-``8j+7``. For ``W`` = 4, a beat is two rows: samples 0 to 3 are row ``2j``
-and samples 4 to 7 row ``2j+1``.
+are both high. ``smp_valid`` may fall, and ``smp_orig`` and ``smp_pred``
+may change, in any cycle before the beat is taken. Beats belong to the new
+units in descriptor order. A unit's beats cover the unit in raster order, 8
+samples a beat. For ``W`` of 8 or more, a beat is 8 consecutive samples of
+one row, ``x`` = ``8j`` to ``8j+7``. For ``W`` = 4, a beat is two rows:
+samples 0 to 3 are row ``2j`` and samples 4 to 7 row ``2j+1``.
 
 ``smp_ready`` is high only when the first new unit that still lacks beats
-has been accepted and has room in both sample memories. The slice takes at
+has been accepted and has room in both sample memories. A rejected new
+unit needs no room, because its beats are not written. The slice takes at
 most one beat in two cycles. A beat offered before its descriptor is
 accepted waits.
 
 The residual memory and the prediction memory each hold 256 words of four
 16-bit samples, in four slots of 64 words. A unit of up to 64 words (up to
 16 x 16, 32 x 8 or 8 x 32) takes one slot, 32 x 16 and 16 x 32 take two
-aligned slots, and 32 x 32 takes all four. A unit's slots are released when its
-reconstruction has read its prediction, no queued or running reuse refers
-to it, and it is no longer the held unit. So the beats of a 32 x 32 new
-unit are taken only after the previous unit and every reuse of it have read
-their prediction. Back-to-back 32 x 32 units therefore run at about one unit
-in 13,100 cycles (256 cycles of beats and about 12,770 cycles of passes, as
-worked out in the specification), not at the 7,296 cycles a side that the
+aligned slots, and 32 x 32 takes all four. A unit's slots are released when
+its reconstruction has read its prediction, no queued or running reuse
+refers to it, and it is no longer the held unit. So the beats of a 32 x 32
+new unit are taken only after the previous unit and every reuse of it have
+read their prediction. Back-to-back 32 x 32 units therefore leave one every
+13,091 cycles when their beats are offered at once (256 cycles of beats,
+three and a half passes of 3,648 cycles and their latency, as worked out in
+the specification), not one every 7,296 cycles, the forward side that the
 engines could give. Units of up to 16 x 16 are taken while up to three
 earlier units are still being processed.
 
@@ -392,30 +404,38 @@ Rates and latency
 -----------------
 
 A stream of 16 x 16 units leaves one unit every 928 cycles, counted
-between the first ``coef_`` beats of consecutive units. A 4 x 4 unit that
+between the first ``coef_`` beats of consecutive units. The first two
+units after an idle slice are 929 cycles apart. A 4 x 4 unit that
 enters an idle slice (no unit queued or in flight) leaves its last ``rec_``
 beat at most 120 cycles after its first sample beat is taken. A unit
 queued behind others waits for them. The specification works out these
-cases from the schedule, and the bench measures them. The figures below
-are those of the slice's 9 lanes, measured in run ``lanes_01``:
+cases from the schedule for every lane count, and the bench measures them.
+The bounds below are those of the slice's 9 lanes for a 4 x 4 unit whose
+only units ahead are ``n`` new units of one size (``n`` at most 7), with
+every beat offered as soon as the slice can take it. The last column gives
+the figures of run ``lanes_01``:
 
 .. list-table::
    :header-rows: 1
+   :widths: 52 28 20
 
    * - case
-     - cycles
+     - cycles, at most
+     - measured
    * - 4 x 4 unit in an idle slice, first sample beat to last ``rec_`` beat
+     - 120
      - 83
-   * - 4 x 4 unit behind one 16 x 16 unit, first sample beat to last
+   * - 4 x 4 unit behind ``n`` 16 x 16 units, first sample beat to last
        ``rec_`` beat
-     - about 1,680
-   * - 4 x 4 unit behind one 32 x 32 unit, descriptor to last ``rec_`` beat
-       (its beats wait for the slots)
-     - about 13,180
-   * - each further 32 x 32 or 16 x 16 unit ahead
-     - about 13,100 or 928 more
-   * - back-to-back 32 x 32 units
-     - about one unit in 13,100
+     - 1,695 + 928 (``n`` - 1)
+     - 1,681 for ``n`` = 1
+   * - 4 x 4 unit behind ``n`` 32 x 32 units, descriptor to last ``rec_``
+       beat (its beats wait for the slots)
+     - 13,188 + 13,091 (``n`` - 1)
+     - 13,178 for ``n`` = 1
+   * - back-to-back 32 x 32 units, between their first ``coef_`` beats
+     - 13,091
+     - 13,091
 
 Pass-through
 ------------
@@ -491,12 +511,12 @@ end of this section.
    * - 0x14
      - ``ERR_COUNT``
      - RO
-     - 0
+     - 0 after a core reset, kept by a register reset
      - bits 15:0 rejected descriptors since the last core reset, wrapping
    * - 0x18
      - ``UNIT_COUNT``
      - RO
-     - 0
+     - 0 after a core reset, kept by a register reset
      - bits 15:0 units whose last ``rec_`` beat has left since the last
        core reset, rejected units included, wrapping
 
@@ -671,7 +691,8 @@ until a transfer completes. A write during a transfer starts another one
 when the first completes. ``STATUS.SETTINGS_BUSY`` is high from the write
 until the core holds the value, and a unit accepted after that point uses the
 new value. A transfer takes at most 6 ``cfg_clk`` cycles plus 4
-``core_clk`` cycles.
+``core_clk`` cycles, not counting the time in which a core reset is in
+effect.
 
 Note that when a core reset and a register reset overlap, the core can take
 the settings that the register file held before its reset. It captures a
@@ -743,8 +764,9 @@ Resets
        not read again before being written)
    * - ``cfg_rst_n``
      - 8 ``cfg_clk`` cycles
-     - every register except ``ERR_FLAG`` to its reset value, the
-       register port, a clear that is waiting to be sent
+     - every register except ``ERR_FLAG``, ``ERR_COUNT`` and
+       ``UNIT_COUNT`` to its reset value, the register port, a clear that is
+       waiting to be sent
      - everything in the core domain, the error flag included. The core
        then receives the reset values of ``CONTROL`` and ``DEADZONE`` by a
        settings transfer between units
@@ -764,11 +786,14 @@ reset ends, ``desc_ready``, ``smp_ready``, ``coef_valid`` and
 not taken. A descriptor or beat taken in the cycles before is lost, as a
 unit in flight is. After the core reset ends, ``smp_ready`` can rise once a
 descriptor has been accepted, and ``desc_ready`` rises once the core holds
-the settings. A unit in flight at a core reset is lost, with no output,
-and the encoder sends it again. A register request that is waiting at a
-register reset is not acknowledged and must be issued again after the
-reset ends. A core reset alone does not change the contents of the
-register file, although ``ERR_FLAG``, ``ERR_COUNT``, ``UNIT_COUNT`` and
+the settings. When no register reset or settings write overlaps the core
+reset, that is at most 4 ``cfg_clk`` cycles plus 1 ``core_clk`` cycle
+after ``core_rst_n`` is released. A unit in flight at a core reset is
+lost, with no output, and the encoder sends it again. A register request
+that is still high when a register reset ends is served then, with
+``cfg_ack`` at the fifth or sixth ``cfg_clk`` edge after the release. A
+core reset alone does not change the contents of the register file,
+although ``ERR_FLAG``, ``ERR_COUNT``, ``UNIT_COUNT`` and
 ``STATUS``, which show the core's state, follow it. A register reset alone
 leaves units in flight untouched, and they finish with the settings that
 they were accepted with. The error flag after each reset is given under

@@ -491,26 +491,35 @@ lanes before the change (80 measured in run ``signoff_02``, against 75).
 At the slice's 9 lanes the closed-loop run measures 83 cycles (run
 ``lanes_01``).
 
-A 4 x 4 unit queued behind other work waits for it. With ``P16`` and
-``P32`` the pass lengths of a 16 x 16 and a 32 x 32 unit (Throughput),
-behind one 16 x 16 unit whose passes have not started its samples are
-taken at once and it waits for the inverse engine, which finishes the
-16 x 16 unit about ``3.5 * P16`` cycles after that unit's row pass starts.
-The 4 x 4 unit's last ``rec_`` beat then leaves about ``3.5 * P16 + 60``
-cycles after its first beat.
-Behind one 32 x 32 unit, its samples wait instead: the 32 x 32 unit takes
-all four slots, which are released when its reconstruction has read its
-prediction, about ``3.5 * P32`` cycles after its row pass starts (the first
-pass starts when half of X is full). The 4 x 4 unit then runs in an idle
-slice, but about ``3.5 * P32 + 360`` cycles after its descriptor, because
+A 4 x 4 unit queued behind other work waits for it. The bounds below hold
+when every beat is offered as soon as the slice can take it. With ``P16``
+and ``P32`` the pass lengths of a 16 x 16 and a 32 x 32 unit (Throughput),
+behind one new 16 x 16 unit whose passes have not started its samples are
+taken at once and it waits for the inverse engine. The 16 x 16 unit's row
+pass starts a few cycles before the 4 x 4 unit's first beat, and its
+column pass follows. Its first pass waits for the first bank of X, so its
+second pass starts about ``1.5 * P16`` after the column pass, and the
+4 x 4 unit's own inverse passes follow that. The 4 x 4 unit's last ``rec_``
+beat therefore leaves at most ``3.5 * P16 + 71`` cycles after its first
+beat, where 71 cycles is the sum of the largest latencies of these steps
+at ``LANES`` from 6 to 10 (run ``latency_01``).
+Behind one new 32 x 32 unit, its samples wait instead: the 32 x 32 unit
+takes all four slots, which are released when its reconstruction has read
+its prediction, ``3.5 * P32`` cycles plus the latency of its passes after
+its row pass starts (the first pass starts when half of X is full). The
+4 x 4 unit then runs as in an idle slice, and its last ``rec_`` beat
+leaves at most ``3.5 * P32 + 420`` cycles after its descriptor, because
 the 32 x 32 unit's own 128 sample beats take at least 256 cycles before its
-row pass starts. Back-to-back 32 x 32 units leave about one in
-``3.5 * P32 + 290`` cycles. Each further 32 x 32 unit ahead of the 4 x 4
-unit adds about that much, and each further 16 x 16 unit about ``2 * P16``.
-The bench measures these cases in its runs ``test=latency`` and
-``test=big`` (run ``lanes_01``): at 9 lanes, 1,681 cycles behind a 16 x 16
-unit (about 1,684 by the formula), 13,178 behind a 32 x 32 unit (about
-13,128), and 13,091 between 32 x 32 units (about 13,058).
+row pass starts. Back-to-back new 32 x 32 units leave one in at most
+``3.5 * P32 + 323`` cycles. Each further new 32 x 32 unit ahead of the
+4 x 4 unit adds at most that much, and each further new 16 x 16 unit ahead
+of a 16 x 16 unit at most ``2 * P16``.
+The bench measures the first three cases in its runs ``test=latency`` and
+``test=big``, but not the further units. At every ``LANES`` from 6 to 10
+its figures lie 5 to 22, 10 to 44 and 0 to 31 cycles below these bounds
+(runs ``lanes_01`` and ``latency_01``). At 9 lanes they are 1,681 cycles behind a 16 x 16
+unit (bound 1,695), 13,178 behind a 32 x 32 unit (bound 13,188), and
+13,091 between 32 x 32 units (bound 13,091).
 
 Sample memories and slots
 -------------------------
@@ -520,7 +529,8 @@ the unit's size, when its descriptor reaches the head of the sample queue.
 It releases them by the rule of the interface description: the unit's
 reconstruction has read its prediction, no queued or running reuse refers
 to it, and a later legal new unit has been accepted. ``smp_ready`` is high
-only for a unit with slots.
+only for a unit with slots, or for a rejected new unit, whose beats are
+drained without slots.
 
 The residual memory port serves the row pass's reads first and the input's
 writes otherwise, and the prediction memory port serves ``u_recon``'s reads
@@ -536,24 +546,28 @@ description. For each beat it reads two prediction words ahead of time,
 takes 0, 4 or 8 inverse residuals from its residual queue, and emits the
 clipped sum, or the prediction alone outside the region. The second pass's
 results reach the queue through a packer, four values an entry, in the
-region's raster order. The queue holds 16 entries, and ``u_network``
-counts its free values: the second pass issues a group only when at least
+region's raster order. The queue holds 16 entries, and ``u_network`` counts
+its free values: the second pass issues a group only when at least
 ``LANES`` values are free beyond those of the groups in flight, and each
 entry that ``u_recon`` takes frees four. ``u_recon`` reads one prediction
-word a cycle, so ``rec_`` beats leave at most one in two cycles, and its
-reads take the prediction port before the input's writes, so it never
-waits on the port. A region 4 wide at 9 or 10 lanes delivers up to 2.5
-residuals a cycle, which the beat rate of 4 a cycle still takes. The last
-``rec_`` beat leaves 4 cycles after the last residual entry arrives.
+word a cycle, so the ``rec_`` beats of a legal unit leave at most one in
+two cycles, and a rejected unit's error beat can leave in the cycle before
+or after another beat. Its reads take the prediction port before the
+input's writes, so it never waits on the port. A region 4 wide at 9 or 10
+lanes delivers up to 2.5 residuals a cycle, which the beat rate of 4 a
+cycle still takes. The last ``rec_`` beat leaves 4 cycles after the last
+residual entry arrives.
 
 Rejected descriptors
 --------------------
 
 A rejected descriptor keeps its place in the ring. It takes no pass. When
 the first pass reaches it, the first pass emits its error beat on ``coef_``
-in the unit order, and when ``u_recon`` reaches it, ``u_recon`` emits its
-error beat on ``rec_``. ``u_seq`` drains its sample beats, if any, without
-writing them.
+in the unit order. ``u_seq`` drains its sample beats, if any, without
+writing them, and hands the unit to ``u_recon`` once the error beat has
+left and the last of its beats has been drained, so that no entry leaves
+the ring before the sample queue has passed it. ``u_recon`` then emits its
+error beat on ``rec_``.
 
 Clocks, resets and test
 -----------------------
