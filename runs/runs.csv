@@ -78,3 +78,11 @@ ir_02_row_phases,final,,,,,,,
 row_01_abutment_timing,final,17.9,0,9.0,,,,
 signoff_18_clean_checkout,final,22.0,0,8.8,25,0,8810.3,59527
 release_06,final,22.0,0,8.8,25,0,8810.3,59527
+seq_01_rejected_unit_drain,bench,,,,,,,
+latency_01_queued_bounds,bench,,,,,,,
+signoff_19_tqr_compact,final,25.6,0,9.1,42,0,8582.2,57491
+signoff_20_tqr_1200,final,21.0,0,8.6,37,0,8789.1,59175
+signoff_21_tqr,final,131.0,0,8.6,37,0,8789.1,59175
+integration_03_release_2_3,final,,,,,,,
+ir_03_row_phases,final,,,,,,,
+row_02_abutment_timing,final,16.4,0,9.2,,,,
