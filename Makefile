@@ -76,7 +76,7 @@ flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 
 .PHONY: ci model cases engine-cases lint bench bench-engine synth floorplan place equivalence early check-floorplan \
         gds power-stages stage-timing port-timing memory-access memory-access-bad signoff power-sources views release-views release-1.0 release-1.1 release-1.2 views-match \
-        release-2.0 release-2.1 synth-compact place-compact early-compact check-floorplan-compact gds-compact views-compact \
+        release-2.0 release-2.1 release-2.2 synth-compact place-compact early-compact check-floorplan-compact gds-compact views-compact \
         power-sources-compact own-checks-compact compact-trial picture-compact \
         views-match-bad picture \
         clean clean-flow
@@ -281,9 +281,10 @@ RELEASE_COMMIT_1.1 := 99c4f0f
 RELEASE_COMMIT_1.2 := af82304
 RELEASE_COMMIT_2.0 := 347a9c3
 RELEASE_COMMIT_2.1 := ed8da4c
+RELEASE_COMMIT_2.2 := 849e79d
 RELEASE_MAKE = $(MAKE)
 
-release-1.0 release-1.1 release-1.2 release-2.0 release-2.1: release-%:
+release-1.0 release-1.1 release-1.2 release-2.0 release-2.1 release-2.2: release-%:
 	@echo "== release $* from commit $(RELEASE_COMMIT_$*)"
 	git worktree remove --force build/releases/$* 2>/dev/null || rm -rf build/releases/$*
 	git worktree prune

@@ -548,8 +548,8 @@ The drop analysis of each part reads feed points taken from its own final
 layout's M9 straps, because 7 of the 28 VSS points of the mission's part
 (at y 143.379 um) lie outside the compact die. ``make power-sources-compact``
 writes ``signoff/tqr_compact_sources.toml`` from the compact final layout.
-The compact part's static drop is 0.89% (6.21 mV at bank ``u_inv_bank2``) on VDD and
-1.02% (7.11 mV at the prediction memory) on VSS (run ``signoff_14``).
+The compact part's static drop is 0.89% (6.20 mV at bank ``u_inv_bank2``) on VDD and
+1.01% (7.10 mV at the prediction memory) on VSS (run ``signoff_19``).
 
 Outline trials
 ~~~~~~~~~~~~~~

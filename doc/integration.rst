@@ -7,16 +7,15 @@ port is a pin on its outline, its two supplies are M9 straps, and you time it
 at the chip level from its Liberty views. What the block does at its ports is
 specified in the interface description.
 
-Release 2.2 delivers the two parts of release 2.1 unchanged, layouts,
-netlists and views alike, and adds what you need to place four slices in a
-row (Slices in a row). Release 2.1 came as two parts, laid out from the
-same RTL as release 2.0.
-Both have the same ports, function and cycles, and their pins stand on the
-same edges and layers and in the same order. The mission's part is a square
-of 145.726 um, timed at the mission's core period of 943 ps and at the
-1.2 GHz grade's 833 ps. The compact part is a square of 138.24 um
-(19,110.3 um2), timed at 943 ps only. Both parts are the module and the macro
-``tqr``, so a chip uses one part or the other, never both.
+Release 2.3 lays out both parts of release 2.2 again, from RTL in which a
+rejected unit keeps its place in the ring until its discarded sample beats
+are drained. Release 2.2 added what you need to place four slices in a row
+(Slices in a row). Both parts have the same ports, function and cycles, and
+their pins stand on the same edges and layers and in the same order. The
+mission's part is a square of 145.726 um, timed at the mission's core period
+of 943 ps and at the 1.2 GHz grade's 833 ps. The compact part is a square of
+138.24 um (19,110.3 um2), timed at 943 ps only. Both parts are the module
+and the macro ``tqr``, so a chip uses one part or the other, never both.
 
 .. list-table::
    :header-rows: 1
@@ -41,12 +40,11 @@ of 145.726 um, timed at the mission's core period of 943 ps and at the
      - ``build/views_compact/``, from ``make views-compact``
 
 The GDS, netlist, parasitics and scan chains of each part are build outputs
-only. The mission's part keeps release 1.2's outline, pins and pin order. Its
-layout was built again for release 2.1, because each memory clock gate now
-has a driver of its own (Memory clocks), and was signed off in runs
-``signoff_15`` (833 ps) and ``signoff_16`` (943 ps). The compact part was
-signed off in run ``signoff_14``. Run ``integration_02`` measured the clock
-insertion delay and port timing of both parts on these layouts. The
+only. The mission's part keeps release 1.2's outline, pins and pin order.
+Both layouts were built again for release 2.3 and signed off in runs
+``signoff_20`` (mission's part, 833 ps), ``signoff_21`` (mission's part,
+943 ps) and ``signoff_19`` (compact part). Run ``integration_03`` measured
+the clock insertion delay and port timing of both parts on these layouts. The
 sections up to Scan describe the mission's part, apart from Spare cells,
 which covers both, and Compact part gives what differs in the compact one.
 Every figure that depends on a layout carries its run in a table column or
@@ -117,8 +115,8 @@ Instantiation
 
 Instantiate the module ``tqr``. It has no parameters. The MAC lane count of
 its two matrix engines is fixed when the block is built (``LANES`` in
-``rtl/tqr_pkg.sv``). The final netlists of both parts of release 2.1 have
-9 lanes in each engine (run ``integration_02``), and the rates that the
+``rtl/tqr_pkg.sv``). The final netlists of both parts of release 2.3 have
+9 lanes in each engine (run ``integration_03``), and the rates that the
 interface description gives are those of 9 lanes.
 
 .. list-table::
@@ -343,13 +341,13 @@ Clocks
      - M7
      - 943 ps, or 833 ps in the 1.2 GHz grade
      - rising
-     - 7.91 fF, 8.15 fF
+     - 9.51 fF, 9.75 fF
    * - ``cfg_clk``
      - south edge, x = 47.056 um
      - M7
      - 4 ns, asynchronous
      - rising
-     - 11.43 fF, 12.34 fF
+     - 2.72 fF, 2.96 fF
 
 Every port is sampled or launched on the rising edge of its clock. Declare
 the two clocks asynchronous in your constraints. The block handles every
@@ -378,33 +376,33 @@ capacitance above was read from the Liberty views of the same layout
      - run
    * - ``core_clk``
      - SS
-     - 33.8 ps
-     - 163.6, 191.0, 213.4 ps
-     - 167.6 to 191.3 ps
-     - integration_02
+     - 38.5 ps
+     - 157.8, 186.4, 202.8 ps
+     - 168.0 to 180.3 ps
+     - integration_03
    * - ``core_clk``
      - FF
-     - 17.4 ps
-     - 103.3, 120.4, 140.3 ps
-     - 105.2 to 126.6 ps
-     - integration_02
+     - 19.4 ps
+     - 100.7, 117.4, 128.2 ps
+     - 103.3 to 114.3 ps
+     - integration_03
    * - ``cfg_clk``
      - SS
-     - 43.7 ps
-     - 75.4, 76.9, 78.0 ps
+     - 16.7 ps
+     - 60.2, 64.2, 73.4 ps
      -
-     - integration_02
+     - integration_03
    * - ``cfg_clk``
      - FF
-     - 23.1 ps
-     - 46.4, 49.1, 50.9 ps
+     - 9.0 ps
+     - 37.0, 40.1, 45.8 ps
      -
-     - integration_02
+     - integration_03
 
-The flops are reached within 0.8 ps of release 2.0's figures (run
-``integration_01``). The memories are reached 6 to 10 ps earlier than in
-release 2.0, which gave 177.9 to 200.0 ps at SS and 110.9 to 132.8 ps at FF,
-because each memory clock gate now has a driver of its own (Memory clocks).
+Release 2.2's layout gave 163.6, 191.0 and 213.4 ps for the flops and 167.6
+to 191.3 ps for the memories at SS (run ``integration_02``), so the flops'
+mean is now reached 4.6 ps earlier, and the latest flop and the latest
+memory about 11 ps earlier.
 
 Balance your tree so that the clock reaches the block's clock pins one mean
 insertion delay ahead of your registers that exchange data with the block.
@@ -412,21 +410,21 @@ The port budgets below assume that the block's registers and yours see the
 same edge. The Liberty views hold this delay in the clock pins'
 clock-tree-path tables, indexed by the pin slew (Slices in a row). The
 sessions that wrote the views drove each clock pin with an ideal edge of
-zero slew and found the registers' mean at SS 7.5 ps (``core_clk``,
-183.5 ps) and 9.0 ps (``cfg_clk``, 67.9 ps) earlier than the table above
+zero slew and found the registers' mean at SS 7.7 ps (``core_clk``,
+178.7 ps) and 3.2 ps (``cfg_clk``, 61.0 ps) earlier than the table above
 (``figures.txt``). With the constraints'
 BUFx4 in front of the pin, as sign-off and the project's own clock tree
 check (own sign-off checks, Clock tree figures) count it, the means are
-202.0 ps (``core_clk``) and 91.3 ps (``cfg_clk``) at SS, and 125.6 ps and
-55.7 ps at FF (run ``integration_02``). Sign-off counts the port registers'
+199.7 ps (``core_clk``) and 68.1 ps (``cfg_clk``) at SS, and 123.4 ps and
+42.2 ps at FF (run ``integration_03``). Sign-off counts the port registers'
 offsets from these means.
 
-The ``core_clk`` flops spread over 49.8 ps at SS, as in release 2.0, because
-the first stages of the pass-through and the north inputs are clocked one
-tree level early, to need fewer hold buffers at their pins. In release 2.0
-these registers made up 301 of the 400 earliest flops (run
-``integration_01``). The ``cfg_clk`` pin drives seven tree buffers
-directly, and therefore loads 11.43 fF and sees a slew of 43.7 ps at SS.
+The ``core_clk`` flops spread over 45.0 ps at SS, because the first stages
+of the pass-through and the north inputs are clocked one tree level early,
+to need fewer hold buffers at their pins. These registers make up all of the
+400 earliest flops (run ``integration_03``). The ``cfg_clk`` pin drives a
+single root buffer (``clkbuf_0_cfg_clk``), and therefore loads 2.72 fF and
+sees a slew of 16.7 ps at SS.
 
 Memory clocks
 ~~~~~~~~~~~~~
@@ -450,39 +448,39 @@ registers and the clock pins' slew to its own limits.
      - run
    * - memory clock pins from the flops' mean, SS (own clock tree check,
        the flow's parasitics)
-     - -24.2 to -2.5 ps
-     - -27.4 to -6.9 ps
-     - clock_02
+     - -19.0 to -6.9 ps
+     - -14.8 to -5.1 ps
+     - integration_03
    * - memory clock pins from the flops' mean, FF (same check)
-     - -15.3 to +4.1 ps
-     - -16.5 to -4.0 ps
-     - clock_02
+     - -14.4 to -3.5 ps
+     - -9.1 to -2.1 ps
+     - integration_03
    * - memory clock pins from the flops' mean, SS (sign-off's parasitics,
        BUFx4 in front of the pin)
-     - -23.4 to +0.3 ps
-     - -27.0 to -5.7 ps
-     - integration_02
+     - -18.4 to -6.1 ps
+     - -13.1 to -4.2 ps
+     - integration_03
    * - memory clock pins from the flops' mean, FF (same sessions)
-     - -15.2 to +6.2 ps
-     - -16.5 to -3.3 ps
-     - integration_02
+     - -14.1 to -3.1 ps
+     - -7.8 to -1.5 ps
+     - integration_03
    * - port registers, farthest ``core_clk`` arrival from the mean, SS and
        FF (sign-off)
-     - 27.4 ps, 17.1 ps
-     - 30.4 ps, 17.5 ps
-     - signoff_15, signoff_14
+     - 27.7 ps, 16.7 ps
+     - 20.7 ps, 12.5 ps
+     - signoff_20, signoff_19
    * - worst slew at a register clock pin, TT (sign-off, limit 60 ps)
-     - 31.4 ps
-     - 29.8 ps
-     - signoff_15, signoff_14
+     - 33.5 ps
+     - 31.2 ps
+     - signoff_20, signoff_19
 
 Sign-off's limit for the port registers' offset is 41.7 ps at 833 ps and
-47.2 ps at 943 ps. Run ``signoff_16`` gave the same
+47.2 ps at 943 ps. Run ``signoff_21`` gave the same
 port register offset and clock pin slew for the mission's part as run
-``signoff_15``. In release 2.0 the own clock tree check found the port
-registers within 27.8 ps of the mean at SS (run ``integration_01``). The
-compact part's earliest memory pin is 2.6 ps inside the own check's 30 ps
-limit.
+``signoff_20``. On the flow's parasitics the own clock tree check finds the
+port registers within 28.5 ps (mission's part) and 21.3 ps (compact part)
+of the mean at SS (run ``integration_03``). Every memory clock pin of both
+parts lies at least 11.0 ps inside the own check's 30 ps limit.
 
 Port budgets
 ------------
@@ -564,7 +562,7 @@ the grade's core period, in both bins.
 Port timing
 ~~~~~~~~~~~
 
-Run ``integration_02`` timed every signal port of the mission's final layout
+Run ``integration_03`` timed every signal port of the mission's final layout
 against these budgets, at SS and FF and at both core periods. The sessions
 were set up as for the insertion delay, but kept the constraints' BUFx4 on
 every input, the clock pins included, and 10 fF on every output. Each figure
@@ -572,8 +570,8 @@ is the worst bit of its group. The block's use is the block's side less the
 worst setup slack, so it counts the path inside the block, the register's
 setup time or clock-to-output delay, the 28 ps of setup uncertainty and the
 offset of the port register's clock from the mean. It does not depend on the
-period. The column for release 2.0 gives its block's use (run
-``integration_01``) where it differs by more than 5 ps.
+period. The column for release 2.2 gives its block's use (run
+``integration_02``) where it differs by more than 5 ps.
 
 .. list-table::
    :header-rows: 1
@@ -581,118 +579,120 @@ period. The column for release 2.0 gives its block's use (run
 
    * - ports
      - block's use, SS
-     - release 2.0
+     - release 2.2
      - setup slack, SS, 943 ps
      - setup slack, SS, 833 ps
      - hold slack, FF
      - run
    * - inputs ``desc_*``, ``smp_*``
+     - 210.4 ps
      - 235.9 ps
-     -
-     - +327.1 ps
-     - +217.1 ps
-     - +10.7 ps
-     - integration_02
+     - +352.6 ps
+     - +242.6 ps
+     - +11.6 ps
+     - integration_03
    * - outputs ``desc_ready``, ``smp_ready``
+     - 267.0 ps
      - 231.0 ps
-     - 225.7 ps
-     - +332.0 ps
-     - +222.0 ps
-     - +57.6 ps
-     - integration_02
+     - +296.0 ps
+     - +186.0 ps
+     - +99.6 ps
+     - integration_03
    * - outputs ``coef_*``
+     - 201.7 ps
      - 239.3 ps
-     - 245.0 ps
-     - +188.7 ps
-     - +78.7 ps
-     - +47.5 ps
-     - integration_02
+     - +226.3 ps
+     - +116.3 ps
+     - +46.6 ps
+     - integration_03
    * - outputs ``rec_*``
+     - 169.0 ps
      - 210.9 ps
-     - 227.4 ps
-     - +307.1 ps
-     - +197.1 ps
-     - +45.4 ps
-     - integration_02
+     - +349.0 ps
+     - +239.0 ps
+     - +44.8 ps
+     - integration_03
    * - inputs ``pt_in_*``
-     - 239.6 ps
-     - 261.6 ps
-     - +233.4 ps
-     - +123.4 ps
-     - +14.6 ps
-     - integration_02
+     - 238.8 ps
+     -
+     - +234.2 ps
+     - +124.2 ps
+     - +16.8 ps
+     - integration_03
    * - outputs ``pt_out_*``
+     - 273.4 ps
      - 249.1 ps
-     -
-     - +223.9 ps
-     - +113.9 ps
-     - +54.0 ps
-     - integration_02
+     - +199.6 ps
+     - +89.6 ps
+     - +52.5 ps
+     - integration_03
    * - inputs ``cfg_*``
+     - 131.5 ps
      - 138.4 ps
-     -
-     - +2,261.6 ps
-     - +2,261.6 ps
-     - +10.5 ps
-     - integration_02
+     - +2,268.5 ps
+     - +2,268.5 ps
+     - +10.2 ps
+     - integration_03
    * - outputs ``cfg_*``
+     - 166.0 ps
      - 177.0 ps
-     -
-     - +2,223.0 ps
-     - +2,223.0 ps
-     - +47.0 ps
-     - integration_02
+     - +2,234.0 ps
+     - +2,234.0 ps
+     - +47.6 ps
+     - integration_03
    * - ``scan_in[23:1]``
+     - 283.0 ps
      - 316.4 ps
-     - 280.3 ps
-     - +249.4 ps
-     - +183.4 ps
-     - +38.6 ps
-     - integration_02
+     - +282.8 ps
+     - +216.8 ps
+     - +35.0 ps
+     - integration_03
    * - ``scan_out[23:1]``
+     - 382.3 ps
      - 367.0 ps
-     - 394.6 ps
-     - +198.8 ps
-     - +132.8 ps
-     - +58.9 ps
-     - integration_02
+     - +183.5 ps
+     - +117.5 ps
+     - +60.2 ps
+     - integration_03
    * - ``scan_in[0]``
+     - 166.6 ps
      - 180.2 ps
-     -
-     - +2,219.8 ps
-     - +2,219.8 ps
-     - +34.4 ps
-     - integration_02
+     - +2,233.4 ps
+     - +2,233.4 ps
+     - +30.9 ps
+     - integration_03
    * - ``scan_out[0]``
-     - 188.4 ps
-     - 180.2 ps
-     - +2,211.6 ps
-     - +2,211.6 ps
-     - +61.3 ps
-     - integration_02
+     - 184.2 ps
+     -
+     - +2,215.8 ps
+     - +2,215.8 ps
+     - +61.1 ps
+     - integration_03
    * - ``scan_en``, scan shift mode
-     - 478.7 ps
-     - 483.8 ps
-     - +5,521.3 ps
-     - +5,521.3 ps
-     - +46.1 ps
-     - integration_02
+     - 478.0 ps
+     -
+     - +5,522.0 ps
+     - +5,522.0 ps
+     - +29.9 ps
+     - integration_03
 
-Setup is worst at SS and hold at FF for every group. The tightest port is
-``coef_error`` at 833 ps, which leaves 78.7 ps of the block's 318 ps
-(release 2.0: 73.0 ps), and it is also the tightest at 943 ps, with
-+188.7 ps. Hold does not depend on the period, so its slack is the same in
-both bins. The hold slack changed by more than 5 ps in two rows only: the
-ready outputs fell from +66.9 ps to +57.6 ps and ``scan_en`` rose from
-+33.7 ps to +46.1 ps. The layout was placed and routed again for release
-2.1, so the worst bit of a group can lie on another path than in release
-2.0. The functional constraints hold ``scan_en`` at 0, so it is timed in
-the scan shift mode alone, against its 4 ns budget on both clocks. The
-inputs ``cfg_addr[1:0]``, ``cfg_wdata[15:9]`` and ``cfg_wdata[31:25]`` have
-no timed path, and are left out of the register port's rows.
+Setup is worst at SS and hold at FF for every group. The tightest port at
+833 ps is ``pt_out_data[36]``, which leaves 89.6 ps of the block's 363 ps
+(release 2.2: ``coef_error``, 78.7 ps of 318 ps). At 943 ps the tightest
+port is ``scan_out[23]``, with +183.5 ps, and among the functional ports
+``pt_out_data[36]``, with +199.6 ps. Hold does not depend on the period, so
+its slack is the same in both bins. The hold slack changed by more than 5 ps
+in two rows only: the ready outputs rose from +57.6 ps to +99.6 ps and
+``scan_en`` fell from +46.1 ps to +29.9 ps. The layout was placed and routed
+again for release 2.3, so the worst bit of a group can lie on another path
+than in release 2.2. The functional constraints hold ``scan_en`` at 0, so it
+is timed in the scan shift mode alone, against its 4 ns budget on both
+clocks. The inputs ``cfg_addr[1:0]``, ``cfg_wdata[15:9]`` and
+``cfg_wdata[31:25]`` have no timed path, and are left out of the register
+port's rows.
 
-Hold is met at every port. The least hold slack is +10.5 ps at FF, on
-``cfg_wdata[7]``, against the minimum budget of 0 from the mean clock
+Hold is met at every port. The least hold slack is +10.2 ps at FF, on
+``cfg_wdata[23]``, against the minimum budget of 0 from the mean clock
 arrival with the constraints' BUFx4 driving the port. The flow times the
 scan inputs' hold 20 ps harder than sign-off does, because the first flop
 of a chain can sit on a gated clock branch up to 30 ps later than the
@@ -803,25 +803,25 @@ holds, and the analysis must be run again with your positions.
      - worst at
      - run
    * - ``VDD``
-     - 6.06 mV, 0.87%
+     - 6.11 mV, 0.87%
      - 29%
      - 2.13%
      - ``u_inv_bank2``
-     - signoff_16
+     - signoff_21
    * - ``VSS``
-     - 6.92 mV, 0.99%
-     - 33%
-     - 2.01%
+     - 7.10 mV, 1.01%
+     - 34%
+     - 1.99%
      - ``u_pred_mem``
-     - signoff_16
+     - signoff_21
 
 The drop was analysed at 0.70 V, the kit's typical supply, with the power of
 the sustained workload at 943 ps, 48.7 mW at TT, in which each 128x64 memory
 counts 2.5 mW and each 256x64 memory 4 mW as the specification gives, on top
 of what the kit's memory model charges while its gated clock runs (run
-``signoff_16``). At 833 ps the workload takes 51.2 mW, and the drop is
-0.90% (6.31 mV, at the clock buffer ``clkbuf_leaf_23_core_clk``) on ``VDD`` and
-1.01% (7.09 mV, at ``u_pred_mem``) on ``VSS`` (run ``signoff_15``). The
+``signoff_21``). At 833 ps the workload takes 51.2 mW, and the drop is
+0.91% (6.35 mV, at ``u_inv_bank2``) on ``VDD`` and 1.04% (7.29 mV, at
+``u_pred_mem``) on ``VSS`` (run ``signoff_20``). The
 power by group is in the power description.
 Your share is the drop from your bumps to the block's straps at the feed
 points.
@@ -891,10 +891,10 @@ south-west corner) and the place of its tie cell in block coordinates, as
 ``spare_cells.txt`` gives it. Each group fills two rows, the tie cell and
 the seven cells after it in the lower one and the other four in the upper
 one. The same 14 grid points get no group in both parts, so every group name
-belongs to the same grid point in both. The mission's groups stand exactly
-where release 2.0 had them: the 420 spare cells of its final layout have the
-same masters and places as in release 2.0's (run ``integration_02``, against
-the layout of runs ``signoff_11`` and ``integration_01``). In the compact
+belongs to the same grid point in both. The mission's groups stand where
+release 2.0 had them. In both parts' final layouts each group holds the
+twelve cells above, and its tie cell stands where the table gives it (run
+``integration_03``). In the compact
 part the lowest grid row falls inside the keep-out of bank 3 in each column,
 so the groups of grid points 2 0 and 4 0, ``spare_12`` and ``spare_21``, are
 moved 1.08 um down, onto the rows that end at the keep-out (run
@@ -1127,17 +1127,17 @@ between the clocks.
      - ``cfg_clk``
      - 209
      - inverted
-     - integration_02
+     - integration_03
    * - 1 to 22
      - ``core_clk``
      - 430
      - true
-     - integration_02
+     - integration_03
    * - 23
      - ``core_clk``
      - 424
      - true
-     - integration_02
+     - integration_03
 
 The SDFH has only an inverted output (QN), and each flop's scan input is
 the QN of the flop before it, so every stage inverts. A bit that
@@ -1148,7 +1148,7 @@ inverts and chains 1 to 23 do not. Inside a chain the bit stands inverted
 in every second flop, which you need when you load or read a pattern.
 ``tqr_scan_chains.tsv`` gives each chain's order, which differs between the
 two parts. The lengths are the same in both parts. They were counted in that
-file of each part's final layout (run ``integration_02``), and the
+file of each part's final layout (run ``integration_03``), and the
 project's scan shift check on each part's final netlist found the same
 lengths and inversions. Release 2.0's layout had the same lengths, and
 release 1.2 had 417 flops on chain 23, inverted (run ``signoff_09``). The
@@ -1157,7 +1157,7 @@ release 1.2 had 417 flops on chain 23, inverted (run ``signoff_09``). The
 Compact part
 ------------
 
-The compact part is release 2.0's RTL synthesized at 943 ps and laid out by
+The compact part is the mission's RTL synthesized at 943 ps and laid out by
 the same scripts in a square die of 138.24 um (floorplan description,
 Compact part). You instantiate, clock, reset and scan it exactly as the
 mission's part, and everything above holds for it except the figures that
@@ -1215,7 +1215,7 @@ over the shorter edges.
 
 Bit k of ``pt_out_*`` stands at the height of bit k of ``pt_in_*`` and on
 the same layer, so compact slices placed side by side in one row abut with
-the bus running straight through. Run ``integration_02`` compared all 257
+the bus running straight through. Run ``integration_03`` compared all 257
 pairs in ``tqr_compact.lef``. The west and east pins are as dense as the
 mission's, 257 pins in 15.07 um. Abutting two slices has been checked for
 timing (Slices in a row) but not for DRC. The abstract obstructs M1 to M9
@@ -1284,20 +1284,20 @@ them to ``signoff/tqr_compact_sources.toml``.
      - worst at
      - run
    * - ``VDD``
-     - 6.21 mV, 0.89%
+     - 6.20 mV, 0.89%
      - 30%
      - 2.11%
      - ``u_inv_bank2``
-     - signoff_14
+     - signoff_19
    * - ``VSS``
-     - 7.11 mV, 1.02%
+     - 7.10 mV, 1.01%
      - 34%
-     - 1.98%
+     - 1.99%
      - ``u_pred_mem``
-     - signoff_14
+     - signoff_19
 
 The drop was analysed as for the mission's part, with the workload's
-48.2 mW at TT at 943 ps (run ``signoff_14``). In a row, slice 2 sees
+48.4 mW at TT at 943 ps (run ``signoff_19``). In a row, slice 2 sees
 1.09% on ``VDD``, which sets the block's share (Slices in a row, Supply of
 a row). If your bumps lie elsewhere, the analysis must be run again with
 your positions.
@@ -1326,16 +1326,16 @@ so you must not use it in the 1.2 GHz grade.
      - M7
      - 943 ps
      - rising
-     - 8.09 fF, 8.33 fF
+     - 7.37 fF, 7.62 fF
    * - ``cfg_clk``
      - south edge, x = 44.560 um
      - M7
      - 4 ns, asynchronous
      - rising
-     - 2.43 fF, 2.68 fF
+     - 3.47 fF, 3.72 fF
 
 The insertion delay and port timing were measured as for the mission's
-part, on the compact final DEF with the parasitics of run ``signoff_14``,
+part, on the compact final DEF with the parasitics of run ``signoff_19``,
 and the pin capacitance was read from ``figures.txt`` of ``make
 views-compact``.
 
@@ -1351,38 +1351,37 @@ views-compact``.
      - run
    * - ``core_clk``
      - SS
-     - 34.4 ps
-     - 165.1, 195.5, 213.3 ps
-     - 168.5 to 189.8 ps
-     - integration_02
+     - 31.6 ps
+     - 161.5, 182.2, 198.5 ps
+     - 169.1 to 178.0 ps
+     - integration_03
    * - ``core_clk``
      - FF
-     - 17.6 ps
-     - 103.1, 120.6, 130.6 ps
-     - 104.2 to 117.3 ps
-     - integration_02
+     - 16.2 ps
+     - 101.2, 113.7, 125.6 ps
+     - 105.9 to 112.2 ps
+     - integration_03
    * - ``cfg_clk``
      - SS
-     - 16.0 ps
-     - 59.6, 63.3, 72.7 ps
+     - 19.4 ps
+     - 58.7, 63.1, 73.6 ps
      -
-     - integration_02
+     - integration_03
    * - ``cfg_clk``
      - FF
-     - 8.6 ps
-     - 37.1, 39.4, 44.9 ps
+     - 10.3 ps
+     - 37.1, 39.9, 45.8 ps
      -
-     - integration_02
+     - integration_03
 
 At an ideal edge of zero slew, the sessions that wrote the views found the
-registers' mean at 187.5 ps (``core_clk``) and 60.4 ps (``cfg_clk``) at SS
+registers' mean at 175.8 ps (``core_clk``) and 58.9 ps (``cfg_clk``) at SS
 (``figures.txt``). With the constraints' BUFx4 in front of the
-pin, the means are 207.0 ps and 66.7 ps at SS, and 126.1 ps and 41.3 ps at
-FF (run ``integration_02``), the same as sign-off's in run ``signoff_14``.
-The compact ``cfg_clk`` pin drives a single root buffer, where the
-mission's drives seven tree buffers. Its pin therefore loads 2.43 fF, and
-its flops are reached 13.6 ps earlier at SS than in the mission's part, but
-spread over 13.1 ps instead of 2.6 ps.
+pin, the means are 192.8 ps and 68.2 ps at SS, and 118.8 ps and 42.5 ps at
+FF (run ``integration_03``), the same as sign-off's in run ``signoff_19``.
+The ``cfg_clk`` pin of each part drives a single root buffer
+(``clkbuf_0_cfg_clk``), and the compact part's ``cfg_clk`` flops are reached
+within 1.5 ps of the mission's at SS.
 
 .. list-table::
    :header-rows: 1
@@ -1394,79 +1393,79 @@ spread over 13.1 ps instead of 2.6 ps.
      - hold slack, FF
      - run
    * - inputs ``desc_*``, ``smp_*``
-     - 230.3 ps
-     - +332.7 ps
-     - +14.7 ps
-     - integration_02
+     - 200.0 ps
+     - +363.0 ps
+     - +12.8 ps
+     - integration_03
    * - outputs ``desc_ready``, ``smp_ready``
-     - 242.1 ps
-     - +320.9 ps
-     - +74.7 ps
-     - integration_02
+     - 273.3 ps
+     - +289.7 ps
+     - +94.6 ps
+     - integration_03
    * - outputs ``coef_*``
-     - 188.4 ps
-     - +239.6 ps
-     - +45.5 ps
-     - integration_02
+     - 208.7 ps
+     - +219.3 ps
+     - +46.4 ps
+     - integration_03
    * - outputs ``rec_*``
-     - 246.3 ps
-     - +271.7 ps
-     - +41.2 ps
-     - integration_02
+     - 207.5 ps
+     - +310.5 ps
+     - +45.6 ps
+     - integration_03
    * - inputs ``pt_in_*``
-     - 237.5 ps
-     - +235.5 ps
-     - +17.1 ps
-     - integration_02
+     - 232.9 ps
+     - +240.1 ps
+     - +16.1 ps
+     - integration_03
    * - outputs ``pt_out_*``
-     - 241.7 ps
-     - +231.3 ps
-     - +53.4 ps
-     - integration_02
+     - 252.1 ps
+     - +220.9 ps
+     - +53.3 ps
+     - integration_03
    * - inputs ``cfg_*``
-     - 135.7 ps
-     - +2,264.3 ps
-     - +10.1 ps
-     - integration_02
+     - 134.5 ps
+     - +2,265.5 ps
+     - +10.3 ps
+     - integration_03
    * - outputs ``cfg_*``
-     - 165.8 ps
-     - +2,234.2 ps
-     - +47.8 ps
-     - integration_02
+     - 161.3 ps
+     - +2,238.7 ps
+     - +47.0 ps
+     - integration_03
    * - ``scan_in[23:1]``
-     - 310.9 ps
-     - +254.9 ps
-     - +39.1 ps
-     - integration_02
+     - 283.7 ps
+     - +282.1 ps
+     - +32.0 ps
+     - integration_03
    * - ``scan_out[23:1]``
-     - 392.6 ps
-     - +173.2 ps
-     - +61.8 ps
-     - integration_02
+     - 345.5 ps
+     - +220.3 ps
+     - +55.4 ps
+     - integration_03
    * - ``scan_in[0]``
-     - 168.7 ps
-     - +2,231.3 ps
-     - +32.5 ps
-     - integration_02
+     - 183.2 ps
+     - +2,216.8 ps
+     - +37.2 ps
+     - integration_03
    * - ``scan_out[0]``
-     - 193.4 ps
-     - +2,206.6 ps
-     - +65.2 ps
-     - integration_02
+     - 185.5 ps
+     - +2,214.5 ps
+     - +62.4 ps
+     - integration_03
    * - ``scan_en``, scan shift mode
-     - 542.7 ps
-     - +5,457.3 ps
-     - +43.6 ps
-     - integration_02
+     - 532.7 ps
+     - +5,467.3 ps
+     - +33.8 ps
+     - integration_03
 
 Setup is worst at SS and hold at FF for every group. The tightest port is
-``scan_out[23]``, with +173.2 ps of the block's 565.8 ps, and among the
-functional ports ``pt_out_data[31]``, with +231.3 ps. The least hold slack
-is +10.1 ps at FF, on ``cfg_req``. The same register port inputs as in the
+``coef_valid``, with +219.3 ps of the block's 428 ps, and the tightest scan
+port ``scan_out[15]``, with +220.3 ps. The least hold slack is +10.3 ps at
+FF, on ``cfg_wdata[20]``. The same register port inputs as in the
 mission's part have no timed path. Against the mission's part at 943 ps the
-block's use differs by more than 20 ps in four rows: ``coef_*`` uses
-50.9 ps less, and ``rec_*`` 35.4 ps, ``scan_out[23:1]`` 25.6 ps and
-``scan_en`` 64.0 ps more.
+block's use differs by more than 20 ps in four rows: ``pt_out_*`` uses
+21.3 ps less and ``scan_out[23:1]`` 36.8 ps less, and ``rec_*`` uses
+38.5 ps and ``scan_en`` 54.7 ps more.
 
 Estimates
 ---------
@@ -1495,7 +1494,7 @@ row pitch (i = 0 to 3) and at one y, and the pass-through bus runs from
 ``pt_out_*`` of each slice into ``pt_in_*`` of its east neighbour. You time
 each slice from the Liberty views of its part and place it from its
 abstract. The figures below come from each part's own views and layout,
-which release 2.2 keeps as release 2.1 signed them off. ``make row-timing``
+as release 2.3 signed them off. ``make row-timing``
 times four abutted slices of each part flat, ``make liberty-figures``
 recomputes the latency and hold figures below from the Liberty views and
 fails where one differs from this section, and ``make pin-tracks`` places
@@ -1505,7 +1504,7 @@ both parts at the row pitches below and fails on any pin off its track.
 Timing across an abutment
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run ``row_01`` timed four abutted slices of each part flat in OpenSTA, from
+Run ``row_02`` timed four abutted slices of each part flat in OpenSTA, from
 the part's hand-off netlist and parasitics, with ``pt_out_`` bit k of slice
 i joined to ``pt_in_`` bit k of slice i+1 and the two halves of each joined
 net's wire meeting at one node. Each slice kept its own constraints, with
@@ -1527,31 +1526,33 @@ leading one costs setup.
      - hold at SS
      - run
    * - mission's, 943 ps
-     - +563.1 ps
-     - +70.8 ps
-     - +99.8 ps
-     - +152.1 ps
-     - row_01
+     - +532.7 ps
+     - +69.3 ps
+     - +97.5 ps
+     - +147.7 ps
+     - row_02
    * - mission's, 833 ps
-     - +453.1 ps
-     - +70.8 ps
-     - +99.8 ps
-     - +152.1 ps
-     - row_01
+     - +422.7 ps
+     - +69.3 ps
+     - +97.5 ps
+     - +147.7 ps
+     - row_02
    * - compact, 943 ps
-     - +563.0 ps
-     - +70.2 ps
-     - +96.0 ps
-     - +143.4 ps
-     - row_01
+     - +543.8 ps
+     - +72.9 ps
+     - +101.9 ps
+     - +154.6 ps
+     - row_02
 
 These are the worst paths between slices at zero skew, in the functional
 mode. Scan shift times the same paths at 10 ns, with the same hold and more
-than 9.6 ns of setup. The worst hold bit is ``pt_in_data[161]`` of either
-part, and without uncertainty and OCV its slack is 95.9 ps in the mission's
-part. Between slices the hold holds up to a lag of 70 ps of the east
-neighbour's clock, and setup up to a lead of 453 ps (mission's part at
-833 ps), 563 ps (mission's part at 943 ps) or 563 ps (compact part).
+than 9.5 ns of setup. The worst hold bit is ``pt_in_data[40]`` in the
+mission's part and ``pt_in_data[44]`` in the compact part. Without
+uncertainty and OCV the least hold slack between slices is 94.2 ps in the
+mission's part. Between slices the hold holds up to a lag of 69 ps
+(mission's part) or 72 ps (compact part) of the east neighbour's clock, and
+setup up to a lead of 422 ps (mission's part at 833 ps), 532 ps (mission's
+part at 943 ps) or 543 ps (compact part).
 
 .. list-table::
    :header-rows: 1
@@ -1562,13 +1563,13 @@ neighbour's clock, and setup up to a lead of 453 ps (mission's part at
      - east clock leads by at most
      - least slack at the budget
    * - mission's
-     - 50 ps
-     - 430 ps
-     - +20.8 ps hold at FF, +23.1 ps setup at SS (833 ps)
+     - 45 ps
+     - 400 ps
+     - +24.3 ps hold at FF, +22.7 ps setup at SS (833 ps)
    * - compact
      - 50 ps
-     - 540 ps
-     - +20.2 ps hold at FF, +23.0 ps setup at SS
+     - 520 ps
+     - +22.9 ps hold at FF, +23.8 ps setup at SS
 
 Build your clock tree so that the clock pins of neighbouring slices arrive
 within this budget of each other, at every corner. The budget is the
@@ -1579,7 +1580,7 @@ at a row pitch above the part's width (up to 1.154 um, Placement grid).
 ``make row-timing`` times every part, period, corner and mode at zero skew
 and at each budget, and fails on negative slack, on an endpoint without a
 check and on a net between slices without parasitics. The slack within
-each slice equals its own sign-off's, within the 4 ps between the flow's
+each slice equals its own sign-off's, within the 6 ps between the flow's
 and the sign-off's extraction.
 
 Latency and hold at the pin
@@ -1590,7 +1591,7 @@ earliest (``min_clock_tree_path``) and the latest
 (``max_clock_tree_path``) rising arrival at the block's registers, indexed
 by the slew at the pin. The latency below is the midpoint of the two, read
 at the pin slew that the constraints' BUFx4 gives the pin (Clocks, and
-Compact part, run ``integration_02``). Both clocks are active on the rising
+Compact part, run ``integration_03``). Both clocks are active on the rising
 edge, so only the rising tables are read. Balance your tree so that the
 clock reaches each slice's clock pin one latency ahead of your registers
 that exchange data with that slice. The views hold no mean arrival, so
@@ -1610,70 +1611,70 @@ this midpoint stands in for it.
    * - mission's
      - ``core_clk``
      - SS
-     - 33.8 ps
-     - 159.9 ps
-     - 217.8 ps
-     - 188.9 ps
+     - 38.5 ps
+     - 154.9 ps
+     - 207.4 ps
+     - 181.2 ps
    * - mission's
      - ``core_clk``
      - FF
-     - 17.4 ps
-     - 101.0 ps
-     - 142.3 ps
-     - 121.7 ps
+     - 19.4 ps
+     - 98.4 ps
+     - 130.3 ps
+     - 114.4 ps
    * - mission's
      - ``cfg_clk``
      - SS
-     - 43.7 ps
-     - 73.7 ps
-     - 79.6 ps
-     - 76.7 ps
+     - 16.7 ps
+     - 58.6 ps
+     - 76.3 ps
+     - 67.5 ps
    * - mission's
      - ``cfg_clk``
      - FF
-     - 23.1 ps
-     - 45.5 ps
-     - 51.8 ps
-     - 48.6 ps
+     - 9.0 ps
+     - 36.2 ps
+     - 47.2 ps
+     - 41.7 ps
    * - compact
      - ``core_clk``
      - SS
-     - 34.4 ps
-     - 160.1 ps
-     - 219.2 ps
-     - 189.7 ps
+     - 31.6 ps
+     - 158.0 ps
+     - 203.7 ps
+     - 180.9 ps
    * - compact
      - ``core_clk``
      - FF
-     - 17.6 ps
-     - 100.2 ps
-     - 132.4 ps
-     - 116.3 ps
+     - 16.2 ps
+     - 99.1 ps
+     - 128.0 ps
+     - 113.6 ps
    * - compact
      - ``cfg_clk``
      - SS
-     - 16.0 ps
-     - 58.1 ps
-     - 75.5 ps
-     - 66.8 ps
+     - 19.4 ps
+     - 57.0 ps
+     - 76.2 ps
+     - 66.6 ps
    * - compact
      - ``cfg_clk``
      - FF
-     - 8.6 ps
-     - 36.4 ps
-     - 46.3 ps
-     - 41.4 ps
+     - 10.3 ps
+     - 36.2 ps
+     - 47.1 ps
+     - 41.7 ps
 
 The registers do not spread evenly between the earliest and the latest
 arrival, so their mean, which the port budgets count from, differs from the
-latency by up to 2.1 ps in the mission's part and 5.8 ps in the compact part
+latency by up to 5.2 ps in the mission's part and 3.5 ps in the compact part
 (Clocks, and Compact part). Sign-off's means are larger again, because
 sign-off drives each pin through the constraints' BUFx4 and adds the part
 of the buffer's delay that its load causes. For ``core_clk`` of the
-mission's part, sign-off's 202.0 ps at SS is the latency of 188.9 ps, plus
-2.1 ps to the registers' mean of 191.0 ps, plus 11.0 ps in the buffer. Its
-125.6 ps at FF is the latency of 121.7 ps, less 1.3 ps to the mean of
-120.4 ps, plus 5.2 ps in the buffer. A driver of yours adds its own delay in
+mission's part, sign-off's 199.7 ps at SS is the latency of 181.2 ps, plus
+5.2 ps to the registers' mean of 186.4 ps, plus 13.3 ps in the buffer. Its
+123.4 ps at FF is the latency of 114.4 ps, plus 3.0 ps to the mean of
+117.4 ps, plus 6.0 ps in the buffer. A driver of yours adds its own delay in
 the same way, so you must count it on your side of the pin.
 
 A register of yours that is clocked at the slice's clock pin, and not one
@@ -1702,86 +1703,86 @@ constraint in the views, because the functional constraints hold
    * - mission's
      - ``desc_*``
      - ``core_clk``
-     - 138.3 ps
-     - ``desc_width[0]``
-     - 93.9 ps
-     - ``desc_width[0]``
+     - 123.1 ps
+     - ``desc_tag[0]``
+     - 86.9 ps
+     - ``desc_tag[0]``
    * - mission's
      - ``smp_*``
      - ``core_clk``
-     - 114.5 ps
-     - ``smp_valid``
-     - 83.5 ps
-     - ``smp_valid``
+     - 129.1 ps
+     - ``smp_pred[17]``
+     - 90.1 ps
+     - ``smp_pred[79]``
    * - mission's
      - ``pt_in_*``
      - ``core_clk``
-     - 122.6 ps
-     - ``pt_in_data[225]``
-     - 90.6 ps
-     - ``pt_in_data[125]``
+     - 116.0 ps
+     - ``pt_in_data[202]``
+     - 85.0 ps
+     - ``pt_in_data[28]``
    * - mission's
      - ``cfg_*``
      - ``cfg_clk``
-     - 31.6 ps
-     - ``cfg_wdata[7]``
-     - 28.9 ps
-     - ``cfg_wdata[7]``
+     - 19.5 ps
+     - ``cfg_wdata[23]``
+     - 20.2 ps
+     - ``cfg_wdata[23]``
    * - mission's
      - ``scan_in[23:1]``
      - ``core_clk``
-     - 113.5 ps
-     - ``scan_in[21]``
-     - 72.5 ps
-     - ``scan_in[21]``
+     - 118.3 ps
+     - ``scan_in[9]``
+     - 77.7 ps
+     - ``scan_in[9]``
    * - mission's
      - ``scan_in[0]``
      - ``cfg_clk``
-     - -10.1 ps
+     - -15.9 ps
      - ``scan_in[0]``
-     - 4.5 ps
+     - -0.1 ps
      - ``scan_in[0]``
    * - compact
      - ``desc_*``
      - ``core_clk``
-     - 129.6 ps
-     - ``desc_tag[4]``
-     - 89.2 ps
-     - ``desc_tag[4]``
+     - 125.0 ps
+     - ``desc_height[0]``
+     - 86.0 ps
+     - ``desc_height[0]``
    * - compact
      - ``smp_*``
      - ``core_clk``
-     - 132.5 ps
-     - ``smp_pred[31]``
-     - 90.3 ps
-     - ``smp_pred[31]``
+     - 118.5 ps
+     - ``smp_pred[45]``
+     - 82.9 ps
+     - ``smp_pred[49]``
    * - compact
      - ``pt_in_*``
      - ``core_clk``
-     - 131.6 ps
-     - ``pt_in_data[202]``
-     - 89.9 ps
-     - ``pt_in_data[202]``
+     - 121.7 ps
+     - ``pt_in_data[160]``
+     - 85.3 ps
+     - ``pt_in_data[160]``
    * - compact
      - ``cfg_*``
      - ``cfg_clk``
-     - 18.6 ps
-     - ``cfg_req``
-     - 19.6 ps
-     - ``cfg_req``
+     - 16.6 ps
+     - ``cfg_wdata[17]``
+     - 19.2 ps
+     - ``cfg_wdata[21]``
    * - compact
      - ``scan_in[23:1]``
      - ``core_clk``
-     - 106.6 ps
-     - ``scan_in[19]``
-     - 68.8 ps
-     - ``scan_in[17]``
+     - 110.7 ps
+     - ``scan_in[13]``
+     - 72.9 ps
+     - ``scan_in[13]``
    * - compact
      - ``scan_in[0]``
      - ``cfg_clk``
-     - -19.6 ps
+     - -31.8 ps
      - ``scan_in[0]``
-     - -2.6 ps
+     - -7.4 ps
      - ``scan_in[0]``
 
 When your register is clocked one latency ahead of the slice's pin, its
@@ -1822,96 +1823,96 @@ bin, and at 146.88 um too, the row pitch on the site grid (Placement grid).
      - 0
      - 24, 28
      - 0.87%
-     - 0.99%
-     - ir_02
+     - 1.01%
+     - ir_03
    * - mission's, 943 ps
      - 1
      - 4.274 um
      - 27, 32
      - 0.80%
-     - 0.88%
-     - ir_02
+     - 0.89%
+     - ir_03
    * - mission's, 943 ps
      - 2
      - 8.548 um
      - 27, 32
-     - 0.87%
-     - 0.82%
-     - ir_02
+     - 0.83%
+     - 0.79%
+     - ir_03
    * - mission's, 943 ps
      - 3
      - 12.822 um
      - 27, 36
-     - 0.88%
+     - 0.84%
      - 0.81%
-     - ir_02
+     - ir_03
    * - mission's, 833 ps
      - 0
      - 0
      - 24, 28
-     - 0.90%
-     - 1.01%
-     - ir_02
+     - 0.91%
+     - 1.04%
+     - ir_03
    * - mission's, 833 ps
      - 1
      - 4.274 um
      - 27, 32
-     - 0.87%
-     - 0.89%
-     - ir_02
+     - 0.83%
+     - 0.91%
+     - ir_03
    * - mission's, 833 ps
      - 2
      - 8.548 um
      - 27, 32
-     - 0.91%
-     - 0.89%
-     - ir_02
+     - 0.86%
+     - 0.81%
+     - ir_03
    * - mission's, 833 ps
      - 3
      - 12.822 um
      - 27, 36
-     - 0.92%
-     - 0.88%
-     - ir_02
+     - 0.87%
+     - 0.85%
+     - ir_03
    * - compact, 943 ps
      - 0
      - 0
      - 27, 24
      - 0.89%
-     - 1.02%
-     - ir_02
+     - 1.01%
+     - ir_03
    * - compact, 943 ps
      - 1
      - 11.76 um
      - 24, 32
      - 0.85%
      - 0.90%
-     - ir_02
+     - ir_03
    * - compact, 943 ps
      - 2
      - 23.52 um
      - 18, 32
      - 1.09%
      - 0.89%
-     - ir_02
+     - ir_03
    * - compact, 943 ps
      - 3
      - 35.28 um
      - 24, 36
      - 0.91%
      - 0.82%
-     - ir_02
+     - ir_03
 
 At the mission's row pitch of 146.88 um on the site grid the grid moves
-3.12 um a slice, and slices 1 to 3 at 833 ps see 0.87% to 0.91% on
-``VDD`` and 0.85% to 0.95% on ``VSS`` (run ``ir_02``).
+3.12 um a slice, and slices 1 to 3 at 833 ps see 0.83% to 0.86% on
+``VDD`` and 0.81% to 0.97% on ``VSS`` (run ``ir_03``).
 
-The worst drop of the mission's part is slice 0's, 1.01% on ``VSS`` at
+The worst drop of the mission's part is slice 0's, 1.04% on ``VSS`` at
 833 ps, so the share that Supply leaves to the block holds for every slice
 of its row. In the compact part, slice 2 sees only 18 ``VDD`` feed points,
 because the grid puts its ``VDD`` bumps between strap groups, and its
-``VDD`` drop of 1.09% (7.65 mV, at ``u_pred_mem``) exceeds slice 0's
-1.02%. Leave the compact block 1.09% of each rail, 36% of the 3%, and keep
+``VDD`` drop of 1.09% (7.63 mV, at ``u_pred_mem``) exceeds slice 0's
+1.01%. Leave the compact block 1.09% of each rail, 36% of the 3%, and keep
 the other 1.91% for your grid and bumps. A pitch that put every slice at the
 analysed phase would be a multiple of 50 um, and no such pitch below
 600 um keeps the pins on their tracks, so the share covers the worst phase

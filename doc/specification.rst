@@ -761,7 +761,7 @@ Pad layer above it and clocked at its own pins. The pass-through bus leaves
 a register at the east edge of one slice and enters a register at the west
 edge of the next, so the path across an abutment is one full core cycle
 from register to register. Each side's budget of 470 ps leaves the path
-about 560 ps of setup slack at 943 ps, and the two slices' trees share no
+about 530 ps of setup slack at 943 ps, and the two slices' trees share no
 clock path, so the skew between their clock pins must stay within the
 budget that the integration notes give (*Slices in a row*).
 

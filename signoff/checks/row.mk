@@ -16,12 +16,12 @@ ROW_TIMING_VIEWS_mission := build/views
 ROW_TIMING_VIEWS_compact := build/views_compact
 
 # Skew budget between neighbouring slices, each way, in ps: the largest skew at which setup and hold between slices
-# pass in every session of the part (run row_01), less a margin of 20 ps, rounded down to 5 ps. The east slice's
+# pass in every session of the part (run row_02), less a margin of 20 ps, rounded down to 5 ps. The east slice's
 # clock may lag the west one's by the lag budget, or lead it by the lead budget.
-ROW_LAG_BUDGET_mission := 50
-ROW_LEAD_BUDGET_mission := 430
+ROW_LAG_BUDGET_mission := 45
+ROW_LEAD_BUDGET_mission := 400
 ROW_LAG_BUDGET_compact := 50
-ROW_LEAD_BUDGET_compact := 540
+ROW_LEAD_BUDGET_compact := 520
 
 # sessions, named part_period_corner_mode; shift runs at its own 10 ns
 ROW_TIMING_CORNERS := SS FF TT

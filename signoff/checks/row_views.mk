@@ -32,18 +32,18 @@ liberty-figures-bad: liberty-figures-bad-notes liberty-figures-bad-liberty
 liberty-figures-bad-notes:
 	@echo "== latency and hold of a copy of the notes with one figure changed"
 	mkdir -p $(ROW_VIEWS_WORK)
-	sed 's/^     - 142\.3 ps$$/     - 143.3 ps/' $(ROW_NOTES) > $(ROW_VIEWS_WORK)/integration_bad.rst
+	sed 's/^     - 130\.3 ps$$/     - 131.3 ps/' $(ROW_NOTES) > $(ROW_VIEWS_WORK)/integration_bad.rst
 	test "$$(diff $(ROW_NOTES) $(ROW_VIEWS_WORK)/integration_bad.rst | grep -c '^>')" -eq 1
 	@$(call expect-miss,python3 signoff/checks/liberty_figures.py --notes $(ROW_VIEWS_WORK)/integration_bad.rst \
 	    $(ROW_LIBERTY),liberty-figures-bad-notes,row mission's core_clk FF: latest)
 
-# Raise one entry of the hold table of desc_width[0] at FF by 5 ps in a copy of the view, at a clock slew of 20 ps
+# Raise one entry of the hold table of desc_tag[0] at FF by 5 ps in a copy of the view, at a clock slew of 20 ps
 ROW_BAD_LIBERTY := $(ROW_VIEWS_WORK)/$(TOP)_ff_bad.lib
 
 liberty-figures-bad-liberty:
 	@echo "== latency and hold of the notes against a copy of the fast view with one table entry changed"
 	mkdir -p $(ROW_VIEWS_WORK)
-	sed 's/"94\.34,93\.03,91\.72,89\.31,/"99.34,93.03,91.72,89.31,/' views/$(TOP)_ff.lib > $(ROW_BAD_LIBERTY)
+	sed 's/"86\.94,85\.64,84\.34,81\.93,/"91.94,85.64,84.34,81.93,/' views/$(TOP)_ff.lib > $(ROW_BAD_LIBERTY)
 	test "$$(diff views/$(TOP)_ff.lib $(ROW_BAD_LIBERTY) | grep -c '^>')" -eq 1
 	@$(call expect-miss,python3 signoff/checks/liberty_figures.py --notes $(ROW_NOTES) \
 	    $(subst views/$(TOP)_ff.lib,$(ROW_BAD_LIBERTY),$(ROW_LIBERTY)),liberty-figures-bad-liberty,\
