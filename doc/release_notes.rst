@@ -1,6 +1,76 @@
 Release notes
 =============
 
+Release 2.3
+-----------
+
+Release 2.3 mends the sequencer and lays out both parts again. Its ports,
+registers, cycles of legal traffic, outlines, pins and pin order are
+release 2.2's. What changed:
+
+* A rejected new unit keeps its place in the ring until its last sample
+  beat has been drained. Its ``coef_`` error beat leaves as before, and its
+  ``rec_`` error beat after that beat. Before, the place was freed when the
+  ``rec_`` error beat left, which could be hundreds of cycles before the
+  drain ended, and with eight later descriptors accepted the ring aliased:
+  a later unit's beats were mixed with the rejected unit's, ``smp_ready``
+  could rise with no beat owed, or the slice stopped taking beats. The
+  illegal case gains three groups that fail on release 2.2's RTL and pass
+  now, and two assertions in ``tqr_seq`` hold the sample pointer within the
+  ring in every bench run (run ``seq_01``).
+* The interface description states when a rejection is counted, the exact
+  rule of ``desc_ready``, the longest wait for ``desc_ready`` after a core
+  reset, that withdrawn offers are allowed, that a request held through a
+  register reset is served, that ``ERR_COUNT`` and ``UNIT_COUNT`` are kept
+  by a register reset, and the queued latencies as bounds. The
+  specification gives the bounds at every lane count (run ``latency_01``).
+* Both parts were synthesized and laid out again by release 2.2's scripts
+  and settings and signed off (runs ``signoff_19`` to ``signoff_21``): the
+  mission's part +21.0 ps of setup at 833 ps, +131.0 ps at 943 ps and
+  +8.6 ps of hold, 51.23 and 48.73 mW; the compact part +25.6 ps,
+  +9.1 ps and 48.36 mW. The abstracts and pin orders equal release 2.2's
+  byte for byte.
+* Between slices in a row the mission's part keeps +532.7 ps of setup at
+  943 ps, +422.7 ps at 833 ps and +69.3 ps of hold at FF, the compact part
+  +543.8 ps and +72.9 ps, and the skew budgets are a lag of 45 ps and a lead
+  of 400 ps (mission's part) and a lag of 50 ps and a lead of 520 ps
+  (compact part), from 50, 430 and 540 ps (run ``row_02``). The worst drop
+  over the bump phases is 1.04% and 1.09% (run ``ir_03``), and the
+  integration notes give every clock and port figure of the new layouts
+  (run ``integration_03``).
+* ``make release-2.2`` rebuilds release 2.2 from commit ``849e79d``.
+
+The runs that decided the release are ``seq_01`` (the drained rejected
+units), ``latency_01`` (the bounds of the interface), ``signoff_19`` to
+``signoff_21`` (the new layouts, signed off with ``--record``),
+``integration_03``, ``row_02`` and ``ir_03`` (the integration figures), and
+``signoff_22``: on a clean checkout of ``5408028``, ``make signoff`` gave
+``SIGNOFF PASS`` for the three configurations with every own check passing,
+the row checks included, and both layouts and all views equal to those of
+``signoff_19`` to ``signoff_21``. ``signoff run ... --release`` on each
+configuration in that checkout gave ``SIGNOFF PASS`` with nothing open (run
+``release_07``).
+
+Known limits of release 2.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Global route overflow stays open: 37 tracks in the mission's part and 42
+  in the compact part (25 and 11 in release 2.2), detailed routing clean.
+  Every overflowed gcell lies in the strip under the north edge, as before.
+* The flow's repair put an INVx1 (``rebuffer1491``) between the
+  ``pt_out_data[36]`` register and its output buffer, on a 19.4 fF net with
+  about 240 ps of slew at SS. It costs the path between slices about 38 ps
+  and makes ``pt_out_data[36]`` the mission's tightest port at 833 ps
+  (+89.6 ps), and most of the fall of the mission's lead budget comes from
+  it. Why the repair chose it was not traced.
+* The long random traffic in which a later legal reuse of a 4 x 4 unit came
+  out wrong before the mend is not a case of its own, and no case sends
+  rejected units at random stalls.
+* The queued-latency bounds rest on a harness sweep that is not kept in
+  the repository; the bench measures only one unit ahead.
+* The known limits of release 2.2 below still hold, with the figures of
+  runs ``row_02`` and ``ir_03``.
+
 Release 2.2
 -----------
 

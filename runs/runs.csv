@@ -87,3 +87,4 @@ integration_03_release_2_3,final,,,,,,,
 ir_03_row_phases,final,,,,,,,
 row_02_abutment_timing,final,16.4,0,9.2,,,,
 signoff_22_clean_checkout,final,21.0,0,8.6,37,0,8789.1,59175
+release_07,final,21.0,0,8.6,37,0,8789.1,59175

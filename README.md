@@ -14,150 +14,153 @@ in two parts: the mission's part, signed off at 833 ps (1.2 GHz) and at
 
 ![Layout of the mission's part: residual memory north-west, forward banks west and inverse banks east of the central channel, prediction memory south-east, pass-through band along the north edge](doc/images/tqr_layout.png)
 
-## Release 2.2
+## Release 2.3
 
-Release 2.2 is built from commit `849e79d` (later commits are records and
-documents only). Both parts, their layouts, netlists and committed views are
-release 2.1's, byte for byte, and both stay signed off as in release 2.1.
-The release answers an integrator's questions about a row of four slices
-from each part's own views, and tightens the bench's scale-table cases:
+Release 2.3 is built from commit `5408028` (later commits are records and
+documents only). It mends the sequencer and lays out both parts again:
 
-- **Timing across an abutment.** `make row-timing` times four abutted
-  slices of each part flat, from the part's hand-off netlist and parasitics,
-  with each slice's own constraints, 5% OCV on every clock path from its own
-  pin, and a set skew between neighbours' clocks. It fails on negative
-  slack, an unconstrained endpoint or a net between slices without both
-  slices' wire (run `row_01`).
-- **Latency and hold at the pin.** The integration notes give each part's
-  clock latency after the pin and each input group's hold requirement at
-  the pin, and `make liberty-figures` holds them to the committed Liberty
-  views.
-- **Supply of a row.** The sign-off's drop analysis ran at the four bump
-  phases that a row of each part sees (`make ir-phases`, run `ir_02`).
-- **Pins on the integrator's tracks.** `make pin-tracks` finds the placement
-  grid of each part and places four slices on it.
-- **Scale entries changed by one.** The splits case gains 70 units whose
-  coefficients lie at the quantizer's decision points, so that an entry of
-  either scale table changed by one at any QP fails the bench. Before, the
-  bench caught such an entry at only 29 to 51 of the 80 QPs, by table and
-  sign (run `qp_02`, doc/checks.rst).
-- `make release-2.1` rebuilds release 2.1 from commit `ed8da4c`.
+- **Rejected new units.** A rejected new unit still has its sample beats
+  taken and discarded, but its ring place was freed when its `rec_` error
+  beat left, often hundreds of cycles before the last of them. With eight
+  more descriptors accepted meanwhile, the ring index aliased, and a later
+  unit's beats were mixed with the rejected unit's, `smp_ready` could rise
+  with no beat owed, or the slice stopped taking beats. Reconstruction now
+  takes a rejected new unit only after its last beat has been drained, so its
+  `rec_` error beat leaves after that beat and no entry leaves the ring
+  before the sample queue has passed it. Legal traffic is unchanged in every
+  cycle. The illegal case gains three groups that fail on the previous RTL
+  and pass now, and two assertions hold the sample pointer within the ring
+  (run `seq_01`).
+- **Rules of the interface.** The interface description and the
+  specification now state what a reader had to guess: when a rejection is
+  counted, the exact rule of `desc_ready`, the longest wait for `desc_ready`
+  after a core reset, a request held through a register reset, the counts
+  kept by a register reset, withdrawn offers, and the queued latencies as
+  bounds at every lane count (run `latency_01`).
+- **New layouts.** Both parts were synthesized and laid out again by the
+  same scripts and settings, and timing closed in the flow at the first
+  attempt. Their abstracts and pin orders equal release 2.2's byte for
+  byte. The integration notes give the new clock, port and row figures, and
+  the skew budgets between neighbouring slices fell (runs `integration_03`,
+  `row_02`, `ir_03`).
+- `make release-2.2` rebuilds release 2.2 from commit `849e79d`.
 
-No row is built as a level of its own, because the review of that plan
-withdrew it (doc/design_review.rst, rows 97 to 103).
-
-From a clean checkout of `849e79d`, `make signoff` built both layouts and
-their views, which equal release 2.1's byte for byte (the GDS apart from its
-time stamps), and gave `SIGNOFF PASS` for `signoff/tqr.toml`,
-`signoff/tqr_1200.toml` and `signoff/tqr_compact.toml` with every own check
-passing, the row checks included, in 78 minutes (run `signoff_18`).
+From a clean checkout of `5408028`, `make signoff` built both layouts and
+their views, equal byte for byte to those that runs `signoff_19` to
+`signoff_21` signed off with `--record`, and gave `SIGNOFF PASS` for
+`signoff/tqr.toml`, `signoff/tqr_1200.toml` and `signoff/tqr_compact.toml`
+with every own check passing, the row checks included (run `signoff_22`).
 `signoff run ... --release` on each of the three configurations in that
-checkout gave `SIGNOFF PASS` with nothing open (run `release_06`).
+checkout gave `SIGNOFF PASS` with nothing open (run `release_07`).
+
+Some lines of `make signoff` in run `signoff_22`:
+
+```
+SIGNOFF PASS tqr: 30 passed; not applicable: frozen, antenna, levels, faults
+SIGNOFF PASS tqr_1200: 30 passed; not applicable: frozen, antenna, levels, faults
+SIGNOFF PASS tqr_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+liberty figures: every figure of the notes agrees with the Liberty views
+row timing mission_833_SS_func: pass
+row timing compact_943_FF_func: pass
+make signoff: the three sign-off runs and the own checks passed
+```
 
 ### A row of four slices
 
 | question | mission's part | compact part | run |
 |---|---|---|---|
-| skew budget between neighbouring clock pins | east lags by 50 ps at most, leads by 430 ps at most | lags by 50 ps, leads by 540 ps | `row_01` |
-| setup between slices at SS, zero skew | +563.1 ps at 943 ps, +453.1 ps at 833 ps | +563.0 ps | `row_01` |
-| hold between slices at FF and TT, zero skew | +70.8 ps, +99.8 ps | +70.2 ps, +96.0 ps | `row_01` |
-| worst static drop over the four bump phases | 1.01% (slice 0, VSS, 833 ps) | 1.09% (slice 2, VDD) | `ir_02` |
+| skew budget between neighbouring clock pins | east lags by 45 ps at most, leads by 400 ps at most | lags by 50 ps, leads by 520 ps | `row_02` |
+| setup between slices at SS, zero skew | +532.7 ps at 943 ps, +422.7 ps at 833 ps | +543.8 ps | `row_02` |
+| hold between slices at FF and TT, zero skew | +69.3 ps, +97.5 ps | +72.9 ps, +101.9 ps | `row_02` |
+| worst static drop over the four bump phases | 1.04% (833 ps) | 1.09% (slice 2, VDD) | `ir_03` |
 | placement grid, on the tracks and the site grid | 1.728 um in x, 8.64 um in y; row pitch 146.88 um (145.728 um on the tracks alone) | 1.728 um, 8.64 um; abutted at 138.24 um | `make pin-tracks` |
-| `core_clk` latency after the pin, SS and FF | 188.9 ps, 121.7 ps | 189.7 ps, 116.3 ps | `make liberty-figures` |
-| largest input hold at the pin, FF | 93.9 ps (`desc_width[0]`) | 90.3 ps (`smp_pred[31]`) | `make liberty-figures` |
-
-Some lines of `make signoff` in run `signoff_18`:
-
-```
-liberty figures: every figure of the notes agrees with the Liberty views
-pin tracks: every pin of tqr is on its track at the origin and at the 4 row positions
-row timing mission_833_SS_func: pass
-row timing compact_943_FF_func: pass
-row-timing-bad-skew: the bad input gave the expected miss
-make signoff: the three sign-off runs and the own checks passed
-```
+| `core_clk` latency after the pin, SS and FF | 181.2 ps, 114.4 ps | 180.9 ps, 113.6 ps | `make liberty-figures` |
+| largest input hold at the pin, FF | 90.1 ps (`smp_pred[79]`) | 86.0 ps (`desc_height[0]`) | `make liberty-figures` |
 
 The budget is the largest skew at which setup and hold between slices
-still pass, less 20 ps. Abutment has not been checked for DRC, since the
+still pass, less 20 ps. Release 2.2's layouts allowed a lag of 50 ps and
+leads of 430 and 540 ps. Abutment has not been checked for DRC, since the
 sign-off reads one block's GDS. The integration notes (doc/integration.rst,
 Slices in a row) give the figures in full.
 
 ### The mission's part
 
-Release 2.2 signs off release 2.1's layout unchanged, so every figure but
-the coverage is release 2.1's (runs `signoff_15` and `signoff_16`, again in
-run `signoff_18`).
-
-| target | required | 2.2 at 833 ps | 2.2 at 943 ps | 2.0 at 833 ps |
+| target | required | 2.3 at 833 ps | 2.3 at 943 ps | 2.2 at 833 ps |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps | setup slack at least 0 | +22.0 ps | +132.0 ps | +19.7 ps |
-| hold at FF (and SS, TT), 8 ps | at least 0 | +8.8 ps | +8.8 ps | +9.0 ps |
-| scan shift mode, 10 ns, scan enable free | met | +787 ps, +8.8 ps | the same | +788 ps, +9.0 ps |
-| power at the workload, TT | 56.0 mW at most | 51.18 mW | 48.69 mW | 51.12 mW |
-| power split: internal, switching, leakage | | 14.88, 6.91, 1.40 mW | 13.18, 6.11, 1.40 mW | 14.86, 6.85, 1.40 mW |
-| power split: clock, sequential, combinational, macro | | 3.24, 5.92, 7.43, 34.59 mW | 2.87, 5.25, 6.59, 33.98 mW | 3.21, 5.92, 7.40, 34.59 mW |
-| SLVT share of cells | 32% at most | 4.17% | the same layout | 5.03% |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps | setup slack at least 0 | +21.0 ps | +131.0 ps | +22.0 ps |
+| hold at FF (and SS, TT), 8 ps | at least 0 | +8.6 ps | +8.6 ps | +8.8 ps |
+| scan shift mode, 10 ns, scan enable free | met | +786 ps, +8.6 ps | the same | +787 ps, +8.8 ps |
+| power at the workload, TT | 56.0 mW at most | 51.23 mW | 48.73 mW | 51.18 mW |
+| power split: internal, switching, leakage | | 15.02, 6.80, 1.40 mW | 13.30, 6.02, 1.40 mW | 14.88, 6.91, 1.40 mW |
+| power split: clock, sequential, combinational, macro | | 3.41, 5.86, 7.37, 34.60 mW | 3.02, 5.19, 6.53, 33.99 mW | 3.24, 5.92, 7.43, 34.59 mW |
+| SLVT share of cells | 32% at most | 4.71% | the same layout | 4.17% |
 | 16x16 forward side, 4x4 closed-loop latency | 1,024 and 120 cycles, and exactly 928 and 83 | 928, 83 | 928, 83 | 928, 83 |
-| static IR drop, worst rail | 3% at most | 1.01% | 0.99% | 1.01% |
-| port registers' clock arrival | 47 ps of the mean | 27.4 ps at SS | the same | 27.8 ps |
-| memory clock pins | 30 ps of the flops' mean | -24.2 to -2.5 ps at SS (runs/clock_02) | the same | -5.9 to +5.5 ps |
+| static IR drop, worst rail | 3% at most | 1.04% | 1.01% | 1.01% |
+| port registers' clock arrival | 47 ps of the mean | 27.7 ps at SS | the same | 27.4 ps |
+| memory clock pins | 30 ps of the flops' mean | -19.0 to -6.9 ps at SS (`integration_03`) | the same | -24.2 to -2.5 ps |
 | scan chains, spares | 24, 500 flops a chain at most; 35 groups | 24, 10,093 flops; 35 groups, 420 cells | the same | the same |
 | outline, pins, pin order | equal to release 1.2's | equal (145.726 um die, 998 signal pins) | the same | equal |
-| utilization | 70% at most (floorplan check) | 65.6% (sign-off: 66.1%), density 63.4% outside macros and halos | the same | 65.6% |
-| global route overflow | none | 25 tracks, detailed route clean (open) | the same | 30 tracks |
-| placed cells | about 50,000 | 59,527 (48,586 synthesized) | the same | 59,572 |
+| utilization | 70% at most (floorplan check) | 65.5% (sign-off: 66.0%), density 63.3% outside macros and halos | the same | 65.6% (sign-off: 66.1%) |
+| global route overflow | none | 37 tracks, detailed route clean (open) | the same | 25 tracks |
+| placed cells | about 50,000 | 59,175 (47,842 synthesized) | the same | 59,527 (48,586) |
 | DRC, LVS, routing | clean | 0 markers beyond a stock block's, 0 router violations | the same | the same |
-| coverage, mutants | 90%, 85% and 70% | 100.00% lines, 99.80% branches (`signoff_18`; 2.1: 99.85%, 99.60%); 29 of 30 and 17 of 20 | the same | 99.85%, 99.60%; the same |
+| coverage, mutants | 90%, 85% and 70% | 100.00% lines, 99.80% branches; 29 of 30 and 17 of 20 | the same | the same |
+
+The figures are those of runs `signoff_20` (833 ps) and `signoff_21`
+(943 ps), and the SLVT share that of the own check on the final layout.
 
 ### The compact part
 
-| target | required | compact part at 943 ps (`signoff_14`, again in `signoff_18`) |
-|---|---|---|
-| die area | at most 19,112 um2 | 19,110.3 um2 (138.24 um square); 90.0% of release 2.0's 21,236 um2 |
-| core | | 133.92 um square, 17,934.6 um2; 2.16 um pin margin on every edge |
-| utilization, density outside macros and halos | 76% at most (floorplan check, doc/floorplan.rst) | 71.7% (sign-off: 72.2%), 72.2% |
-| core clock at SS, setup | at least 0 | +26.5 ps |
-| hold at FF (and SS, TT) | at least 0 | +8.7 ps |
-| scan shift mode | met | +787 ps, +8.7 ps |
-| power at the workload, TT | 56.0 mW at most | 48.24 mW (internal 12.98, switching 5.86, leakage 1.39; clock 2.84, sequential 5.21, combinational 6.21, macro 33.99) |
-| SLVT share of cells | 32% at most | 4.12% |
-| static IR drop | 3% at most | 1.02% on VSS, 0.89% on VDD, from the part's own feed points |
-| 16x16 forward side, 4x4 latency | exactly 928 and 83 cycles | 928, 83 |
-| memory clock pins | 30 ps of the flops' mean | -27.4 to -6.9 ps at SS |
-| global route overflow | none | 11 tracks (open), detailed route clean |
-| cells | | 57,257 placed, 47,040 synthesized |
-| chains, spares | 24 chains, 500 flops at most; 35 groups | 24 chains, 10,093 flops; 35 groups, 420 cells |
-| coverage, mutants | 90%, 85% and 70% | 100.00%, 99.80% (`signoff_18`); 29 of 30 and 17 of 20 |
+| target | required | compact part at 943 ps (`signoff_19`) | release 2.2 |
+|---|---|---|---|
+| die area | at most 19,112 um2 | 19,110.3 um2 (138.24 um square); 90.0% of release 2.0's 21,236 um2 | the same |
+| core | | 133.92 um square, 17,934.6 um2; 2.16 um pin margin on every edge | the same |
+| utilization, density outside macros and halos | 76% at most (floorplan check, doc/floorplan.rst) | 71.8% (sign-off: 72.3%), 72.3% | 71.7% (sign-off: 72.2%), 72.2% |
+| core clock at SS, setup | at least 0 | +25.6 ps | +26.5 ps |
+| hold at FF (and SS, TT) | at least 0 | +9.1 ps | +8.7 ps |
+| scan shift mode | met | +788 ps, +9.1 ps | +787 ps, +8.7 ps |
+| power at the workload, TT | 56.0 mW at most | 48.36 mW (internal 13.06, switching 5.91, leakage 1.39; clock 2.85, sequential 5.27, combinational 6.25, macro 33.99) | 48.24 mW |
+| SLVT share of cells | 32% at most | 4.16% | 4.12% |
+| static IR drop | 3% at most | 1.01% on VSS, 0.89% on VDD, from the part's own feed points | 1.02%, 0.89% |
+| 16x16 forward side, 4x4 latency | exactly 928 and 83 cycles | 928, 83 | 928, 83 |
+| memory clock pins | 30 ps of the flops' mean | -14.8 to -5.1 ps at SS (`integration_03`) | -27.4 to -6.9 ps |
+| global route overflow | none | 42 tracks (open), detailed route clean | 11 tracks |
+| cells | | 57,491 placed, 47,266 synthesized | 57,257, 47,040 |
+| chains, spares | 24 chains, 500 flops at most; 35 groups | 24 chains, 10,093 flops; 35 groups, 420 cells | the same |
+| coverage, mutants | 90%, 85% and 70% | 100.00%, 99.80%; 29 of 30 and 17 of 20 | the same |
 
 ![Layout of the compact part: the same plan in a 138.24 um square](doc/images/tqr_compact_layout.png)
 
-Some lines of the compact part's sign-off report:
+Some lines of the compact part's sign-off report (run `signoff_19`):
 
 ```
-PASS  slack        36 of 36 items passed, 151 s
-PASS  ir           2 of 2 items passed, 729 s
-PASS  gatesim      24 of 24 items passed, 743 s
-PASS  mutants      2 of 2 items passed, 827 s
+PASS  slack        36 of 36 items passed, 450 s
+PASS  ir           2 of 2 items passed, 1578 s
+PASS  gatesim      24 of 24 items passed, 1651 s
+PASS  mutants      2 of 2 items passed, 1765 s
 PASS  goals        10 of 10 items passed, 0 s
 SIGNOFF PASS tqr_compact: 29 passed; not applicable: frozen, antenna, levels, faults, record
 ```
 
-One target stays open in both parts: global route overflow, with 25 tracks
-in the mission's part and 11 in the compact part, each gcell one or two
-tracks over, and detailed routing clean. In both its cause is the
-pass-through bus and the quantizer's logic in the same strip under the north
-edge (run `area_01`). Three attempts on the compact part (a lower placement
-density, the band held to 50% density, the bank columns one step south)
-each raised it, to 26, 40 and 52 tracks (run `compact_01`). Smaller
-outlines (136.08 and 133.92 um) detail-route clean and close in the flow,
-but with 127 and 110 tracks of global overflow, so 138.24 um is the
-smallest outline tried whose global route is near clean. What else was
-noticed and left is in the release notes.
+One target stays open in both parts: global route overflow, with 37 tracks
+in the mission's part and 42 in the compact part, each gcell one or two
+tracks over, and detailed routing clean. Every overflowed gcell lies in the
+strip under the north edge (y above 128 um in the mission's part and above
+120 um in the compact part), where the pass-through bus and the quantizer's
+logic meet (run `area_01`). Release 2.2's layouts of the same plan had 25
+and 11 tracks, so the figure moves with each placement of the same scripts.
+Three attempts on the compact part (a lower placement density, the band
+held to 50% density, the bank columns one step south) each raised it, to
+26, 40 and 52 tracks (run `compact_01`). Smaller outlines (136.08 and
+133.92 um) detail-route clean and close in the flow, but with 127 and 110
+tracks of global overflow. What else was noticed and left is in the release
+notes.
 
 ## Earlier releases
 
 | release | commit | what it is | rebuilt by |
 |---|---|---|---|
+| 2.2 | `849e79d` | release 2.1's parts unchanged, with the row checks (timing across an abutment, latency and hold at the pin, bump phases, pin tracks) and the bench's decision-point units (runs `row_01`, `ir_02`, `qp_02`, `signoff_18`, `release_06`) | `make release-2.2` |
 | 2.1 | `ed8da4c` | the compact part (138.24 um square, 943 ps) beside the mission's part, each memory clock gate with a tree buffer of its own, a bench unit at every QP, 35 spare groups in both parts (runs `signoff_14` to `signoff_17`, `release_05`) | `make release-2.1` |
 | 2.0 | `347a9c3` | the 1.2 GHz grade: release 1.2 closed at 833 ps with three stages rebalanced, signed off at 833 and 943 ps (runs `signoff_11` to `signoff_13`, `release_04`) | `make release-2.0` |
 | 1.2 | `af82304` | register file revision 2 at 943 ps with memory and register clock gates, 48.34 mW; the low-leakage part | `make release-1.2` |
@@ -176,8 +179,8 @@ commit `99c4f0f` it rebuilds and signs off release 1.0 and then release 1.1
 
 Release 2.0's figures (runs `signoff_11` at 833 ps and `signoff_12` at
 943 ps) and release 1.2's (run `signoff_09`) are in the release notes
-(doc/release_notes.rst), and the tables above give release 2.0's at 833 ps
-beside release 2.1's. At commit `347a9c3`, a clean checkout's
+(doc/release_notes.rst), and the tables above give release 2.2's, which are
+release 2.1's, beside release 2.3's. At commit `347a9c3`, a clean checkout's
 `make signoff` gave `SIGNOFF PASS` for both of release 2.0's
 configurations with every own check passing (run `signoff_13`), and the
 release runs `SIGNOFF PASS` with nothing open (run `release_04`);
@@ -227,7 +230,7 @@ runs each step.
 | `make ir-phases` | runs the sign-off's drop analysis at the four bump phases of a row of each part |
 | `make synth-compact`, `make place-compact`, `make gds-compact`, `make views-compact` | the compact part's synthesis at 943 ps, placement, layout and views |
 | `make compact-trial` | lays out the compact part's netlist in another outline or with another setting, up to the timing ECO |
-| `make release-1.0`, `make release-1.1`, `make release-1.2`, `make release-2.0`, `make release-2.1` | rebuild and sign off an earlier release in a worktree of its commit |
+| `make release-1.0` to `make release-2.2` | rebuild and sign off an earlier release in a worktree of its commit |
 | `make views` | writes the mission's part's hand-off views into `build/views` |
 | `make views-match` | holds the built abstract's outline, pins and pin order to release 1.2's |
 | `make stage-timing`, `make port-timing` | setup slack by stage group, and insertion delay and port timing at both clocks |
@@ -261,7 +264,8 @@ runs each step.
 - The drop analysis feeds each rail at assumed chip bump positions on the M9
   straps (signoff/power_sources.py), and the memories count at the powers of
   the specification plus the kit's model.
-- Release 2.2's benches are release 1.2's, locked; hold assertions in the RTL
-  check the register gates in every bench run. The generated cases changed
-  (the QP sweep of release 2.1 and the decision-point units of release 2.2),
-  not the bench code.
+- Release 2.3's benches are release 1.2's, locked; hold assertions in the RTL
+  check the register gates and the sequencer's ring in every bench run. The
+  generated cases changed (the QP sweep of release 2.1, the decision-point
+  units of release 2.2 and the drained rejected units of release 2.3), not
+  the bench code.
